@@ -1,0 +1,781 @@
+Rancocas-TAE specification
+==========================
+
+Rancocas-TAE is the target adaptation engine of one actuator's read channel.
+Two readers fly over one track. The front end sends four 6-bit samples per
+head on every clk_smp cycle, and the block stores every sample in a history
+buffer. Several hundred cycles later the detector returns the validated bits
+of those samples. The block then reads the samples back, recomputes a joint
+two-input equalizer at one position in four, and adapts the equalizer taps,
+a shared five-tap target, a five-tap expected response per head and a
+two-dimensional noise predictor of 64 contexts. Adapted equalizer taps go
+back to the front end on the eqw port, and predictor contexts go to the
+detector on the pc port. The SoC carries two copies of the block, one per
+actuator.
+
+The block is hardened as one flat level named ``tae`` on ASAP7 and closes at
+1.0625 GHz in functional, scan-shift and at-speed capture modes.
+
+The sizing parameter ``TAPS`` is the number of equalizer taps per head. It
+accepts 8 to 12 and is 10 unless stated otherwise. Every figure below that
+depends on it is given for ``TAPS`` = 10.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - clk_smp
+     - west pin, read-channel PLL through the front end
+     - 941.176 ps
+     - history, window, equalizer, error, LMS, predictor, export, configuration,
+       the clk_smp ends of both link queues
+   * - clk_dec
+     - east pin, detector
+     - 1250 ps
+     - the clk_dec ends of both link queues and the east port registers
+   * - scan_clk
+     - south pin
+     - 10 ns
+     - every scan flip-flop of both domains, shift only
+
+clk_smp and clk_dec are asynchronous to each other.
+
+Each domain has its own active-low reset, rst_smp_n and rst_dec_n. Both are
+asynchronous inputs. Inside the block each one is sampled by a two-stage
+synchronizer in its own clock and by another one in the other clock, and
+every register behind it is reset synchronously. Both clocks must run while
+either reset is asserted.
+
+A reset of one domain alone has these effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_smp_n
+     - Both link queues are emptied. vb_ready and pc_valid fall on a clk_dec
+       edge before any clk_smp register is reset. Then every clk_smp register
+       takes its reset value, which includes the equalizer, target and response
+       taps, the configuration registers and the status counters. No sample is
+       stored while the domain is in reset. After release the predictor sweep
+       writes all 64 contexts (see `Noise predictor`_) and the reader starts
+       once the sweep is done and ``OFFSET`` words have been stored.
+   * - rst_dec_n
+     - vb_ready and pc_valid fall on the next clk_dec edges. Both link queues
+       are emptied, the bit buffer is cleared, a partly received configuration
+       packet is dropped, and a context export in progress is abandoned and its
+       context marked dirty again. Taps, predictor contents and configuration
+       registers keep their values.
+
+After a reset of either domain the reader has no sector number, so words and
+bits are dropped until the next sector start (see `Pairing bits with
+words`_).
+
+The minimum reset length is 32 cycles of the reset's own clock, for each
+reset, whether asserted alone or together with the other. The handshake that
+the length covers is as follows (n is the reset's two-stage synchronizer):
+
+1. The reset's synchronizer in its own domain asserts (2 cycles). That
+   domain's link end stops pushing and popping (link hold).
+2. The other domain's synchronizer sees it (2 of its cycles, plus one for its
+   own flip-flop). It enters link hold too and closes the east ports.
+3. Each side clears its queue pointers only once it sees the other side in
+   link hold (2 more cycles of the clearing side).
+4. For rst_smp_n, the clk_smp registers are reset only after clk_dec has
+   acknowledged step 2 (2 clk_smp cycles), so that no transfer is accepted
+   for logic that is in reset.
+
+Steps 1 to 4 take at most 5 clk_smp and 5 clk_dec cycles, which is under
+12 clk_smp cycles (11.3 ns), so 32 cycles leave more than half the length as
+margin. After both resets are released vb_ready rises within 8 clk_dec cycles
+when the queue has room.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - West
+     - clk_smp, rst_smp_n
+     - in
+     - 1, 1
+     -
+     - sample clock, its reset (asynchronous, active low)
+   * - West
+     - smp_data
+     - in
+     - 48
+     - clk_smp
+     - four samples per head, interleaved A0 B0 A1 B1 A2 B2 A3 B3 from bit 0
+   * - West
+     - smp_valid, smp_gate
+     - in
+     - 1, 1
+     - clk_smp
+     - samples valid, sector gate
+   * - West
+     - eqw_data, eqw_addr, eqw_valid
+     - out
+     - 64, 5, 1
+     - clk_smp
+     - equalizer coefficient writes
+   * - East
+     - clk_dec, rst_dec_n
+     - in
+     - 1, 1
+     -
+     - detector clock, its reset (asynchronous, active low)
+   * - East
+     - vb_data, vb_type, vb_valid
+     - in
+     - 8, 2, 1
+     - clk_dec
+     - validated bits, sector starts and configuration bytes
+   * - East
+     - vb_ready
+     - out
+     - 1
+     - clk_dec
+     - the block takes vb_data on an edge where vb_valid and vb_ready are high
+   * - East
+     - pc_data, pc_ctx, pc_valid
+     - out
+     - 64, 6, 1
+     - clk_dec
+     - predictor coefficient beats and register read answers
+   * - East
+     - pc_ready
+     - in
+     - 1
+     - clk_dec
+     - the detector takes pc_data on an edge where pc_valid and pc_ready are high
+   * - South
+     - scan_clk, scan_en, test_mode
+     - in
+     - 1, 1, 1
+     -
+     - test clock and controls, static in each mode
+   * - South
+     - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - scan_clk
+     - scan chains; scan_out is low unless scan_en is high
+   * - South
+     - test_smp_pulses, test_dec_pulses
+     - in
+     - 2, 2
+     -
+     - capture pulse counts, set while shifting
+
+Sample k of head A is ``smp_data[12k+5:12k]`` and sample k of head B is
+``smp_data[12k+11:12k+6]``, for k = 0 to 3, each a two's-complement value.
+Sample k is the earlier in time for the smaller k.
+
+Both handshakes on the east edge follow the usual valid/ready rule. vb_valid
+and vb_data must hold until taken. pc_valid and pc_data/pc_ctx hold until
+taken. vb_ready and pc_valid are driven by clk_dec flip-flops, so they change
+only on clk_dec edges, also when a reset is applied.
+
+Data flow
+---------
+
+One word is the four samples per head of one clk_smp cycle. Word w holds
+sample positions 4w to 4w+3. The detector returns one bit per sample
+position, so four bits per word. One position in four is adapted: for word
+w it is position n = 4w+3, the last of the word.
+
+History buffer
+~~~~~~~~~~~~~~
+
+The history holds the last 1,024 words. It is addressed by clk_smp cycle: a
+10-bit write pointer advances on every cycle out of reset and the word of
+that cycle is written there, whatever smp_valid is. Writes never stall.
+
+.. list-table:: History word
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 47:0
+     - smp_data
+   * - 48
+     - smp_valid
+   * - 49
+     - smp_gate
+   * - 57:50
+     - even parity of each sample, bit 50 for A0, 51 for B0, and so on
+   * - 63:58
+     - zero
+
+The store is four 256 x 64 single-port SRAMs in two banks by word parity.
+Address bit 0 selects the bank (bank 0 even words, bank 1 odd words), bit 9
+selects the lower or upper SRAM of the bank, and bits 8:1 are the SRAM
+address.
+
+The reader reads on every cycle exactly ``OFFSET`` words behind the writer,
+at write pointer minus ``OFFSET``. The lowest bit of ``OFFSET`` is held at 1,
+so the read and the write of a cycle are always in opposite banks, and no
+SRAM ever gets a read and a write in the same cycle. After a clk_smp reset
+the reader starts once the sweep is done and more than ``OFFSET`` words have
+been written, because the SRAMs are not cleared. A word whose parity does not
+match is treated as invalid and counted in ``PARITY_ERRORS``.
+
+A word is valid when its smp_valid bit is set and its parity matches.
+
+Adaptation pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Stages count clk_smp cycles from the cycle that presents the read address.
+A value computed in stage s is registered at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - history read address presented
+   * - 1
+     - SRAM access
+   * - 2
+     - word registered into the window; position, sector and bit pairing;
+       bits taken from the bit buffer (acceptance)
+   * - 3
+     - head B shifted by ``ALIGN`` samples
+   * - 4, 5
+     - 2 x TAPS products of sample and tap, then partial sums
+   * - 6, 7
+     - adder tree, per-head outputs yA and yB
+   * - 8
+     - ideal output d, error e, per-head expected responses dA and dB, noise
+       samples vA and vB
+   * - 9, 10
+     - LMS deltas of the equalizer, target and response taps
+   * - 11
+     - equalizer, target and response taps updated (visible from stage 12)
+   * - 5
+     - predictor state read presented (context known from stage 2)
+   * - 7
+     - predictor state copy registered
+   * - 8, 9
+     - prediction of vA and vB from the three previous positions' noise
+   * - 10
+     - prediction errors
+   * - 11
+     - predictor deltas and noise-power terms
+   * - 12
+     - accumulate; the new state is registered at the end of stage 12 and
+       written to the regfile at the end of stage 13
+
+One position is taken per cycle at most, so one equalizer, target and
+context update completes per clk_smp cycle in sustained operation.
+
+The adaptation loop is counted from acceptance. A context also holds two
+bits of the previous word, which were taken one cycle earlier. Equalizer,
+target and response taps change at the end of stage 11, 9 cycles after
+acceptance and 10 after the earliest bit that they use. Predictor state is
+registered at the end of stage 12, 10 and 11 cycles after. Both are inside
+the bound of 16 cycles. From the vb handshake, a bit crosses the link in at
+most 6 clk_smp cycles when the reader is waiting for it, so a bit that
+arrives just in time updates the equalizer taps within 17 clk_smp cycles of
+its handshake and the eqw write follows one cycle later.
+
+Window and equalizer
+~~~~~~~~~~~~~~~~~~~~
+
+The window holds the last seven words read, w-6 to w, per head, with a valid
+flag per word. It shifts on every cycle. Let a[m] and b[m] be head A's and
+head B's samples at position m, and let ``ALIGN`` (0 to 15) be the head B
+delay. With fA[k] and fB[k] the equalizer taps (16-bit signed, k = 0 to
+TAPS-1):
+
+* sA = sum over k of fA[k] * a[n-k]
+* sB = sum over k of fB[k] * b[n-k-ALIGN]
+* yA = sA >>> 8, yB = sB >>> 8, y = yA + yB
+
+``>>>`` is an arithmetic shift right (a floor). All the samples that these
+sums use lie in words w-6 to w for every ``TAPS`` up to 12 and every
+``ALIGN``.
+
+Error, target and expected responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+x[m] is +1 for a validated bit 1 and -1 for a bit 0. The target g[j] and the
+expected responses rA[j] and rB[j] have five 16-bit signed taps each, j = 0
+to 4. sat16 clamps to -32768..32767.
+
+* d = sum over j of g[j] * x[n-j]
+* e = sat16(d - y)
+* dA = sum over j of rA[j] * x[n-j], vA = sat16(yA - dA)
+* dB = sum over j of rB[j] * x[n-j], vB = sat16(yB - dB)
+
+vA and vB are the per-head noise samples. Each head's expected response
+follows that head's own partial output, so a head that the joint equalizer
+leaves at zero output gives noise, not data, to the predictor.
+
+LMS update
+~~~~~~~~~~
+
+For an updating position, with step shifts from ``STEP``:
+
+* fA[k] += (e * a[n-k]) >>> MU_EQ and fB[k] += (e * b[n-k-ALIGN]) >>> MU_EQ
+* g[j] -= (e >>> MU_T) * x[n-j], for every j except ``MAIN_TAP``
+* rA[j] += (vA >>> MU_R) * x[n-j] and rB[j] += (vB >>> MU_R) * x[n-j]
+
+Every sum is clamped with sat16. The main target tap is held so that the
+equalizer and the target cannot adapt together toward zero.
+
+The taps that a position uses are those registered at the stage where it
+reads them. Stage 4 reads fA and fB, so they hold the updates of all
+positions taken at least 8 cycles earlier. Stage 8 reads g, rA and rB, so
+they hold those of positions taken at least 4 cycles earlier. Every update
+is added to the current taps at stage 11, so none is lost.
+
+.. list-table:: Tap reset values
+   :header-rows: 1
+
+   * - Taps
+     - Reset value
+   * - fA
+     - 0x1000 at k = 2, 0 elsewhere
+   * - fB
+     - 0
+   * - g
+     - 0x0100, 0x0200, 0x0100, 0, 0 (j = 0 to 4)
+   * - rA, rB
+     - 0x0080, 0x0100, 0x0080, 0, 0
+
+Equalizer coefficient writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exported coefficient list is fA[0..TAPS-1], fB[0..TAPS-1], g[0..4], in
+that order, 2 x TAPS + 5 entries. Word k of the list holds entries 4k to
+4k+3, entry 4k in bits 15:0, with zeros past the end. There are
+ceil((2 x TAPS + 5) / 4) words (7 for ``TAPS`` = 10).
+
+After each equalizer update one word is written on eqw, one cycle after the
+taps change (stage 12 of the updating position): eqw_valid is high for one
+cycle, eqw_addr is the word number and eqw_data holds the word as the taps
+stand after that update. The word number starts at 0 after reset and
+advances by one for each update, wrapping after the last word.
+
+Pairing bits with words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector sends a sector's bits after a sector-start transfer that
+carries the sector's 8-bit wrapping number. Every later bits transfer
+carries the bits of two words, positions counting from 0 at the sector
+start. The link receiver splits each bits transfer into two bit-buffer
+entries, each holding one word's four bits with its sector number and
+12-bit position. The bit buffer holds 32 entries. When it is full the link
+queue stops, and vb_ready falls once the queue is full.
+
+On the word side, a sector is the run of words whose smp_gate bit is set.
+A sector starts at a word with the gate bit set whose predecessor, read in
+the previous cycle from the previous address, has it clear. Positions count
+from 0 at the start word. A sector may hold up to 4,096 words.
+
+The reader holds the current sector number, or none. At a sector start it
+takes the next number (the last one plus 1, modulo 256), or, when it has
+none, it adopts the number of the bit-buffer head if that entry is at
+position 0. Otherwise the sector is not adapted.
+
+In stage 2 the reader compares the word's sector and position with the head
+entry of the bit buffer and does exactly one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head entry
+     - Action
+   * - same sector and position
+     - the bits are taken (acceptance)
+   * - earlier sector (by 1 to 127 modulo 256), or same sector and earlier
+       position
+     - the entry is dropped and counted in ``DROPPED_BITS``
+   * - reader has no sector number, entry not at position 0
+     - the entry is dropped and counted
+   * - later, or the buffer is empty
+     - nothing; it waits
+
+A word in a sector whose bits are not taken in its cycle is skipped and
+counted in ``SKIPPED_WORDS``. Since one head entry is handled per cycle, a
+run of stale entries costs one word each.
+
+A position updates the equalizer, target and response taps when all of these
+hold: adaptation is enabled (``CONTROL`` bit 0), its word and the previous
+word belong to the same sector and both had their bits taken, and all seven
+window words are valid. It updates the predictor when predictor updates are
+enabled (``CONTROL`` bit 1), it updates the taps, and the three previous
+positions (words w-1, w-2, w-3) updated the taps in the three previous
+cycles. A word stored with smp_valid low therefore makes no update and
+blocks the updates that would read it.
+
+Offset, alignment and step-size changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``ALIGN``, ``STEP`` or ``STEP2`` is held pending and applies from
+the next sector start that the reader finds; each position carries the
+values it started with through the pipeline.
+
+A write of ``OFFSET`` applies at once. The reader moves to the new distance,
+drops its sector and its sector number, marks the window invalid, and
+resumes at the next sector start found between two words that it reads in
+consecutive cycles.
+
+Noise predictor
+~~~~~~~~~~~~~~~
+
+The context of position n is the six validated bits n-5 to n, bit n-5 in
+context bit 0. Each of the 64 contexts holds 224 bits of state as 14 16-bit
+words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0 to 2
+     - 47:0
+     - pAA[1..3], head A from its own noise at lags 4, 8, 12
+   * - 3 to 5
+     - 95:48
+     - pAB[1..3], head A from head B's noise
+   * - 6 to 8
+     - 143:96
+     - pBB[1..3], head B from its own noise
+   * - 9 to 11
+     - 191:144
+     - pBA[1..3], head B from head A's noise
+   * - 12
+     - 207:192
+     - PA, head A noise power (unsigned)
+   * - 13
+     - 223:208
+     - PB, head B noise power (unsigned)
+
+The state is kept in four 64 x 64 1R1W regfiles, regfile k holding bits
+56k+55 to 56k of each context at the context's address (bits 63:56 are
+written as zero).
+
+With vA(i) and vB(i) the noise samples of the position i words earlier:
+
+* pred_A = sat16((sum over i = 1..3 of pAA[i] * vA(i) + pAB[i] * vB(i)) >>> 12)
+* epsA = sat16(vA - pred_A)
+* pAA[i] += (epsA * vA(i)) >>> (12 + MU_P), pAB[i] += (epsA * vB(i)) >>> (12 + MU_P)
+* sqA = min((epsA * epsA) >>> 8, 0xFFFF)
+* PA += (sqA - PA) >>> MU_W, computed in 18-bit signed and stored unsigned
+
+Head B is the same with A and B exchanged. Tap sums are clamped with sat16.
+
+The state is read at stage 5 and a copy is registered at stage 7. Every
+write-back from the edge at which the regfile samples the read address
+onward reaches that copy:
+
+* The two write-backs that land at the read edge and in the next cycle are
+  held in a two-entry write-back history. The copy is loaded from the newest
+  matching entry ahead of the regfile data.
+* In stages 7 to 11, a stage whose context equals the write-back's takes the
+  write-back value.
+* In stage 12 the accumulate uses the write-back of the position one cycle
+  ahead when its context matches (a one-cycle forward).
+
+The design never relies on the regfile's result for a read and write of one
+address in one cycle. Every context compare is computed a cycle early and
+kept in one flip-flop per 56-bit slice.
+
+So a position's prediction (stage 8) uses the state with the updates of all
+positions of its context taken at least 6 cycles earlier, and its
+accumulate uses all earlier updates.
+
+After each clk_smp reset a sweep writes every context in 64 cycles with zero
+taps and both noise powers at ``INIT_POWER``, and the reader starts after it.
+
+Coefficient export
+~~~~~~~~~~~~~~~~~~
+
+A context becomes dirty when it is written back. When export is enabled
+(``CONTROL`` bit 2) and the 224-bit export register is free, a write-back
+is captured into it and the context is clean. When the adaptation pipeline
+holds no position and the export register is free, a dirty context (the
+lowest number) is read through the read port, captured and made clean.
+
+A captured context leaves as four beats on pc, beat b carrying state bits
+56b+55 to 56b, in order 0 to 3, with pc_ctx the context number. Each pc word
+has a header in pc_data[63:56]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 63:62
+     - kind: 0 coefficient beat, 1 register read answer
+   * - 61:58
+     - zero
+   * - 57:56
+     - beat number (0 for a read answer)
+   * - 55:0
+     - payload
+
+A read answer carries the register address in bits 23:16 and its value in
+bits 15:0, with pc_ctx zero. The transmit queue holds 8 entries. Exports use
+at most 7, so a read answer always has room and is never held behind
+exports that wait for pc_ready. A beat and a read answer leave in the order
+in which they entered the queue.
+
+With pc_ready held high and the pipeline busy, the export register is free
+again 6 clk_smp cycles after a capture at most, so a context is exported at
+the first of its write-backs that finds the register free. Once the
+pipeline is idle every dirty context leaves within 64 x 8 clk_smp cycles.
+
+Link and configuration
+----------------------
+
+Both directions use an asynchronous queue with Gray-coded pointers:
+10-bit entries (vb_data and vb_type) from clk_dec to clk_smp, and 70-bit
+entries (pc_ctx and pc_data) from clk_smp to clk_dec.
+
+.. list-table:: vb_type
+   :header-rows: 1
+
+   * - Value
+     - Transfer
+   * - 0
+     - bits of two words: vb_data[3:0] for the earlier word, bit i for
+       position 4w+i, vb_data[7:4] for the next word
+   * - 1
+     - sector start: vb_data is the sector number; the next bits transfer
+       holds positions 0 and 1
+   * - 2
+     - packet header: vb_data is the command
+   * - 3
+     - packet byte
+
+A configuration packet is a header and its bytes, in clk_smp:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Packet
+   * - 0x01
+     - write: header, register address, value bits 7:0, value bits 15:8
+   * - 0x02
+     - read: header, register address; the answer goes out on pc
+   * - other
+     - ignored, with its bytes
+
+A register changes only when the last byte of its write packet has arrived.
+A header that arrives before a packet is complete drops that packet and
+starts a new one. Packet bytes with no packet open are dropped. After a
+reset of either domain the decoder drops bytes until it sees a header.
+Writes to read-only or unlisted addresses are ignored, and reads of unlisted
+addresses answer 0.
+
+A configuration write takes effect in the clk_smp cycle after its last byte
+leaves the queue, in order with the bits around it. Writes of ``CONTROL``
+take effect at once, and so does ``OFFSET`` as described above.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - read
+     - 0x7A00 + TAPS
+     -
+   * - 0x01
+     - CONTROL
+     - read/write
+     - 0x0007
+     - bit 0 adapt taps, bit 1 adapt predictor, bit 2 export
+   * - 0x02
+     - OFFSET
+     - read/write
+     - 401
+     - bits 9:0 read distance in words; bit 0 reads as 1
+   * - 0x03
+     - ALIGN
+     - read/write
+     - 0
+     - bits 3:0 head B delay in samples
+   * - 0x04
+     - STEP
+     - read/write
+     - 0x888A
+     - MU_EQ 3:0, MU_T 7:4, MU_R 11:8, MU_P 15:12
+   * - 0x05
+     - STEP2
+     - read/write
+     - 0x0016
+     - MU_W 3:0, MAIN_TAP 6:4 (0 to 4)
+   * - 0x06
+     - INIT_POWER
+     - read/write
+     - 0x0100
+     - noise power written by the sweep
+   * - 0x08
+     - UPDATES
+     - read
+     - 0
+     - tap updates, wrapping
+   * - 0x09
+     - DROPPED_BITS
+     - read
+     - 0
+     - bit-buffer entries dropped, wrapping
+   * - 0x0A
+     - SKIPPED_WORDS
+     - read
+     - 0
+     - words in a sector without their bits, wrapping
+   * - 0x0B
+     - PARITY_ERRORS
+     - read
+     - 0
+     - wrapping
+   * - 0x0C
+     - EXPORTS
+     - read
+     - 0
+     - contexts captured for export, wrapping
+   * - 0x0D
+     - PREDICTOR_UPDATES
+     - read
+     - 0
+     - wrapping
+
+``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, pending or
+not. ``OFFSET`` bit 0 is held at 1, so the distance is odd, 1 to 1,023.
+
+Test and clocking
+-----------------
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Each fast domain has an on-chip clock controller, u_occ_smp and u_occ_dec,
+beside its clock pin. It holds an ICG that gates the fast clock and, behind
+it, a stateless multiplexer selected by test_mode AND scan_en that passes
+scan_clk while shifting. Its own flip-flops run on the ungated fast clock
+and are not in a scan chain. The ICG's test enable is tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Domain clock
+   * - func
+     - 0
+     - 0
+     - the fast clock, free running
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - the programmed number of fast-clock pulses
+
+In capture, the controller samples scan_en through a two-stage synchronizer.
+Five fast cycles after the synchronizer shows scan_en low it opens the ICG
+for exactly test_smp_pulses (or test_dec_pulses) cycles: 0, 1 or 2. The
+value 3 is reserved and gives no pulse. The ICG stays closed until scan_en
+has been high again. The tester must keep scan_clk low while scan_en
+changes and must not raise scan_en before 12 fast cycles after its fall.
+The wait gives scan_en's buffer tree four fast cycles to settle at every
+flip-flop before the first pulse.
+
+Clock gating
+~~~~~~~~~~~~
+
+Root clock gates stop the datapath branches (window, equalizer, error, LMS,
+predictor) while the reader takes nothing and the pipeline is empty. The
+history writer, pointers, configuration, export and link stay on the
+ungated branch. Root and inferred clock gates have their test enable on
+scan_en.
+
+Scan
+~~~~
+
+There is full scan in 16 chains. Each chain lies within one domain, and the
+chain lengths within a domain differ by at most 5%. The chains are shared
+out by flip-flop count, most to clk_smp and at least one to clk_dec. They
+invert through the scan flip-flop's QN output. The controllers' own
+flip-flops and the reset synchronizers are not in any chain, and no chain
+ends on a synchronizer's first stage. scan_out is gated with scan_en.
+
+Floorplan, power and clock trees
+--------------------------------
+
+The block is a 2:1 rectangle, twice as tall as it is wide, at 54%
+utilization. Utilization is the cell area after the scan swap, taps
+included and before repair buffers, plus the macro area, over the core area.
+It is measured on the floorplan database and must lie within half a point
+of 54%.
+
+Data flows west to east. The four history SRAMs form a column near the west
+edge, mirrored so that their pins face east into a channel that holds the
+bank logic. The west pins route over them on M5 to M7. The window, aligner
+and multipliers take the west half of the middle, with the tap registers
+beside the multipliers they feed. The error, target and predictor datapath
+take the east half. The four predictor regfiles form a column near the east
+edge with their pins facing west, and the link and export logic sit beside
+the east pins. Test pins are on the south edge.
+
+Signals route on M1 to M7. The power grid has followpins on M1 and M2,
+straps on M5 and M6 that cross the macros' M4 supply pins, and a mesh on M8
+and M9 with the block's supply pins on M9. Static IR drop must stay within
+3% per rail with 2.0 mW per 256 x 64 SRAM and 1.5 mW per 64 x 64 regfile.
+
+Each fast clock's tree, from its pin through the controller and the root
+gates to every flip-flop and macro clock pin, must stay within 350 ps of
+insertion delay and 80 ps of skew in every mode. Every cell on a clock path
+is SLVT, and SLVT cells are at most 32% of all cells. The SRAM clock pins
+hang on the register tree.
+
+.. list-table:: clk_smp insertion budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - pin to controller
+     - 15 ps
+   * - controller multiplexer and gate
+     - 65 ps
+   * - root gate
+     - 35 ps
+   * - trunk to the tree's centre, about 50 um
+     - 35 ps
+   * - tree to about 8,000 sinks and eight macros
+     - 150 ps
+   * - margin
+     - 50 ps
+
+The macro views are typical only. Sign-off derates them by 10%, and every
+figure that rests on them is an estimate.
