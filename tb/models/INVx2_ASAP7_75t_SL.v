@@ -1,0 +1,10 @@
+// INVx2_ASAP7_75t_SL behavioural model
+
+module INVx2_ASAP7_75t_SL (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule
