@@ -1,0 +1,96 @@
+{
+  "top": "tae",
+  "files": [
+    "rtl/tae_sync.sv",
+    "rtl/tae_reset_sync.sv",
+    "rtl/tae_reset_ctrl.sv",
+    "rtl/tae_occ.sv",
+    "rtl/tae_clock_gate.sv",
+    "rtl/tae_sram_256x64.sv",
+    "rtl/tae_sram_64x64.sv",
+    "rtl/tae_history.sv",
+    "rtl/tae_link_rx.sv",
+    "rtl/tae_link_tx.sv",
+    "rtl/tae_config.sv",
+    "rtl/tae_window.sv",
+    "rtl/tae_equalizer.sv",
+    "rtl/tae_error.sv",
+    "rtl/tae_lms.sv",
+    "rtl/tae_predictor.sv",
+    "rtl/tae_export.sv",
+    "rtl/tae.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_smp",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "clk_dec",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_dec_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tae_tb",
+    "files": [
+      "model/tae_model_pkg.sv",
+      "tb/tae_tb_pkg.sv",
+      "tb/tae_tb_clocks.sv",
+      "tb/tae_tb_front_end.sv",
+      "tb/tae_tb_detector.sv",
+      "tb/tae_tb_config.sv",
+      "tb/tae_tb_pc_receiver.sv",
+      "tb/tae_tb_eqw_monitor.sv",
+      "tb/tae_tb_port_checks.sv",
+      "tb/tae_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=reset_smp +seed=2",
+      "+test=reset_dec +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2",
+      "+test=gaps +seed=5",
+      "+test=pairing +seed=6",
+      "+test=forward +seed=7",
+      "+test=forward +regfile_rdw_x +seed=8",
+      "+test=occ +seed=9",
+      "+test=config +seed=10",
+      "+test=latency +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tae_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
