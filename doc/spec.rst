@@ -66,13 +66,14 @@ A reset of one domain alone has these effects:
        taps, the configuration registers and the status counters. No sample is
        stored while the domain is in reset. After release the predictor sweep
        writes all 64 contexts (see `Noise predictor`_) and the reader starts
-       once the sweep is done and ``OFFSET`` words have been stored.
+       as `History buffer`_ gives.
    * - rst_dec_n
      - vb_ready and pc_valid fall on the next clk_dec edges. Both link queues
        are emptied, the bit buffer is cleared, a partly received configuration
        packet is dropped, and a context export in progress is abandoned and its
-       context marked dirty again. Taps, predictor contents and configuration
-       registers keep their values.
+       context marked dirty again. Taps, predictor contents, configuration
+       registers and status counters keep their values, and positions already
+       accepted complete their updates.
 
 After a reset of either domain the reader has no sector number, so words and
 bits are dropped until the next sector start (see `Pairing bits with
@@ -92,9 +93,18 @@ the length covers is as follows (n is the reset's two-stage synchronizer):
    acknowledged step 2 (2 clk_smp cycles), so that no transfer is accepted
    for logic that is in reset.
 
-Steps 1 to 4 take at most 5 clk_smp and 5 clk_dec cycles, which is under
-12 clk_smp cycles (11.3 ns), so 32 cycles leave more than half the length as
-margin. After both resets are released vb_ready rises within 8 clk_dec cycles
+After rst_dec_n falls, a vb or pc handshake can still complete on the next
+three clk_dec edges, and vb_ready and pc_valid are low from the fourth edge
+until the reset has ended. After rst_smp_n falls, handshakes can complete
+for up to 3 clk_smp cycles plus 3 clk_dec edges, and the clk_smp registers
+are reset at most 13 clk_smp cycles after the fall. Until then samples are
+still stored and eqw writes can still occur. Transfers taken in these
+windows are lost with the queues.
+
+Steps 1 to 4 clear the pointers of both ends within 10 ns of the reset's
+fall, or 14 ns when a reset is asserted again within 10 ns of its release.
+The minimum lengths (30.1 ns for rst_smp_n, 40 ns for rst_dec_n) leave more
+than half as margin. After both resets are released vb_ready rises within 8 clk_dec cycles
 when the queue has room.
 
 Ports
@@ -186,8 +196,8 @@ Sample k of head A is ``smp_data[12k+5:12k]`` and sample k of head B is
 ``smp_data[12k+11:12k+6]``, for k = 0 to 3, each a two's-complement value.
 Sample k is the earlier in time for the smaller k.
 
-Both handshakes on the east edge follow the usual valid/ready rule. vb_valid
-and vb_data must hold until taken. pc_valid and pc_data/pc_ctx hold until
+Both handshakes on the east edge follow the usual valid/ready rule. vb_valid,
+vb_type and vb_data must hold until taken. pc_valid and pc_data/pc_ctx hold until
 taken. vb_ready and pc_valid are driven by clk_dec flip-flops, so they change
 only on clk_dec edges, also when a reset is applied.
 
@@ -227,12 +237,20 @@ Address bit 0 selects the bank (bank 0 even words, bank 1 odd words), bit 9
 selects the lower or upper SRAM of the bank, and bits 8:1 are the SRAM
 address.
 
+smp_data, smp_valid and smp_gate are registered at the pins, so the word on
+the pins in clk_smp cycle p is written in cycle p+1. Words are counted from
+0, the first word stored after a clk_smp reset. That word is the one on the
+pins two or three cycles after rst_smp_n rises (the synchronizer's
+uncertainty), so a front end keeps smp_gate low for at least 8 cycles after
+the release.
+
 The reader reads on every cycle exactly ``OFFSET`` words behind the writer,
-at write pointer minus ``OFFSET``. The lowest bit of ``OFFSET`` is held at 1,
+at write pointer minus ``OFFSET``. In the cycle that writes word i, the
+reader presents the address of word i - ``OFFSET`` once i is at least
+``OFFSET`` and at least 64 (the sweep's length). The lowest bit of ``OFFSET`` is held at 1,
 so the read and the write of a cycle are always in opposite banks, and no
-SRAM ever gets a read and a write in the same cycle. After a clk_smp reset
-the reader starts once the sweep is done and more than ``OFFSET`` words have
-been written, because the SRAMs are not cleared. A word whose parity does not
+SRAM ever gets a read and a write in the same cycle. The reader never reads a word that has not been written since the reset,
+because the SRAMs are not cleared. A word whose parity does not
 match is treated as invalid and counted in ``PARITY_ERRORS``.
 
 A word is valid when its smp_valid bit is set and its parity matches.
@@ -368,11 +386,14 @@ that order, 2 x TAPS + 5 entries. Word k of the list holds entries 4k to
 4k+3, entry 4k in bits 15:0, with zeros past the end. There are
 ceil((2 x TAPS + 5) / 4) words (7 for ``TAPS`` = 10).
 
-After each equalizer update one word is written on eqw, one cycle after the
-taps change (stage 12 of the updating position): eqw_valid is high for one
-cycle, eqw_addr is the word number and eqw_data holds the word as the taps
+After each equalizer update one word is written on eqw. The eqw port
+registers are loaded from the tap registers at the end of stage 12, so
+eqw_valid is high for one cycle while the updating position would be in
+stage 13, eqw_addr is the word number and eqw_data holds the word as the taps
 stand after that update. The word number starts at 0 after reset and
-advances by one for each update, wrapping after the last word.
+advances by one for each update, wrapping after the last word. While
+eqw_valid is low, eqw_addr and eqw_data hold the last write (zero after
+reset).
 
 Pairing bits with words
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,45 +401,91 @@ Pairing bits with words
 The detector sends a sector's bits after a sector-start transfer that
 carries the sector's 8-bit wrapping number. Every later bits transfer
 carries the bits of two words, positions counting from 0 at the sector
-start. The link receiver splits each bits transfer into two bit-buffer
-entries, each holding one word's four bits with its sector number and
-12-bit position. The bit buffer holds 32 entries. When it is full the link
-queue stops, and vb_ready falls once the queue is full.
+start. After a reset of either domain, bits transfers before the first sector-start
+transfer are dropped without being counted. The link receiver splits each
+bits transfer into two bit-buffer entries, each holding one word's four bits with its sector number and
+12-bit position. The bit buffer holds 32 entries. A bits transfer enters only when two
+entries are free, and every later transfer waits behind it in order, so the
+link queue (8 entries) fills and vb_ready falls. The detector must not rely
+on that depth. Entries cleared by a reset are not counted as dropped.
 
 On the word side, a sector is the run of words whose smp_gate bit is set.
 A sector starts at a word with the gate bit set whose predecessor, read in
 the previous cycle from the previous address, has it clear. Positions count
-from 0 at the start word. A sector may hold up to 4,096 words.
+from 0 at the start word. Positions are 12 bits wide and wrap after 4,095,
+so sectors longer than 4,096 words are not supported.
+
+The reader is in a sector from a sector start that it has seen until a word
+with the gate bit clear. After a clk_smp reset or an ``OFFSET`` write it is
+between sectors until it sees the next start, and words with the gate bit set that
+it reads before then belong to no sector.
 
 The reader holds the current sector number, or none. At a sector start it
-takes the next number (the last one plus 1, modulo 256), or, when it has
-none, it adopts the number of the bit-buffer head if that entry is at
-position 0. Otherwise the sector is not adapted.
+takes the last number plus 1 (modulo 256) when it has one. With none, it
+adopts the number of the head entry when that entry is at position 0, and
+takes its bits. Otherwise the sector is not adapted. Between sectors the
+reader keeps its number and counts as past every position of that sector.
 
-In stage 2 the reader compares the word's sector and position with the head
-entry of the bit buffer and does exactly one of these:
+In stage 2 the reader compares the word's sector and position with the two
+oldest entries of the bit buffer. When the oldest is to be dropped by the
+table below, it is dropped and the second is then handled by the same table
+in the same cycle, so up to two entries leave per cycle. Otherwise the
+oldest alone is handled. For each entry handled the reader does exactly one
+of these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Head entry
+   * - Reader
+     - Head entry
      - Action
-   * - same sector and position
+   * - has a number, in a sector
+     - same number and position
      - the bits are taken (acceptance)
-   * - earlier sector (by 1 to 127 modulo 256), or same sector and earlier
+   * - has a number
+     - earlier number (by 1 to 127 modulo 256), or same number and earlier
        position
      - the entry is dropped and counted in ``DROPPED_BITS``
-   * - reader has no sector number, entry not at position 0
+   * - has no number, at a sector start
+     - position 0
+     - the bits are taken and the entry's number adopted
+   * - has no number, between sectors, or in a sector that it entered with
+       a number that a clk_dec reset then cleared
+     - position 0
+     - nothing; it waits
+   * - has no number, any other case
+     - any
      - the entry is dropped and counted
-   * - later, or the buffer is empty
+   * - has a number
+     - any other entry, or the buffer is empty
      - nothing; it waits
 
-A word in a sector whose bits are not taken in its cycle is skipped and
-counted in ``SKIPPED_WORDS``. Since one head entry is handled per cycle, a
-run of stale entries costs one word each.
+So without a number, only a sector-start transfer that reaches the head
+while the reader is between sectors, or in a sector that was under way when
+a clk_dec reset cleared the number, can start adaptation, and every other
+entry is dropped. After a clk_dec reset the receiver drops bits up to the
+next sector-start transfer, so the entry that waits there belongs to a later
+sector. This keeps the bits of a sector whose start the reader
+never saw (after a reset or an ``OFFSET`` write) from being paired with the
+next sector. The bits of a sector that reach the block only after the
+reader has left that sector are dropped, except that after a reset or an
+``OFFSET`` write such a late sector-start transfer would be taken for the
+next sector. A detector that sends bits ahead of the reader, as ``OFFSET``
+is set for, never causes that.
 
-A position updates the equalizer, target and response taps when all of these
-hold: adaptation is enabled (``CONTROL`` bit 0), its word and the previous
+A word in a sector whose bits are not taken in its cycle is skipped and
+counted in ``SKIPPED_WORDS``, also in a sector that is not adapted. Since
+stale entries leave two per cycle, the reader catches up one entry per
+cycle after late bits, as fast as the link delivers them. Words
+read before the first start after a reset or an ``OFFSET`` write are not
+in a sector and are not counted. The gate bit decides sectors whatever
+smp_valid and parity say. A sector with an odd number of
+words leaves one entry past its end, which is dropped and counted once the
+reader has left that sector.
+
+``CONTROL`` is sampled when a position is accepted, so a position in flight
+finishes with the enables that it started with. A position updates the
+equalizer, target and response taps when all of these hold: adaptation is enabled (``CONTROL`` bit 0), its word and the previous
 word belong to the same sector and both had their bits taken, and all seven
 window words are valid. It updates the predictor when predictor updates are
 enabled (``CONTROL`` bit 1), it updates the taps, and the three previous
@@ -436,7 +503,10 @@ values it started with through the pipeline.
 A write of ``OFFSET`` applies at once. The reader moves to the new distance,
 drops its sector and its sector number, marks the window invalid, and
 resumes at the next sector start found between two words that it reads in
-consecutive cycles.
+consecutive cycles. Words already read at the old distance reach stage 2 as
+invalid words outside any sector. Writing the current value behaves the
+same way. Pending ``ALIGN``, ``STEP`` and ``STEP2`` values apply at every
+sector start that the reader finds, adapted or not, from the start word on.
 
 Noise predictor
 ~~~~~~~~~~~~~~~
@@ -480,7 +550,9 @@ With vA(i) and vB(i) the noise samples of the position i words earlier:
 * epsA = sat16(vA - pred_A)
 * pAA[i] += (epsA * vA(i)) >>> (12 + MU_P), pAB[i] += (epsA * vB(i)) >>> (12 + MU_P)
 * sqA = min((epsA * epsA) >>> 8, 0xFFFF)
-* PA += (sqA - PA) >>> MU_W, computed in 18-bit signed and stored unsigned
+* PA += (sqA - PA) >>> MU_W, computed in 18-bit signed and stored unsigned.
+  The PA on the right is the accumulate's own base at stage 12, which holds
+  every earlier update, so PA stays within 0 to 0xFFFF.
 
 Head B is the same with A and B exchanged. Tap sums are clamped with sat16.
 
@@ -505,11 +577,14 @@ positions of its context taken at least 6 cycles earlier, and its
 accumulate uses all earlier updates.
 
 After each clk_smp reset a sweep writes every context in 64 cycles with zero
-taps and both noise powers at ``INIT_POWER``, and the reader starts after it.
+taps and both noise powers at 0x0100, and the reader starts after it. The
+sweep is not a write-back: it leaves every context clean and exports
+nothing.
 
 Coefficient export
 ~~~~~~~~~~~~~~~~~~
 
+A position writes its context back only when it updates the predictor.
 A context becomes dirty when it is written back. When export is enabled
 (``CONTROL`` bit 2) and the 224-bit export register is free, a write-back
 is captured into it and the context is clean. When the adaptation pipeline
@@ -535,10 +610,15 @@ has a header in pc_data[63:56]:
      - payload
 
 A read answer carries the register address in bits 23:16 and its value in
-bits 15:0, with pc_ctx zero. The transmit queue holds 8 entries. Exports use
+bits 15:0, as the register stands in the cycle after the address byte
+leaves the queue. Bits 55:24 and pc_ctx are zero. The transmit queue holds 8 entries. Exports use
 at most 7, so a read answer always has room and is never held behind
 exports that wait for pc_ready. A beat and a read answer leave in the order
-in which they entered the queue.
+in which they entered the queue. An answer may enter between two beats of
+one context, and enters first when both are ready in one cycle. An answer
+that finds the reserved entry taken waits, and the decoder stops the link
+until it enters. While pc_valid is low, pc_data and pc_ctx hold the last
+transfer (zero after reset).
 
 With pc_ready held high and the pipeline busy, the export register is free
 again 6 clk_smp cycles after a capture at most, so a context is exported at
@@ -583,6 +663,9 @@ A configuration packet is a header and its bytes, in clk_smp:
      - ignored, with its bytes
 
 A register changes only when the last byte of its write packet has arrived.
+Bits and sector-start transfers may come between the bytes of a packet and
+leave it open. A header with an unknown command opens a packet whose bytes
+are ignored until the next header.
 A header that arrives before a packet is complete drops that packet and
 starts a new one. Packet bytes with no packet open are dropped. After a
 reset of either domain the decoder drops bytes until it sees a header.
@@ -631,11 +714,6 @@ take effect at once, and so does ``OFFSET`` as described above.
      - read/write
      - 0x0016
      - MU_W 3:0, MAIN_TAP 6:4 (0 to 4)
-   * - 0x06
-     - INIT_POWER
-     - read/write
-     - 0x0100
-     - noise power written by the sweep
    * - 0x08
      - UPDATES
      - read
@@ -668,7 +746,8 @@ take effect at once, and so does ``OFFSET`` as described above.
      - wrapping
 
 ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, pending or
-not. ``OFFSET`` bit 0 is held at 1, so the distance is odd, 1 to 1,023.
+not. Bits outside the listed fields are ignored on write and read as 0. A
+``MAIN_TAP`` of 5 to 7 holds no target tap, so all five adapt. ``OFFSET`` bit 0 is held at 1, so the distance is odd, 1 to 1,023.
 
 Test and clocking
 -----------------
@@ -708,6 +787,8 @@ for exactly test_smp_pulses (or test_dec_pulses) cycles: 0, 1 or 2. The
 value 3 is reserved and gives no pulse. The ICG stays closed until scan_en
 has been high again. The tester must keep scan_clk low while scan_en
 changes and must not raise scan_en before 12 fast cycles after its fall.
+Both resets are held high in shift and capture. Program one domain at a
+time; pulses of two programmed domains are not ordered.
 The wait gives scan_en's buffer tree four fast cycles to settle at every
 flip-flop before the first pulse.
 

@@ -1,0 +1,207 @@
+Rancocas-TAE design review
+==========================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it step by
+step, recomputed its budgets and reported the faults that they could show.
+Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the testbench run, flow run or
+project script that covers it. Nothing has run yet, so every entry in the
+last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR1
+     - Positions q-8 and q share a context and none between them does. q-8
+       writes back on the edge that captures q's read address, so q's copy
+       misses that update and q's write-back drops it (about 1 position in 70
+       with random bits).
+     - high
+     - Every write-back from the read-address edge on reaches the copy. The
+       two that land before the copy exists are held in a two-entry
+       write-back history and taken newest first, ahead of the regfile data.
+       Stages 7 to 11 take matching write-backs, and the accumulate takes a
+       one-cycle forward. Compares are registered a cycle early, and the
+       regfile's result for a read and write of one address is never used.
+     - +test=forward and +test=forward +regfile_rdw_x, planned
+   * - DR2
+     - With an offset of 401, one cycle of smp_valid low let the reader drain
+       a word alone, and the write of word 1001 then met the read of word 601
+       in bank 1. From then on every read collided with a write.
+     - high
+     - The history is written on every cycle out of reset, addressed by
+       cycle, with smp_valid kept in the word. The reader reads exactly
+       ``OFFSET`` words behind, ``OFFSET`` bit 0 is held at 1, and after a
+       reset the reader waits for the sweep and ``OFFSET`` stored words.
+     - +test=gaps, planned
+   * - DR3
+     - A word with late bits (a 64-cycle pause of vb_valid or a long packet)
+       was skipped, its bits were taken with the next word, and every later
+       word got its predecessor's bits. A reset of either domain alone or an
+       offset write mid-sector did the same.
+     - high
+     - Bits carry their position in the sector and are paired with words by
+       position, counted from the sector start on both sides (with sector
+       numbers, R2). Stale entries are dropped and counted, and after either
+       reset words and bits are dropped until the next sector start. Offset
+       writes are handled as in R3.
+     - +test=pairing, +test=reset_smp and +test=reset_dec, planned
+   * - DR4
+     - In the sustained workload the predictor's read port is busy on every
+       cycle, so an export that reads through it sends nothing for a whole
+       multi-sector read.
+     - high
+     - A write-back is captured when the export register is free, and a
+       dirty context is read only while the pipeline is empty. Exports use at
+       most 7 of the 8 transmit-queue entries. With pc_ready high the
+       register is free within 6 cycles of a capture, and an idle pipeline
+       sends every dirty context within 64 x 8 cycles.
+     - +test=workload, which counts exports, checks each against the model
+       and checks each context's last export after an idle flush, planned
+   * - DR5
+     - A glitch-free multiplexer with enable flip-flops keeps its power-up
+       select when scan_clk is stopped, so a functional domain may never
+       clock, and it can block capture pulses and the return to shift. In
+       shift timing clk_smp also reached every register.
+     - high
+     - Each controller has a stateless multiplexer selected by test_mode AND
+       scan_en, behind an ICG whose test enable is tied low. The tester keeps
+       scan_clk low while scan_en changes, and the ICG stays closed from
+       scan_en's fall to the first pulse and after the last.
+     - +test=occ, the zero-delay netlist simulation of pulse counts (project
+       script) and shift-mode timing at sign-off, planned
+   * - DR6
+     - rst_dec_n fell between clk_dec edges during a four-byte write packet.
+       vb_ready was still high at the next edge, so one byte was taken and
+       lost, and after release the decoder wrote the register named by a
+       data byte.
+     - high
+     - Packet headers have their own vb_type, the decoder drops bytes until a
+       header after any reset, and a register changes only on a whole
+       packet. vb_ready and pc_valid close on clk_dec edges before the logic
+       behind them is reset (R5).
+     - +test=reset_dec and +test=resets, planned
+   * - DR7
+     - At power-up the first update of each context read regfile contents
+       that nothing had written, so taps, noise powers and exports were
+       unknown. After a clk_smp reset alone, contexts kept taps adapted to
+       the old equalizer.
+     - high
+     - After each clk_smp reset a sweep writes all 64 contexts in 64 cycles,
+       with zero taps and both noise powers at ``INIT_POWER``, and the reader
+       starts after it.
+     - +test=reset_smp and the four-state reset simulation through the first
+       sector (project script), planned
+   * - DR8
+     - The 16-cycle adaptation bound was counted from the take out of the bit
+       buffer and left out the previous word's bits in a context. The
+       predictor sat at the bound with no stage to spare, and at 18 cycles or
+       more from the vb handshake.
+     - medium
+     - Acceptance is the take at stage 2, when the word is registered into
+       the window. The taps change 9 cycles after acceptance (10 after the
+       earliest context bit) and the predictor state 10 (11). Bits that
+       arrive just in time change the equalizer taps within 17 clk_smp cycles
+       of their handshake, and the eqw write follows one cycle later.
+     - +test=latency, which prints ``FIGURE vb_to_eqw_cycles``, planned
+   * - DR9
+     - With the clock controller toward the die's centre, the feed of about
+       100 um, the multiplexer, the controller's gate and a root gate came to
+       about 225 ps in LVT at SS. The tree to 8,000 sinks and eight macros
+       added about 150 ps, which makes 375 ps against the 350 ps limit.
+     - high
+     - The tall outline puts the west pin about 50 um from the tree's centre.
+       The controller and the root gates sit at the pin, every clock-path
+       cell is SLVT, and the specification gives a per-segment budget at SS
+       with 50 ps of margin.
+     - Clock-tree trial on the first placed netlist, measured per mode at SS
+       by the project's insertion and skew script, planned run in runs/
+   * - DR10
+     - A core sized at 54% from the first synthesis (plain flip-flops, no
+       taps) measures 57 to 60% once 8,000 flip-flops are swapped to scan
+       flip-flops (0.073 um2 more each) and the taps are in, and the
+       floorplan check fails.
+     - medium
+     - Utilization is defined on the floorplan database after the scan swap
+       with taps and before repair buffers, within half a point of 54%, and
+       the core is sized from that netlist.
+     - The project's utilization script on the first placed trial, recorded
+       beside the synthesized area over 0.54, planned run in runs/
+   * - DR11
+     - ``cells = 100000`` in the sign-off limits is twice the planned 50,000,
+       and the size check allows 1.5 times that.
+     - not taken
+     - The bar is a ceiling against a runaway synthesis, set at twice the
+       estimate because synthesis settings alone move the count by half. The
+       size of about 50,000 placed instances, with ``TAPS`` set nearest it,
+       is tracked by the project's own figure in the README.
+     - Placed instance count in the README, planned
+
+Second reading
+--------------
+
+A second reading of the revised plan found five more cases. Each is fixed in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R1
+     - Per-head noise was the head's partial sum less half the ideal output.
+       With head B weak that noise held the data signal, and the predictor
+       trained on data.
+     - high
+     - Fixed. Each head has a five-tap expected response (rA, rB) adapted to
+       that head's own partial output, and its noise is the partial output
+       less the expected response.
+     - +test=workload with head B weak, in which the noise powers must stay
+       small, planned
+   * - R2
+     - Positions carried no sector identity, so late bits of a sector's last
+       transfer could block the link until a reset, or pair with the next
+       sector.
+     - high
+     - Fixed. A wrapping 8-bit sector number comes in a sector-start transfer
+       ahead of the first bits and is compared before the position. Bits of
+       a sector that the reader has left are dropped and counted.
+     - +test=pairing with late bits of a sector's last transfer and an early
+       next sector start, planned
+   * - R3
+     - An offset change paired samples with the wrong bits for a whole
+       sector.
+     - medium
+     - Fixed. ``OFFSET`` applies at once. The reader drops its sector and
+       sector number, invalidates the window and resumes at the next sector
+       start found between two words read in consecutive cycles.
+     - +test=pairing with an offset write mid-sector, planned
+   * - R4
+     - Updates after an invalid or skipped word used invalid samples and
+       wrong bits.
+     - high
+     - Fixed. Each window word has a valid flag. A tap update needs all seven
+       window words valid and the bits of the word and the previous word
+       taken in one sector. A predictor update also needs the three previous
+       positions to have updated the taps in the three previous cycles.
+     - +test=gaps, planned
+   * - R5
+     - A clk_smp reset dropped vb_ready and pc_valid asynchronously into a
+       running detector.
+     - high
+     - Fixed. vb_ready and pc_valid come from clk_dec flip-flops with
+       synchronized assertion, and clk_smp logic is reset only after the east
+       ports have closed. The handshake takes at most 5 cycles of each clock,
+       inside the minimum reset length of 32 cycles.
+     - +test=reset_smp and +test=resets, planned
