@@ -6,8 +6,10 @@ requirements and the plan. They worked concrete cases through it step by
 step, recomputed its budgets and reported the faults that they could show.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the testbench run, flow run or
-project script that covers it. Nothing has run yet, so every entry in the
-last column is planned.
+project script that covers it. A testbench run is marked as passing only
+when its last run passed. +test=gaps and +test=resets do not pass yet, and
+every run so far predates the two pairing fixes under `Testbench findings`_,
+whose cases are planned.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ last column is planned.
        Stages 7 to 11 take matching write-backs, and the accumulate takes a
        one-cycle forward. Compares are registered a cycle early, and the
        regfile's result for a read and write of one address is never used.
-     - +test=forward and +test=forward +regfile_rdw_x, planned
+     - +test=forward and +test=forward +regfile_rdw_x, passes in the testbench
    * - DR2
      - With an offset of 401, one cycle of smp_valid low let the reader drain
        a word alone, and the write of word 1001 then met the read of word 601
@@ -38,8 +40,9 @@ last column is planned.
      - high
      - The history is written on every cycle out of reset, addressed by
        cycle, with smp_valid kept in the word. The reader reads exactly
-       ``OFFSET`` words behind, ``OFFSET`` bit 0 is held at 1, and after a
-       reset the reader waits for the sweep and ``OFFSET`` stored words.
+       ``OFFSET`` words behind and ``OFFSET`` bit 0 is held at 1. After a
+       clk_smp reset the reader starts in the cycle that stores word
+       ``OFFSET`` or word 64, whichever is later.
      - +test=gaps, planned
    * - DR3
      - A word with late bits (a 64-cycle pause of vb_valid or a long packet)
@@ -50,9 +53,10 @@ last column is planned.
      - Bits carry their position in the sector and are paired with words by
        position, counted from the sector start on both sides (with sector
        numbers, R2). Stale entries are dropped and counted, and after either
-       reset words and bits are dropped until the next sector start. Offset
-       writes are handled as in R3.
-     - +test=pairing, +test=reset_smp and +test=reset_dec, planned
+       reset words and bits are dropped until a sector start with its
+       position-0 entry at the head (TB1). Offset writes are handled as in R3.
+     - +test=pairing, +test=reset_smp and +test=reset_dec, passes in the
+       testbench
    * - DR4
      - In the sustained workload the predictor's read port is busy on every
        cycle, so an export that reads through it sends nothing for a whole
@@ -64,7 +68,8 @@ last column is planned.
        register is free within 6 cycles of a capture, and an idle pipeline
        sends every dirty context within 64 x 8 cycles.
      - +test=workload, which counts exports, checks each against the model
-       and checks each context's last export after an idle flush, planned
+       and checks each context's last export after an idle flush, passes in
+       the testbench
    * - DR5
      - A glitch-free multiplexer with enable flip-flops keeps its power-up
        select when scan_clk is stopped, so a functional domain may never
@@ -75,8 +80,9 @@ last column is planned.
        scan_en, behind an ICG whose test enable is tied low. The tester keeps
        scan_clk low while scan_en changes, and the ICG stays closed from
        scan_en's fall to the first pulse and after the last.
-     - +test=occ, the zero-delay netlist simulation of pulse counts (project
-       script) and shift-mode timing at sign-off, planned
+     - +test=occ passes in the testbench. The zero-delay netlist simulation of
+       pulse counts (project script) and shift-mode timing at sign-off are
+       planned.
    * - DR6
      - rst_dec_n fell between clk_dec edges during a four-byte write packet.
        vb_ready was still high at the next edge, so one byte was taken and
@@ -87,7 +93,7 @@ last column is planned.
        header after any reset, and a register changes only on a whole
        packet. vb_ready and pc_valid close on clk_dec edges before the logic
        behind them is reset (R5).
-     - +test=reset_dec and +test=resets, planned
+     - +test=reset_dec passes in the testbench, +test=resets planned
    * - DR7
      - At power-up the first update of each context read regfile contents
        that nothing had written, so taps, noise powers and exports were
@@ -95,10 +101,11 @@ last column is planned.
        the old equalizer.
      - high
      - After each clk_smp reset a sweep writes all 64 contexts in 64 cycles,
-       with zero taps and both noise powers at ``INIT_POWER``, and the reader
-       starts after it.
-     - +test=reset_smp and the four-state reset simulation through the first
-       sector (project script), planned
+       with zero taps and both noise powers at 0x0100, and the reader starts
+       after it. The sweep is not a write-back, so it leaves every context
+       clean and exports nothing.
+     - +test=reset_smp passes in the testbench. The four-state reset simulation
+       through the first sector (project script) is planned.
    * - DR8
      - The 16-cycle adaptation bound was counted from the take out of the bit
        buffer and left out the previous word's bits in a context. The
@@ -110,7 +117,8 @@ last column is planned.
        earliest context bit) and the predictor state 10 (11). Bits that
        arrive just in time change the equalizer taps within 17 clk_smp cycles
        of their handshake, and the eqw write follows one cycle later.
-     - +test=latency, which prints ``FIGURE vb_to_eqw_cycles``, planned
+     - +test=latency, which prints ``FIGURE vb_to_eqw_cycles`` (17), passes
+       in the testbench
    * - DR9
      - With the clock controller toward the die's centre, the feed of about
        100 um, the multiplexer, the controller's gate and a root gate came to
@@ -168,7 +176,7 @@ the specification.
        that head's own partial output, and its noise is the partial output
        less the expected response.
      - +test=workload with head B weak, in which the noise powers must stay
-       small, planned
+       small, passes in the testbench
    * - R2
      - Positions carried no sector identity, so late bits of a sector's last
        transfer could block the link until a reset, or pair with the next
@@ -178,15 +186,17 @@ the specification.
        ahead of the first bits and is compared before the position. Bits of
        a sector that the reader has left are dropped and counted.
      - +test=pairing with late bits of a sector's last transfer and an early
-       next sector start, planned
+       next sector start, passes in the testbench
    * - R3
      - An offset change paired samples with the wrong bits for a whole
        sector.
      - medium
      - Fixed. ``OFFSET`` applies at once. The reader drops its sector and
        sector number, invalidates the window and resumes at the next sector
-       start found between two words read in consecutive cycles.
-     - +test=pairing with an offset write mid-sector, planned
+       start found between two words read in consecutive cycles. Words
+       already read at the old distance reach acceptance as invalid words
+       outside any sector.
+     - +test=pairing with an offset write mid-sector, passes in the testbench
    * - R4
      - Updates after an invalid or skipped word used invalid samples and
        wrong bits.
@@ -202,6 +212,53 @@ the specification.
      - high
      - Fixed. vb_ready and pc_valid come from clk_dec flip-flops with
        synchronized assertion, and clk_smp logic is reset only after the east
-       ports have closed. The handshake takes at most 5 cycles of each clock,
-       inside the minimum reset length of 32 cycles.
-     - +test=reset_smp and +test=resets, planned
+       ports have closed. The handshake clears both ends of the link within
+       10 ns of the reset's fall (14 ns when the reset is asserted again
+       within 10 ns of its release), inside the minimum lengths of 30.1 ns
+       for rst_smp_n and 40 ns for rst_dec_n.
+     - +test=reset_smp passes in the testbench, +test=resets planned
+
+Testbench findings
+------------------
+
+The testbench found two more pairing faults, in the RTL and the reference
+model alike. Each is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - TB1
+     - An ``OFFSET`` write moved the reader from a gap into the middle of a
+       sector, so it never saw that sector's start. With no sector number,
+       the reader adopted the number of that sector's position-0 entry at the
+       next start, and the next sector made 59 updates with the wrong bits.
+       Every later sector stayed one number off until a reset.
+     - high
+     - Fixed. Without a number, the reader takes only a position-0 entry
+       that is at the head at a sector start that it finds, and adopts its
+       number. A position-0 entry waits only at words with the gate clear
+       outside a sector, and in a sector whose number a clk_dec reset
+       cleared. Every other entry is dropped and counted, also in a sector
+       that is not adapted and at gated words that belong to no sector.
+       After a reset or an ``OFFSET`` write, a sector-start transfer that
+       arrives only after the reader has left its sector is still taken for
+       the next one. A detector that sends bits ahead of the reader never
+       causes that.
+     - +test=pairing with an ``OFFSET`` write in a gap before a sector,
+       planned
+   * - TB2
+     - After a late-bit pause the reader dropped one stale entry per cycle
+       while it read one word per cycle, so it never caught up and the rest
+       of the sector was lost (149 updates in a sector of 400 words).
+     - medium
+     - Fixed. The reader handles the two oldest entries per cycle. When the
+       oldest is dropped, the second is handled by the same rules in the
+       same cycle, so the reader catches up by one entry per cycle as fast as
+       the link delivers them.
+     - +test=pairing with the late-bit pause, planned

@@ -32,11 +32,9 @@ Views
    * - SDC
      - one file per mode (func, shift and capture)
 
-The Makefile builds every view from a clean checkout.
-
-**To be settled (Q19).** The make targets, the folder that receives the
-views and the list of Liberty corners are to be filled once the flow is in
-place.
+The Makefile builds every view from a clean checkout. The make targets, the
+folder that receives the views and the list of Liberty corners are *to be
+filled from runs*.
 
 Pins
 ----
@@ -169,9 +167,6 @@ budget.
    * - Worst static drop in the block, per rail
      - *to be filled from runs*
 
-**To be settled (Q19).** The chip's total drop budget, and whether the
-block's 3% is counted from ideal sources at its M9 pins, are not fixed.
-
 Resets
 ------
 
@@ -182,14 +177,12 @@ together with the other, and both clocks must run while either is asserted.
 You may reset either domain alone. The effects of each reset are given in the
 interface document.
 
-After rst_smp_n the block sweeps the predictor for 64 cycles, and the reader
-starts once ``OFFSET`` words have been stored, about 401 clk_smp cycles after
-release at the reset value. After both resets are released vb_ready rises
-within 8 clk_dec cycles. The block drops words and bits until the next
-sector start, so adaptation resumes with the next sector.
-
-**To be settled (Q17).** The required state of rst_smp_n and rst_dec_n in
-shift and capture is not fixed.
+After rst_smp_n the block sweeps the predictor for 64 cycles, and at the
+reset value of ``OFFSET`` the reader starts about 405 clk_smp cycles after
+release. The front end must keep smp_gate low for the first 8 clk_smp cycles
+after release. After both resets are released vb_ready rises within 8
+clk_dec cycles. The block drops words and bits until the next sector start,
+so adaptation resumes with the next sector.
 
 Scan and capture
 ----------------
@@ -209,16 +202,16 @@ flip-flop (QN output). scan_out is low unless scan_en is high.
    * - Chain lengths
      - *to be filled from runs*
 
-The tester must follow this sequence for an at-speed capture:
+Hold rst_smp_n and rst_dec_n high throughout shift and capture. The tester
+must follow this sequence for an at-speed capture:
 
-1. Shift with test_mode and scan_en high, and set test_smp_pulses and
-   test_dec_pulses (0, 1 or 2) while shifting.
+1. Shift with test_mode and scan_en high. While shifting, set the pulse
+   count of one domain (0, 1 or 2) and the other to 0.
 2. Keep clk_smp and clk_dec running, stop scan_clk low and lower scan_en.
 3. Wait at least 12 clk_dec cycles (15 ns).
 4. Raise scan_en with scan_clk still low, and shift out.
 
-scan_clk must stay low whenever scan_en changes. The controller's timing is
-given in the interface document, section Capture pulses.
-
-**To be settled (Q17).** Whether both domains may be given pulses in the same
-capture is not fixed.
+scan_clk must stay low whenever scan_en changes. Program one domain at a
+time, because the pulses of two programmed domains are not ordered. The
+controller's timing is given in the interface document, section Capture
+pulses.

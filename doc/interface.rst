@@ -15,9 +15,6 @@ Rancocas-TAE specification (sections Adaptation pipeline, Window and
 equalizer, Error, target and expected responses, LMS update and Noise
 predictor). Figures that depend on ``TAPS`` are given for ``TAPS`` = 10.
 
-Paragraphs that start with **To be settled** mark rules that are not fixed
-yet. Do not build a check on them until they are replaced.
-
 Clocks
 ------
 
@@ -148,20 +145,20 @@ smp_valid low makes no update, and it blocks every update whose window holds
 it (see `Update conditions`_).
 
 smp_gate marks the words of a sector. A sector is a run of words with
-smp_gate set, and it may hold up to 4,096 words. Word positions count from 0
-at the first word of the run. Two sectors must be separated by at least one
-word with smp_gate clear, because only a rising gate starts a sector.
+smp_gate set. Word positions count from 0 at the first word of the run. They
+are 12 bits wide and wrap after 4,095, so a sector must not be longer than
+4,096 words. Two sectors must be separated by at least one word with smp_gate
+clear, because only a rising gate starts a sector. The gate decides sectors
+whatever smp_valid and parity say.
 
-**To be settled (Q8).** What the block does with a run of gated words longer
-than 4,096 is not fixed.
-
-The reader presents each word's history address ``OFFSET`` cycles after the
-word was stored, and two cycles later the word meets its bits (acceptance).
-Bits that have not reached the block by then are too late, and the word is
-skipped.
-
-**To be settled (Q2).** The number of clk_smp cycles from a word at the
-smp_data pins to its acceptance, as a function of ``OFFSET``, is not fixed.
+smp_data, smp_valid and smp_gate are registered at the pins, so the word on
+the pins in clk_smp cycle p is stored in cycle p + 1. The reader presents the
+word's history address ``OFFSET`` cycles after it was stored (stage 0), and
+two cycles later the word meets its bits (acceptance). A word on the pins in
+cycle p is therefore accepted in cycle p + ``OFFSET`` + 3, and if its
+position updates the taps, the eqw write is in cycle p + ``OFFSET`` + 14.
+Bits that have not reached the block by acceptance are too late, and the
+word is skipped.
 
 Equalizer coefficient writes
 ----------------------------
@@ -222,30 +219,25 @@ eqw_addr is the word number and eqw_data holds that word as the taps stand
 after the update. The word number is 0 after a clk_smp reset and advances by
 one for each update, wrapping after the last word, so in sustained operation
 you see one write per cycle with eqw_addr running 0 to 6 and again. The port
-has no handshake.
-
-**To be settled (Q16).** The values of eqw_data and eqw_addr while eqw_valid
-is low are not fixed.
+has no handshake. While eqw_valid is low, eqw_addr and eqw_data hold the
+last write. Both are zero after a clk_smp reset.
 
 Stages count clk_smp cycles from the cycle in which the reader presents a
 word's history address (stage 0). Acceptance is at stage 2. An updating
 position changes the taps at the end of stage 11, 9 cycles after acceptance
 and 10 after the earliest bit that it uses (its context holds two bits of the
-previous word). Its eqw write is in stage 12. A bit crosses the link in at
-most 6 clk_smp cycles when the reader is waiting for it, so a bit that arrives
-just in time changes the equalizer taps within 17 clk_smp cycles of its vb
-handshake, and the eqw write follows one cycle later.
+previous word). The eqw port registers are loaded from the taps at the end of
+stage 12, so eqw_valid is high while the position would be in stage 13. A bit
+crosses the link in at most 6 clk_smp cycles when the reader is waiting for
+it, so a bit that arrives just in time changes the equalizer taps within 17
+clk_smp cycles of its vb handshake, and the eqw write follows one cycle later.
 
 Validated bits and configuration bytes
 --------------------------------------
 
 The vb port follows the usual valid/ready rule. The block takes vb_data and
 vb_type on a clk_dec edge at which vb_valid and vb_ready are both high. Once
-vb_valid is high, vb_valid and vb_data must hold until taken.
-
-**To be settled (Q15).** Whether vb_type must also hold until taken, whether
-bits and sector-start transfers may come between the bytes of an open
-configuration packet, and the depth of the receive queue are not fixed.
+vb_valid is high, vb_valid, vb_type and vb_data must hold until taken.
 
 .. list-table:: vb_type
    :header-rows: 1
@@ -276,9 +268,15 @@ words`_), so consecutive sectors must carry consecutive numbers, modulo 256.
 
 The receiver splits each bits transfer into two bit-buffer entries, each
 holding one word's four bits with its sector number and 12-bit word position.
-The bit buffer holds 32 entries. When it is full the receive queue stops, and
-vb_ready falls once the queue is full. Configuration bytes share the queue,
-so a packet behind bits waits while the bit buffer is full.
+The bit buffer holds 32 entries. A bits transfer enters it only when two
+entries are free, and every later transfer waits behind it in order, so the
+receive queue (8 entries) fills and vb_ready falls. Do not rely on that
+depth. Configuration bytes share the queue, so a packet behind bits waits
+while the bit buffer is full.
+
+After a reset of either domain, bits transfers that arrive before the first
+sector-start transfer are dropped without being counted. Entries cleared by a
+reset are not counted as dropped either.
 
 Pairing bits with words
 -----------------------
@@ -287,27 +285,31 @@ The reader finds a sector start at a word with smp_gate set whose
 predecessor, read in the previous cycle from the previous address, had it
 clear. The first word read after the reader starts, or after an ``OFFSET``
 write, therefore cannot be a sector start. The reader is in a sector from a
-start that it has seen until a word with smp_gate clear, and between sectors
-otherwise. After a reset or an ``OFFSET`` write it is between sectors until
-it sees the next start.
+start that it has seen until a word with smp_gate clear. After a clk_smp reset
+or an ``OFFSET`` write, gated words that it reads before the next start belong
+to no sector. Outside a sector, at words with smp_gate clear, the reader is
+between sectors.
 
-The reader holds the current sector number, or none. At a sector start it
-takes the last number plus 1, modulo 256, when it has one. When it has none,
-it adopts the number of the first entry that it takes. Between sectors it
-keeps its number and counts as past every position of the sector that it
-left.
+The reader holds the current sector number, or none. A reset of either domain
+or an ``OFFSET`` write clears it. At a sector start the reader takes the last
+number plus 1, modulo 256, when it has one. When it has none, it adopts the
+number of the head entry if that entry is at position 0, and takes its bits.
+Otherwise the sector is not adapted. Between sectors the reader keeps its
+number and counts as past every position of the sector that it left.
 
-At acceptance the reader compares the word's sector number, and then its
-position, with the head entry of the bit buffer, and does exactly one of
-these. Earlier means that the reader's number minus the entry's number,
-modulo 256, is 1 to 127.
+At acceptance the reader compares the word's sector number and position with
+the two oldest entries of the bit buffer. When the table below drops the
+oldest, the second is handled by the same table in the same cycle, so up to
+two entries leave per cycle. Otherwise the oldest alone is handled. Earlier
+means that the reader's number minus the entry's number, modulo 256, is 1 to
+127.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 42 30
+   :widths: 34 36 30
 
    * - Reader
-     - Head entry
+     - Entry
      - Action
    * - has a number, in a sector
      - same number and position
@@ -315,23 +317,37 @@ modulo 256, is 1 to 127.
    * - has a number
      - earlier number, or same number and earlier position
      - dropped, counted in ``DROPPED_BITS``
-   * - has no number, in a sector
-     - same position
-     - the bits are taken and the entry's number adopted
-   * - has no number, in a sector
-     - earlier position
-     - dropped, counted in ``DROPPED_BITS``
-   * - has no number, between sectors
-     - position other than 0
-     - dropped, counted in ``DROPPED_BITS``
-   * - any
+   * - has a number
      - any other entry, or the buffer is empty
      - nothing, the entry waits
+   * - has no number, at a sector start
+     - position 0
+     - the bits are taken and the entry's number adopted
+   * - has no number, between sectors, or in a sector that it entered with a
+       number that a clk_dec reset then cleared
+     - position 0
+     - nothing, the entry waits
+   * - has no number, any other case
+     - any
+     - dropped, counted in ``DROPPED_BITS``
+
+Without a number, the reader therefore starts to adapt only at a sector start
+that it finds with a position-0 entry at the head. While it reads gated words
+that belong to no sector, every entry is dropped, so the bits of a sector
+whose start it never saw (after a reset or an ``OFFSET`` write) are not paired
+with the next sector. Only a sector-start transfer that arrives after the
+reader has left that sector waits, and it is then taken for the next sector.
+A detector that sends bits ahead of the reader, as ``OFFSET`` is set for,
+never causes this. After a clk_dec reset the receiver drops bits up to the
+next sector-start transfer, so an entry that waits in a sector under way
+belongs to a later sector.
 
 A word in a sector whose bits are not taken in its cycle is skipped and
-counted in ``SKIPPED_WORDS``. Words read between sectors are not counted. The
-reader handles one head entry per cycle, so a run of stale entries in a
-sector costs one word each.
+counted in ``SKIPPED_WORDS``, also in a sector that is not adapted. Words
+read before the first start after a clk_smp reset or an ``OFFSET`` write are
+in no sector and are not counted. Because stale entries leave two per cycle,
+the reader catches up by one entry per cycle after late bits, as fast as the
+link delivers them.
 
 A sector with an odd number of words leaves one entry past its end, from
 vb_data[7:4] of its last bits transfer, whatever that holds. The entry is
@@ -352,7 +368,8 @@ response taps when all of these hold:
 
 It also updates the predictor when ``CONTROL`` bit 1 is set and the three
 previous positions (words w-1, w-2 and w-3) updated the taps in the three
-previous cycles.
+previous cycles. Each position samples ``CONTROL`` at acceptance, so a
+position in flight finishes with the enables that it started with.
 
 For example, in a sector of N words whose bits all arrive in time, where the
 six words before the sector are valid too, positions 1 to N-1 update the taps
@@ -367,10 +384,8 @@ Predictor coefficients and read answers
 The pc port follows the usual valid/ready rule. The detector takes pc_data and
 pc_ctx on a clk_dec edge at which pc_valid and pc_ready are both high.
 pc_valid, pc_data and pc_ctx hold until taken, except at a reset (see
-`Resets`_).
-
-**To be settled (Q16).** The values of pc_data and pc_ctx while pc_valid is
-low are not fixed.
+`Resets`_). While pc_valid is low, pc_data and pc_ctx hold the last word
+taken, and they are zero after a reset.
 
 Every pc word carries a header in its top byte:
 
@@ -439,31 +454,28 @@ idle, every dirty context leaves within 64 x 8 clk_smp cycles. A beat that
 you receive therefore equals the context's state at one of its write-backs,
 and after an idle flush the last beats of each context equal its final state.
 
-**To be settled (Q9).** Whether the 64 writes of the sweep after a clk_smp
-reset make contexts dirty, and so are exported and counted in ``EXPORTS``, is
-not fixed.
+The sweep after a clk_smp reset is not a write-back. It leaves every context
+clean, so nothing is exported until the first predictor update.
 
 Read answers
 ~~~~~~~~~~~~
 
 A read answer has kind 1 and beat number 0, the register address in bits
-23:16 and the value in bits 15:0. pc_ctx is zero.
-
-**To be settled (Q13).** The content of bits 55:24 of a read answer, and the
-cycle whose register value it carries, are not fixed.
+23:16 and the value in bits 15:0. Bits 55:24 and pc_ctx are zero. The value
+is the register as it stands in the clk_smp cycle after the address byte
+leaves the receive queue.
 
 Transmit queue
 ~~~~~~~~~~~~~~
 
 Beats and read answers share a transmit queue of 8 entries. Exports use at
-most 7, so a read answer always has room and never waits behind exports that
-wait for pc_ready. Beats and answers leave in the order in which they entered
-the queue.
+most 7, so one entry is kept for an answer, which never waits behind exports
+that wait for pc_ready. An answer may enter between two beats of one context,
+and when a beat and an answer are ready in the same cycle the answer enters
+first. Beats and answers leave in the order in which they entered the queue.
 
-**To be settled (Q14).** Whether a read answer can enter between two beats of
-one context, which enters first when a beat and an answer are ready in the
-same cycle, and what happens to a second answer while the queue holds 7 beats
-and an answer, are not fixed.
+An answer that finds the kept entry taken by an earlier answer waits, and the
+link stops until it enters. The receive queue then fills and vb_ready falls.
 
 Configuration packets
 ---------------------
@@ -481,14 +493,15 @@ A packet is a header (vb_type 2) and its bytes (vb_type 3):
    * - 0x02
      - read: header, register address, and the answer goes out on pc
    * - other
-     - ignored, together with its bytes
+     - ignored, together with its bytes up to the next header
 
-A register changes only when the last byte of its write packet has arrived. A
-header that arrives before a packet is complete drops that packet and starts
-a new one. Bytes with no packet open are dropped, and so are bytes after the
-last one of a packet. After a reset of either domain the decoder drops bytes
-until it sees a header. Writes to read-only or unlisted addresses are ignored,
-and reads of unlisted addresses answer 0.
+A register changes only when the last byte of its write packet has arrived.
+Bits and sector-start transfers may come between the bytes of a packet and
+leave it open. A header that arrives before a packet is complete drops that
+packet and starts a new one. Bytes with no packet open are dropped, and so
+are bytes after the last one of a packet. After a reset of either domain the
+decoder drops bytes until it sees a header. Writes to read-only or unlisted
+addresses are ignored, and reads of unlisted addresses answer 0.
 
 A write takes effect in the clk_smp cycle after its last byte leaves the
 receive queue, in order with the bits around it in the queue. Because bits
@@ -538,11 +551,6 @@ Registers
      - read/write
      - 0x0016
      - MU_W 3:0, MAIN_TAP 6:4 (0 to 4)
-   * - 0x06
-     - INIT_POWER
-     - read/write
-     - 0x0100
-     - noise power written by the sweep
    * - 0x08
      - UPDATES
      - read
@@ -577,14 +585,9 @@ Registers
 The counters are 16 bits wide and wrap. Every register takes its reset value
 at a clk_smp reset. ``OFFSET`` bit 0 reads as 1, so the distance is odd, 1 to
 1,023. ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, whether
-it is still pending or not.
-
-**To be settled (Q12).** What unlisted bits of the writable registers read
-back, and what a ``MAIN_TAP`` of 5 to 7 does, are not fixed.
-
-**To be settled (Q10).** ``INIT_POWER`` returns to 0x0100 at every clk_smp
-reset, and the sweep runs only after one, so as the rules stand a written
-value is never used. How a written value reaches the sweep is not fixed.
+it is still pending or not. Bits outside the listed fields are ignored on
+write and read as 0. A ``MAIN_TAP`` of 5 to 7 holds no target tap, so all
+five adapt.
 
 Writes take effect as follows:
 
@@ -595,31 +598,29 @@ Writes take effect as follows:
    * - Register
      - Effect of a write
    * - CONTROL
-     - at once
+     - at once, for positions accepted from then on
    * - OFFSET
      - at once, see `Offset write`_
    * - ALIGN, STEP, STEP2
-     - held pending and applied from the next sector start that the reader
-       finds, and a second write before it replaces the first
-   * - INIT_POWER
-     - used by the sweep
+     - held pending and applied from the start word of the next sector that
+       the reader finds, adapted or not, and a second write before it
+       replaces the first
 
-Every position carries the ``ALIGN`` and step values that it started with
-through the pipeline.
-
-**To be settled (Q5).** Whether a ``CONTROL`` write applies to positions
-already past acceptance or only to those accepted after it is not fixed.
+Every position carries the ``CONTROL``, ``ALIGN`` and step values that it
+started with through the pipeline.
 
 Offset write
 ~~~~~~~~~~~~
 
-A write of ``OFFSET`` applies at once. The reader moves to the new distance,
-drops its sector and its sector number and marks the window invalid. It
-resumes at the next sector start found between two words read in consecutive
-cycles. Until then the reader is between sectors with no number, so head
-entries at positions other than 0 are dropped and counted. In the next sector
-it adopts the number of the first entry that it takes. With the window
-invalid, the first six words after the write make no update.
+A write of ``OFFSET`` applies at once, also when it writes the current value.
+The reader moves to the new distance, drops its sector and its sector number
+and marks the window invalid. Words already read at the old distance reach
+stage 2 as invalid words outside any sector. The reader resumes at the next
+sector start found between two words read in consecutive cycles. Until then
+it has no number. A position-0 entry waits at the head while the reader reads
+words with smp_gate clear, and every other entry is dropped and counted.
+With the window invalid, the first six words read at the new distance make no
+update.
 
 Resets
 ------
@@ -635,59 +636,75 @@ clocks must run while either reset is asserted.
    * - Reset
      - Effect
    * - rst_smp_n
-     - vb_ready and pc_valid fall on a clk_dec edge, and both link queues are
-       emptied. Then every clk_smp register takes its reset value, which
-       includes the taps, the configuration registers, the counters and the
-       eqw word number. No sample is stored while the domain is in reset.
-       After release the sweep writes all 64 contexts with zero taps and both
-       noise powers at ``INIT_POWER``, and the reader starts once the sweep is
-       done and ``OFFSET`` words have been stored.
+     - vb_ready and pc_valid fall on a clk_dec edge before any clk_smp
+       register is reset, and both link queues are emptied. Then every
+       clk_smp register takes its reset value, which includes the taps, the
+       configuration registers, the counters and the eqw port. No sample is
+       stored while the domain is in reset. After release the sweep writes all
+       64 contexts with zero taps and both noise powers at 0x0100, and the
+       reader starts as given below.
    * - rst_dec_n
      - vb_ready and pc_valid fall on clk_dec edges. Both link queues are
        emptied, the bit buffer is cleared, a partly received packet is
        dropped, and a context export in progress is abandoned and its context
-       marked dirty again. Taps, predictor contents and configuration
-       registers keep their values.
+       marked dirty again. Taps, predictor contents, configuration registers
+       and counters keep their values, and positions already accepted
+       complete their updates. The reader keeps its place in or out of a
+       sector and loses only its sector number.
 
-After a reset of either domain the reader has no sector number and is
-between sectors until it sees the next sector start, so no word is adapted
-before it.
+After a reset of either domain the reader has no sector number, so words and
+bits are dropped until it finds a sector start with a position-0 entry at the
+head (see `Pairing bits with words`_).
 
-**To be settled (Q1).** Whether the reader starts after exactly ``OFFSET``
-or after more than ``OFFSET`` stored words, and which clk_smp cycle after
-release stores the first word, are not fixed.
-
-**To be settled (Q4).** Whether the counters keep their values at a clk_dec
-reset, and whether positions accepted before a clk_dec reset complete their
-updates, is not fixed.
+After a clk_smp reset, words are counted from 0, the first word stored. Word
+0 is the word on the pins two or three clk_smp cycles after rst_smp_n rises,
+depending on the synchronizer, so keep smp_gate low for at least 8 cycles
+after the release. In the cycle that stores word i, the reader presents the
+address of word i - ``OFFSET`` once i is at least ``OFFSET`` and at least 64
+(the length of the sweep). At the reset value of ``OFFSET``, the reader
+presents word 0 in the cycle that stores word 401.
 
 Reset length and the east handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be asserted for at least 32 cycles of its own clock, whether
-alone or together with the other. The length covers a handshake between the
-domains. Each domain stops its end of the link queues, the other domain sees
-this through its synchronizer and closes the east ports, and each side clears
-its queue pointers only once it sees the other side stopped. For rst_smp_n
-the clk_smp registers are reset only after clk_dec has closed the east ports,
-so no transfer is taken for logic that is in reset. The handshake takes at
-most 5 clk_smp and 5 clk_dec cycles.
+Each reset must be asserted for at least 32 cycles of its own clock (30.1 ns
+for rst_smp_n, 40 ns for rst_dec_n), whether alone or together with the
+other. The length covers a handshake between the domains. Each domain stops
+its end of the link queues, the other domain sees this through its
+synchronizer and closes the east ports, and each side clears its queue
+pointers only once it sees the other side stopped. For rst_smp_n the clk_smp
+registers are reset only after clk_dec has closed the east ports, so no
+transfer is taken for logic that is in reset. The pointers of both ends are
+clear within 10 ns of the reset's fall, or 14 ns when the reset is asserted
+again within 10 ns of its release.
 
-vb_ready and pc_valid are driven by clk_dec flip-flops, so they change only
-on clk_dec edges, also when a reset is applied. They stay low while either
-reset is asserted. After both resets are released vb_ready rises within 8
-clk_dec cycles when the queue has room, and pc_valid rises when the transmit
-queue holds a word.
+The ports keep working for a short time after a reset falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Reset
+     - vb and pc handshakes can complete
+     - Samples are stored and eqw writes occur
+   * - rst_dec_n
+     - on the next 3 clk_dec edges
+     - throughout
+   * - rst_smp_n
+     - for up to 3 clk_smp cycles plus 3 clk_dec edges
+     - until the clk_smp registers reset, at most 13 clk_smp cycles after the
+       fall
+
+Transfers taken in these windows are lost with the queues. Apart from the
+windows, vb_ready and pc_valid are low while either reset is asserted. They
+are driven by clk_dec flip-flops, so they change only on clk_dec edges, also
+when a reset is applied. After both resets are released vb_ready rises within
+8 clk_dec cycles when the queue has room, and pc_valid rises when the
+transmit queue holds a word.
 
 A reset is the one case in which pc_valid falls before its word is taken. The
-word is lost with the queue. Bits taken before the ports close are lost with
-the queue or the bit buffer. A write packet takes effect whole or not at all,
+word is lost with the queue. A write packet takes effect whole or not at all,
 and a read whose answer had not been taken may be lost.
-
-**To be settled (Q3).** The number of clk_dec edges after rst_dec_n or
-rst_smp_n falls at which a vb or pc handshake can still complete, and the
-number of clk_smp cycles after rst_smp_n falls in which samples are still
-stored and eqw_valid can still pulse, are not fixed.
 
 Test modes
 ----------
@@ -711,10 +728,11 @@ Test modes
    * - capture
      - 1
      - 0
-     - the programmed number of pulses of each fast clock
+     - the programmed number of fast-clock pulses
 
 Only these three combinations are defined. test_mode, scan_en and the pulse
-counts are static within a mode. scan_out is low unless scan_en is high.
+counts are static within a mode. Hold rst_smp_n and rst_dec_n high in shift
+and capture. scan_out is low unless scan_en is high.
 
 Capture pulses
 ~~~~~~~~~~~~~~
@@ -723,8 +741,10 @@ Each fast domain has a clock controller whose own flip-flops run on the
 ungated fast clock, so clk_smp and clk_dec must run through a capture. A
 capture goes as follows:
 
-1. While shifting, set test_smp_pulses and test_dec_pulses to 0, 1 or 2. The
-   value 3 is reserved and gives no pulse.
+1. While shifting, set the pulse count of the domain under test
+   (test_smp_pulses or test_dec_pulses) to 0, 1 or 2 and the other to 0. The
+   value 3 is reserved and gives no pulse. Program one domain at a time,
+   because the pulses of two programmed domains are not ordered.
 2. Stop scan_clk low and lower scan_en.
 3. Each controller samples scan_en through a two-stage synchronizer. Five fast
    cycles after the synchronizer shows scan_en low, the controller passes
@@ -734,10 +754,6 @@ capture goes as follows:
    still low. Both controllers share scan_en, so wait 12 clk_dec cycles
    (15 ns), which also covers clk_smp.
 5. Shift the result out with scan_clk.
-
-**To be settled (Q17).** Whether both domains may be given pulses in the same
-capture, and the required state of rst_smp_n and rst_dec_n in shift and
-capture, are not fixed.
 
 Requests that meet
 ------------------
@@ -753,21 +769,23 @@ Requests that meet
        addresses differ by the odd ``OFFSET``, so they fall in opposite banks
        and no SRAM ever gets a read and a write in one cycle. Neither waits.
    * - Predictor read and write-back of one context
-     - No update is lost. Every position's accumulate uses the state with the
-       updates of all earlier positions, as if every write-back had completed
-       before its read. Its prediction (stage 8) uses the state with the
-       updates of all positions of the context taken at least 6 cycles
-       earlier. The block never uses the regfile's result for a read and a
-       write of one address in one cycle.
+     - No update is lost. Every position's accumulate, noise-power terms
+       included, uses the state with the updates of all earlier positions, as
+       if every write-back had completed before its read. Its prediction
+       (stage 8) uses the state with the updates of all positions of the
+       context taken at least 6 cycles earlier. The block never uses the
+       regfile's result for a read and a write of one address in one cycle.
    * - Export capture from a write-back and an idle read for export
      - The idle read is made only while the pipeline holds no position, so it
        never meets a write-back or a position's read.
    * - Export beats and a read answer
      - One queue entry is kept for answers, so an answer never waits behind
-       beats. Both leave in their order of entry (see `Transmit queue`_).
+       beats. An answer may enter between two beats of a context and enters
+       first when both are ready in one cycle (see `Transmit queue`_).
    * - Configuration write during adaptation
-     - ``CONTROL`` and ``OFFSET`` apply at once. ``ALIGN``, ``STEP`` and
-       ``STEP2`` apply from the next sector start that the reader finds.
+     - ``CONTROL`` applies to positions accepted after the write and
+       ``OFFSET`` at once. ``ALIGN``, ``STEP`` and ``STEP2`` apply from the
+       next sector start that the reader finds.
    * - Configuration write and bits on the link
      - They keep their order in the receive queue. A packet behind bits
        waits while the bit buffer is full.
@@ -775,12 +793,13 @@ Requests that meet
      - The partly received packet is dropped and changes no register. Bytes
        after release are dropped until a header.
    * - Late bits at a sector boundary
-     - The words whose bits are late are skipped and counted. Between sectors
-       the reader counts as past every position of the sector that it left,
-       so the late entries are dropped and counted, one per cycle. Entries
-       still at the head when the next sector starts have an earlier number
-       and are dropped in the same way, each costing one word of the new
-       sector, which is skipped.
+     - The words whose bits are late are skipped and counted. Once the late
+       entries arrive they are stale and are dropped and counted, up to two
+       per cycle, so the reader catches up by one entry per cycle and takes
+       bits again once the head matches its word. Between sectors the
+       reader counts as past every position of the sector that it left, and
+       entries still at the head when the next sector starts have an earlier
+       number, so they are dropped in the same way.
    * - Early bits at a sector boundary
      - The next sector's entries wait behind the current sector's in the bit
        buffer. Their number is later, so they wait at the head until the
@@ -802,6 +821,6 @@ the accumulate takes the write-back of the position one cycle ahead when its
 context matches. The new state is registered at the end of stage 12 and
 written to the regfile at the end of stage 13.
 
-**To be settled (Q11).** Which value of PA (and PB) the noise-power term
-(sqA - PA) >>> MU_W uses, when a position of the same context is one to five
-cycles ahead, is not fixed.
+The noise-power update PA += (sqA - PA) >>> MU_W (and the same for PB) uses
+the accumulate's own PA at stage 12, which holds every earlier update, so PA
+stays within 0 to 0xFFFF.

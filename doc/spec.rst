@@ -416,9 +416,10 @@ from 0 at the start word. Positions are 12 bits wide and wrap after 4,095,
 so sectors longer than 4,096 words are not supported.
 
 The reader is in a sector from a sector start that it has seen until a word
-with the gate bit clear. After a clk_smp reset or an ``OFFSET`` write it is
-between sectors until it sees the next start, and words with the gate bit set that
-it reads before then belong to no sector.
+with the gate bit clear, and between sectors while it reads words with the
+gate bit clear. After a clk_smp reset or an ``OFFSET`` write, words with the
+gate bit set that it reads before it sees a start belong to no sector, and
+the reader is then neither in a sector nor between sectors.
 
 The reader holds the current sector number, or none. At a sector start it
 takes the last number plus 1 (modulo 256) when it has one. With none, it

@@ -18,6 +18,8 @@ package tae_model_pkg;
     bit [7:0] data;
   } transfer_t;
 
+  typedef enum {ENTRY_TAKE, ENTRY_DROP, ENTRY_WAIT} entry_action_t;
+
   localparam int HISTORY_WORDS  = 1024;
   localparam int BUFFER_ENTRIES = 32;
   localparam int CONTEXTS       = 64;
@@ -104,15 +106,13 @@ package tae_model_pkg;
     local int tap_count;
     local int eqw_words;
 
-    // history store, kept across resets like the SRAMs
+    // history store
     local bit [49:0] history[HISTORY_WORDS];
-    local bit        history_written[HISTORY_WORDS];
     local int        write_pointer;
     local int        cycle;
 
     // reader
     local read_t     reads[$];
-    local bit        reader_started;
     local bit        read_last_cycle;
     local bit        offset_moved;
     local bit        previous_gate;
@@ -159,14 +159,13 @@ package tae_model_pkg;
     local bit [223:0] latest_state[CONTEXTS];
     local bit [223:0] landed_state[CONTEXTS];
     local bit [223:0] state_history[CONTEXTS][$];
+    local bit         written[CONTEXTS];
 
     function new(int taps);
       if (taps < 8 || taps > 12)
         $error("tae_model: TAPS %0d out of range 8 to 12", taps);
       tap_count = taps;
       eqw_words = (2 * taps + 5 + 3) / 4;
-      foreach (history_written[i])
-        history_written[i] = 1'b0;
       reset_smp();
     endfunction
 
@@ -178,7 +177,6 @@ package tae_model_pkg;
 
       // clear the reader
       reads.delete();
-      reader_started = 1'b0;
       read_last_cycle = 1'b0;
       offset_moved = 1'b0;
       previous_gate = 1'b0;
@@ -241,6 +239,7 @@ package tae_model_pkg;
         state[13*16 +: 16] = SWEEP_POWER;
         latest_state[ctx] = state;
         landed_state[ctx] = state;
+        written[ctx] = 1'b0;
       end
     endfunction
 
@@ -385,17 +384,18 @@ package tae_model_pkg;
     function void store_word(bit [47:0] data, bit valid, bit gate);
       // write the history
       history[write_pointer] = {gate, valid, data};
-      history_written[write_pointer] = 1'b1;
 
       // finish stage 2 of the word read two cycles ago
       if (reads.size() > 0 && reads[0].cycle == cycle - STAGE_ACCEPT)
         accept(reads.pop_front());
 
-      // read OFFSET words behind the writer once the sweep is done
-      if (!reader_started && cycle >= SWEEP_CYCLES && cycle >= int'(offset))
-        reader_started = 1'b1;
-      if (reader_started)
+      // Read OFFSET words behind the writer once the sweep is done. The test
+      // is made every cycle, so raising OFFSET above the words stored since
+      // the reset pauses the reader instead of reading old SRAM contents.
+      if (cycle >= SWEEP_CYCLES && cycle >= int'(offset))
         read_history();
+      else
+        read_last_cycle = 1'b0;
 
       run_pipeline();
 
@@ -411,15 +411,9 @@ package tae_model_pkg;
       read.cycle = cycle;
       read.consecutive = read_last_cycle && !offset_moved;
       read.stale = 1'b0;
-      if (history_written[address]) begin
-        read.data = history[address][47:0];
-        read.valid = history[address][48];
-        read.gate = history[address][49];
-      end else begin
-        read.data = '0;
-        read.valid = 1'b0;
-        read.gate = 1'b0;
-      end
+      read.data = history[address][47:0];
+      read.valid = history[address][48];
+      read.gate = history[address][49];
       reads.push_back(read);
       read_last_cycle = 1'b1;
       offset_moved = 1'b0;
@@ -458,36 +452,26 @@ package tae_model_pkg;
         position += 12'd1;
       end
 
-      // Handle one head entry per cycle. Between sectors the reader counts as
-      // past every position of the sector it left. A reader that falls behind
-      // the buffer inside a sector stays behind until that sector ends.
+      // handle the oldest entry, and the next one too when the oldest is dropped
       taken = 1'b0;
       bits = '0;
-      if (bit_buffer.size() > 0) begin
-        bit_entry_t head;
-        bit [7:0] behind;
-        head = bit_buffer[0];
-        behind = sector_number - head.sector;
-        if (has_number) begin
-          if (in_sector && behind == 0 && head.position == position)
-            taken = 1'b1;
-          else if ((behind >= 8'd1 && behind <= 8'd127)
-                   || (behind == 0 && (!in_sector || head.position < position)))
-            drop_head();
-        end else if (start && head.position == 0) begin
-          sector_number = head.sector;
-          has_number = 1'b1;
+      for (int handled = 0; handled < 2 && bit_buffer.size() > 0; handled++) begin
+        entry_action_t action;
+        action = entry_action(bit_buffer[0], start);
+        if (action == ENTRY_TAKE) begin
           taken = 1'b1;
-        end else if (head.position != 0 || (in_sector && !entered_with_number)) begin
-          // Keep a position-0 entry for the next sector start, except inside a
-          // sector that was never adapted, whose own bits it may be.
-          drop_head();
-        end
-
-        if (taken) begin
-          bits = head.bits;
+          bits = bit_buffer[0].bits;
+          if (!has_number) begin
+            sector_number = bit_buffer[0].sector;
+            has_number = 1'b1;
+          end
           void'(bit_buffer.pop_front());
+        end else if (action == ENTRY_DROP) begin
+          void'(bit_buffer.pop_front());
+          dropped_bits++;
         end
+        if (action != ENTRY_DROP)
+          break;
       end
       if (start)
         entered_with_number = has_number;
@@ -516,9 +500,27 @@ package tae_model_pkg;
       previous_bits = bits;
     endfunction
 
-    local function void drop_head();
-      void'(bit_buffer.pop_front());
-      dropped_bits++;
+    // Between sectors the reader counts as past every position of the sector
+    // it left. Without a number it keeps a position-0 entry for the next
+    // sector start only between sectors or in a sector whose number a clk_dec
+    // reset cleared, since elsewhere that entry may be the bits of a sector
+    // whose start the reader never saw.
+    local function entry_action_t entry_action(bit_entry_t entry, bit start);
+      bit [7:0] behind;
+      behind = sector_number - entry.sector;
+      if (has_number) begin
+        if (in_sector && behind == 0 && entry.position == position)
+          return ENTRY_TAKE;
+        if ((behind >= 8'd1 && behind <= 8'd127)
+            || (behind == 0 && (!in_sector || entry.position < position)))
+          return ENTRY_DROP;
+        return ENTRY_WAIT;
+      end
+      if (start && entry.position == 0)
+        return ENTRY_TAKE;
+      if (entry.position != 0 || (in_sector && !entered_with_number) || (!in_sector && previous_gate))
+        return ENTRY_DROP;
+      return ENTRY_WAIT;
     endfunction
 
     local function tae_position start_position(int read_cycle, bit [3:0] bits);
@@ -597,6 +599,7 @@ package tae_model_pkg;
       if (p != null && p.predictor_update) begin
         latest_state[p.ctx] = p.new_state;
         state_history[p.ctx].push_back(p.new_state);
+        written[p.ctx] = 1'b1;
         predictor_updates++;
       end
       p = position_at(cycle - STAGE_WRITEBACK);
@@ -750,6 +753,12 @@ package tae_model_pkg;
 
     function bit [223:0] context_state(int ctx);
       return latest_state[ctx];
+    endfunction
+
+    // Whether a position has written the context back since the last clk_smp
+    // reset. One that none has holds the sweep's state, which is never exported.
+    function bit written_back(int ctx);
+      return written[ctx];
     endfunction
 
     // Accept a state the context had at a write-back, at or after the last

@@ -63,7 +63,7 @@ module tae #(
   logic                bits_take;
   logic [3:0]          bits;
   logic                prev_taken;
-  logic                count_dropped;
+  logic [1:0]          count_dropped;
   logic                count_skipped;
 
   logic                cfg_valid;
@@ -376,6 +376,7 @@ module tae #(
   tae_predictor u_predictor (
     .clk                   (adapt_clock),
     .reset                 (smp_reset),
+    .check_enable          (rst_smp_n),
     .pos_valid             (pos_valid),
     .pred_update           (pred_update),
     .pos_ctx               (pos_ctx),

@@ -20,7 +20,7 @@ module tae_config #(
   output logic [6:0]  step2,
 
   input  logic        inc_updates,
-  input  logic        inc_dropped,
+  input  logic [1:0]  inc_dropped,
   input  logic        inc_skipped,
   input  logic        inc_parity,
   input  logic        inc_exports,
@@ -155,7 +155,7 @@ module tae_config #(
       predictor_updates <= '0;
     end else begin
       updates           <= updates + {15'd0, inc_updates};
-      dropped_bits      <= dropped_bits + {15'd0, inc_dropped};
+      dropped_bits      <= dropped_bits + {14'd0, inc_dropped};
       skipped_words     <= skipped_words + {15'd0, inc_skipped};
       parity_errors     <= parity_errors + {15'd0, inc_parity};
       exports           <= exports + {15'd0, inc_exports};

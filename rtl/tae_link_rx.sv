@@ -22,7 +22,7 @@ module tae_link_rx (
   output logic        prev_taken,
   output logic        in_sector,
   output logic        sector_start_seen,
-  output logic        count_dropped,
+  output logic [1:0]  count_dropped,
   output logic        count_skipped,
   input  logic        offset_write,
 
@@ -32,17 +32,18 @@ module tae_link_rx (
   input  logic        cfg_ready
 );
 
-  localparam int DEPTH   = 8;
-  localparam int ENTRIES = 32;
+  localparam int DEPTH = 8;
+  localparam int SLOTS = 16;
 
   localparam logic [1:0] TYPE_BITS  = 2'd0;
   localparam logic [1:0] TYPE_START = 2'd1;
 
   typedef struct packed {
     logic [7:0]  sector;
-    logic [11:0] position;
-    logic [3:0]  bits;
-  } entry_t;
+    logic [10:0] pair;
+    logic [3:0]  bits_odd;
+    logic [3:0]  bits_even;
+  } slot_t;
 
   // clk_dec end of the queue
   logic [9:0] storage [DEPTH];
@@ -64,20 +65,21 @@ module tae_link_rx (
   logic       pop;
 
   // Bit buffer
-  entry_t     buffer [ENTRIES];
-  logic [5:0] fill;
-  logic [ENTRIES:0] fill_at;
+  slot_t      slot [SLOTS];
+  slot_t      inserted [SLOTS];
+  slot_t      slot_new;
+  logic [4:0] slots_used;
+  logic [4:0] slots_next;
+  logic [SLOTS-1:0] used_at;
+  logic       head_odd;
+  logic       slot_shift;
   logic       room;
   logic       link_numbered;
   logic [7:0] link_sector;
   logic [10:0] link_pair;
   logic       pair_push;
-  entry_t     pair_first;
-  entry_t     pair_second;
 
   // Reader
-  entry_t     front;
-  logic       front_valid;
   logic       has_number;
   logic [7:0] number;
   logic [7:0] number_next;
@@ -89,18 +91,38 @@ module tae_link_rx (
   logic       sector_now;
   logic       sector_first;
   logic       between;
-  logic       front_first;
-  logic       front_waits;
-  logic [7:0] diff_current;
-  logic [7:0] diff_next;
-  logic [7:0] sector_diff;
-  logic       same_sector;
-  logic       earlier_sector;
-  logic       same_position;
-  logic       earlier_position;
+  logic [7:0] diff_current [2];
+  logic [7:0] diff_next [2];
+  logic [1:0] same_current;
+  logic [1:0] same_next;
+  logic [1:0] earlier_current;
+  logic [1:0] earlier_next;
+  logic [7:0] sector_after [2];
+  logic [1:0] same_sector;
+  logic [1:0] earlier_sector;
+  logic [1:0] same_pair;
+  logic [1:0] earlier_pair;
+  logic [1:0] zero_pair;
+  logic [2:0] entry_valid;
+  logic [2:0] entry_same;
+  logic [2:0] entry_earlier;
+  logic [2:0] same_position;
+  logic [2:0] earlier_position;
+  logic [2:0] first_position;
+  logic [2:0] waits;
+  logic [2:0] entry_take;
+  logic [2:0] entry_drop;
+  logic       first_take;
+  logic       first_drop;
+  logic       second_take;
+  logic       second_drop;
+  logic [3:0] first_bits;
+  logic [3:0] second_bits;
+  logic [7:0] second_sector;
+  logic [7:0] second_after;
   logic       take;
-  logic       drop;
-  logic       reader_pop;
+  logic       leave_one;
+  logic       leave_two;
 
   // Push on the clk_dec side
   assign push       = vb_valid & vb_ready;
@@ -205,36 +227,47 @@ module tae_link_rx (
     end
   end
 
-  assign pair_first  = '{sector: link_sector, position: {link_pair, 1'b0}, bits: head[3:0]};
-  assign pair_second = '{sector: link_sector, position: {link_pair, 1'b1}, bits: head[7:4]};
+  assign slot_new = '{sector: link_sector, pair: link_pair, bits_odd: head[7:4], bits_even: head[3:0]};
 
   // Shift the bit buffer
-  // Entry 0 is always the front, so the reader compares against a flop. New pairs land at
-  // the first free slot after this cycle's pop.
-  assign room = fill <= 6'd30;
+  // Entries are kept in their transfer pairs, one pair to a slot, so the buffer shifts by at
+  // most one slot a cycle. head_odd marks a first slot whose even entry has left. Up to 15
+  // slots in use means at least two entries are free. A new pair is placed before the shift,
+  // which leaves the late reader decision on the last multiplexer.
+  assign room = !slots_used[4];
 
   always_comb begin
-    fill_at = '0;
-    fill_at[fill] = 1'b1;
-  end
-
-  always_ff @(posedge clk_smp) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (pair_push && (reader_pop ? fill_at[i+1] : fill_at[i])) begin
-        buffer[i] <= pair_first;
-      end else if (pair_push && i > 0 && (reader_pop ? fill_at[i] : fill_at[i-1])) begin
-        buffer[i] <= pair_second;
-      end else if (reader_pop && i < ENTRIES - 1) begin
-        buffer[i] <= buffer[i+1];
-      end
+    for (int i = 0; i < SLOTS; i++) begin
+      used_at[i]  = slots_used == 5'(i);
+      inserted[i] = pair_push && used_at[i] ? slot_new : slot[i];
     end
   end
 
   always_ff @(posedge clk_smp) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_shift && i < SLOTS - 1) begin
+        slot[i] <= inserted[i+1];
+      end else begin
+        slot[i] <= inserted[i];
+      end
+    end
+  end
+
+  always_comb begin
+    case ({pair_push, slot_shift})
+      2'b10:   slots_next = slots_used + 5'd1;
+      2'b01:   slots_next = slots_used - 5'd1;
+      default: slots_next = slots_used;
+    endcase
+  end
+
+  always_ff @(posedge clk_smp) begin
     if (smp_reset || smp_link_clear) begin
-      fill <= '0;
+      slots_used <= '0;
+      head_odd   <= 1'b0;
     end else begin
-      fill <= fill + {4'd0, pair_push, 1'b0} - {5'd0, reader_pop};
+      slots_used <= slots_next;
+      head_odd   <= head_odd ^ (leave_one && !leave_two);
     end
   end
 
@@ -242,57 +275,94 @@ module tae_link_rx (
   // A word in stage 2 while offset_write is high was read at the old distance, so it counts
   // as outside any sector and the number is already gone. Outside a sector a word with the
   // gate bit clear is between sectors, and one with it set belongs to no sector.
-  assign front        = buffer[0];
-  assign front_valid  = fill != '0;
   assign numbered     = has_number && !offset_write;
   assign sector_now   = word_read && !offset_write && (word_start || (word_gate && in_run));
   assign sector_first = sector_now && word_start;
   assign between      = !sector_now && !word_gate;
 
-  // Compare with the front entry
-  // Both sector differences are formed from flops and selected late, because this compare
-  // sits in front of the shift of the whole buffer.
-  assign diff_current = number - front.sector;
-  assign diff_next    = number_next - front.sector;
-  assign sector_diff  = word_start ? diff_next : diff_current;
+  // Compare the first two slots
+  // The sector is compared with both the number and the next number from flops, and
+  // word_start only picks the result, because this compare sits in front of the shift of the
+  // whole buffer.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      diff_current[s]    = number - slot[s].sector;
+      diff_next[s]       = number_next - slot[s].sector;
+      same_current[s]    = diff_current[s] == '0;
+      same_next[s]       = diff_next[s] == '0;
+      earlier_current[s] = diff_current[s] != '0 && !diff_current[s][7];
+      earlier_next[s]    = diff_next[s] != '0 && !diff_next[s][7];
+      same_sector[s]     = word_start ? same_next[s] : same_current[s];
+      earlier_sector[s]  = word_start ? earlier_next[s] : earlier_current[s];
+      sector_after[s]    = slot[s].sector + 8'd1;
+      same_pair[s]       = slot[s].pair == next_position[11:1];
+      earlier_pair[s]    = slot[s].pair < next_position[11:1];
+      zero_pair[s]       = slot[s].pair == '0;
+    end
+  end
 
-  assign same_sector      = sector_diff == '0;
-  assign earlier_sector   = sector_diff != '0 && !sector_diff[7];
-  assign same_position    = word_start ? front.position == '0 : front.position == next_position;
-  assign earlier_position = !word_start && front.position < next_position;
+  // Place the three entries that can be handled
+  // Entry 0 and 1 are the even and odd entries of slot 0, and entry 2 is the even entry of
+  // slot 1.
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      entry_valid[e]      = slots_used > 5'(e / 2);
+      entry_same[e]       = same_pair[e/2] && next_position[0] == (e == 1);
+      entry_earlier[e]    = earlier_pair[e/2] || (same_pair[e/2] && next_position[0] && e != 1);
+      first_position[e]   = zero_pair[e/2] && e != 1;
+      same_position[e]    = word_start ? first_position[e] : entry_same[e];
+      earlier_position[e] = !word_start && entry_earlier[e];
+    end
+  end
 
-  // Decide the front entry without a number
-  // Only a position-0 entry at a found start is taken. It waits between sectors and in a
-  // sector whose number a link clear took, and every other entry is dropped.
-  assign front_first = front.position == '0;
-  assign front_waits = front_first && (between || (sector_now && number_cleared));
-
-  // Take, drop or wait
+  // Decide each entry
+  // Without a number only a position-0 entry at a found start is taken. It waits between
+  // sectors and in a sector whose number a link clear took, and every other entry is dropped.
   // Between sectors the reader counts as past every position of the sector it left.
   always_comb begin
-    take = 1'b0;
-    drop = 1'b0;
-    if (word_read && front_valid) begin
-      if (numbered) begin
-        take = sector_now && same_sector && same_position;
-        drop = earlier_sector || (same_sector && (!sector_now || earlier_position));
+    for (int e = 0; e < 3; e++) begin
+      waits[e] = first_position[e] && (between || (sector_now && number_cleared));
+      if (!word_read || !entry_valid[e]) begin
+        entry_take[e] = 1'b0;
+        entry_drop[e] = 1'b0;
+      end else if (numbered) begin
+        entry_take[e] = sector_now && same_sector[e/2] && same_position[e];
+        entry_drop[e] = earlier_sector[e/2] || (same_sector[e/2] && (!sector_now || earlier_position[e]));
       end else begin
-        take = sector_first && front_first;
-        drop = !take && !front_waits;
+        entry_take[e] = sector_first && first_position[e];
+        entry_drop[e] = !(sector_first && first_position[e]) && !waits[e];
       end
     end
   end
 
   // Check one action per entry
   pair_once: assert property (@(posedge clk_smp) disable iff (smp_reset !== 1'b0)
-    !(take && drop));
+    (entry_take & entry_drop) == '0);
 
-  assign reader_pop = take || drop;
+  // Check that only held entries leave
+  pair_held: assert property (@(posedge clk_smp) disable iff (smp_reset !== 1'b0)
+    !(head_odd && slots_used == '0) && !(slot_shift && slots_used == '0));
+
+  // Pick the oldest and the second oldest
+  assign first_take    = head_odd ? entry_take[1] : entry_take[0];
+  assign first_drop    = head_odd ? entry_drop[1] : entry_drop[0];
+  assign second_take   = head_odd ? entry_take[2] : entry_take[1];
+  assign second_drop   = head_odd ? entry_drop[2] : entry_drop[1];
+  assign first_bits    = head_odd ? slot[0].bits_odd : slot[0].bits_even;
+  assign second_bits   = head_odd ? slot[1].bits_even : slot[0].bits_odd;
+  assign second_sector = head_odd ? slot[1].sector : slot[0].sector;
+  assign second_after  = head_odd ? sector_after[1] : sector_after[0];
+
+  // Let the second follow a dropped first
+  assign take       = first_take || (first_drop && second_take);
+  assign leave_one  = first_take || first_drop;
+  assign leave_two  = first_drop && (second_take || second_drop);
+  assign slot_shift = leave_two || (leave_one && head_odd);
 
   assign in_sector         = sector_now;
   assign sector_start_seen = sector_first;
   assign bits_take         = take;
-  assign bits              = front.bits & {4{take}};
+  assign bits              = (first_drop ? second_bits : first_bits) & {4{take}};
   assign prev_taken        = last_taken && sector_now && !word_start;
 
   // Keep the reader state
@@ -328,8 +398,8 @@ module tae_link_rx (
 
   always_ff @(posedge clk_smp) begin
     if (take && !numbered) begin
-      number      <= front.sector;
-      number_next <= front.sector + 8'd1;
+      number      <= first_drop ? second_sector : slot[0].sector;
+      number_next <= first_drop ? second_after : sector_after[0];
     end else if (numbered && sector_start_seen) begin
       number      <= number_next;
       number_next <= number_next + 8'd1;
@@ -342,11 +412,11 @@ module tae_link_rx (
   always_ff @(posedge clk_smp) begin
     if (smp_reset) begin
       last_taken    <= 1'b0;
-      count_dropped <= 1'b0;
+      count_dropped <= '0;
       count_skipped <= 1'b0;
     end else begin
       last_taken    <= take;
-      count_dropped <= drop;
+      count_dropped <= {first_drop && second_drop, first_drop && !second_drop};
       count_skipped <= sector_now && !take;
     end
   end

@@ -3,6 +3,7 @@
 module tae_predictor (
   input  logic                clk,
   input  logic                reset,
+  input  logic                check_enable,
 
   input  logic                pos_valid,
   input  logic                pred_update,
@@ -369,15 +370,18 @@ module tae_predictor (
 
   // Check the take-to-write-back depth
 
+  // The checks wait for the raw reset (check_enable low until it is first
+  // applied), because the state before it is arbitrary.
+
   // A position taken in stage 2 reaches this module in stage 3 and its new
   // state is registered at the end of stage 12, ten edges later.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     wb_valid == $past(pos_valid && pred_update, 10));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     !wb_valid || wb_ctx == $past(pos_ctx, 10));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     !pos_valid || sweep_done);
 
   // Check that a read meeting a write of its address is never used
@@ -389,10 +393,10 @@ module tae_predictor (
   assign read_collision = read_enable && write_enable && read_addr == wb_ctx;
   assign merge_from_read = ~(take_write_back[7] | take_history_new | take_history_old);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     !$past(read_collision, 2) || stage_update[7] && ~|merge_from_read);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     !flush_request || !write_enable && !stage_update[5]);
 
 endmodule
