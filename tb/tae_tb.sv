@@ -130,6 +130,8 @@ module tae_tb;
     int        late_at;
     int        late_cycles;
     int        delay;
+    bit        held;
+    int        catch_up_words;
     bit        weak_b;
     bit [63:0] pattern;
     int        pattern_words;
@@ -149,6 +151,7 @@ module tae_tb;
 
   sector_record_t sectors[$];
   int             last_sector_updates;
+  bit [15:0]      counts[6];
   bit             valid_history[$];
   bit [7:0]       next_sector_number;
   bit [2:0]       control_bits;
@@ -247,14 +250,14 @@ module tae_tb;
         data[12 * k + 6 +: 6] = sample6(gain_b * (x[mb + 2] + 2 * x[mb + 1] + x[mb]) + draw_range(-noise_b, noise_b));
       end
       valid[w] = !(plan.invalid_at >= 0 && w >= plan.invalid_at && w < plan.invalid_at + plan.invalid_count);
-      has_bits[w] = w < plan.bits_words;
+      has_bits[w] = w < plan.bits_words && w >= plan.catch_up_words;
       tags[w] = front_end.add_word(data, valid[w], 1'b1);
     end
 
     // Queue the start, then two words per transfer; positions follow from the order alone
     record.number = next_sector_number;
     next_sector_number++;
-    detector.add_sector_start(record.number, tags[0], plan.delay);
+    detector.add_sector_start(record.number, tags[0], plan.delay, plan.held);
     pairs = (plan.bits_words + plan.extra_words + 1) / 2;
     for (int j = 0; j < pairs; j++) begin
       int first;
@@ -335,10 +338,14 @@ module tae_tb;
     int modelled;
     record = sectors[index];
     wait_presented(record.last_tag);
-    first = word_presented[record.first_tag] + offset_words + 8;
-    last = word_presented[record.last_tag] + offset_words + 24;
-    while (smp_cycle < last + 8)
+    while (smp_cycle < word_presented[record.last_tag] + offset_words + 32)
       @(posedge clk_smp);
+
+    // A position read in cycle c makes its eqw write in cycle c + 12 + the block's offset from the
+    // model. The window holds positions 1 to the last, with a cycle to spare, and no write of a
+    // neighbour even with a one-word gap.
+    first = word_presented[record.first_tag] + offset_words + 12 + eqw_monitor.cycle_offset;
+    last = word_presented[record.last_tag] + offset_words + 13 + eqw_monitor.cycle_offset;
     seen = eqw_monitor.writes_between(first, last);
     last_sector_updates = seen;
     modelled = 0;
@@ -356,15 +363,28 @@ module tae_tb;
       fail($sformatf("sector %0d: %0d updates, %0d expected", index, seen, expected));
   endtask
 
+  // Whether the reader has read only words with the gate bit clear for the last 32 cycles
+  function automatic bit reader_quiet();
+    for (longint cycle = smp_cycle - offset_words - 32; cycle <= smp_cycle - offset_words; cycle++)
+      if (front_end.gate_at(cycle))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Read a register; the receiver compares the answer with the model
   task automatic read(bit [7:0] address, output bit [15:0] value);
     packets.read_register(address, value);
+
+    // Compare a counter only while nothing moves it, because the block samples it a few cycles
+    // after the model does
+    if (address >= REG_UPDATES && address <= REG_PREDICTOR_UPDATES && !reader_quiet())
+      fail($sformatf("counter 0x%02x answered with the reader in a sector, so its value is not settled", address));
   endtask
 
   // Read a register and compare it with a value of our own
   task automatic expect_register(bit [7:0] address, bit [15:0] expected, string what);
     bit [15:0] value;
-    packets.read_register(address, value);
+    read(address, value);
     if (value !== expected)
       fail($sformatf("%s: register 0x%02x reads 0x%04x, expected 0x%04x", what, address, value, expected));
   endtask
@@ -387,6 +407,7 @@ module tae_tb;
                   REG_PARITY_ERRORS, REG_EXPORTS};
     foreach (addresses[i])
       read(addresses[i], values[i]);
+    counts = values;
     note($sformatf("%s: UPDATES %0d PREDICTOR_UPDATES %0d DROPPED_BITS %0d SKIPPED_WORDS %0d PARITY_ERRORS %0d EXPORTS %0d",
                    label, values[0], values[1], values[2], values[3], values[4], values[5]));
     if (values[0] != eqw_monitor.writes_since_reset[15:0])
@@ -403,6 +424,19 @@ module tae_tb;
       fail($sformatf("%s: PARITY_ERRORS %0d", label, values[4]));
     if (exports_exact && values[5] != exports_since_reset[15:0])
       fail($sformatf("%s: EXPORTS %0d, but %0d exports were received", label, values[5], exports_since_reset));
+  endtask
+
+  // Read the counters and check how far DROPPED_BITS and SKIPPED_WORDS rose since the last read
+  task automatic check_count_changes(string label, int dropped, int skipped);
+    bit [15:0] dropped_before;
+    bit [15:0] skipped_before;
+    dropped_before = counts[2];
+    skipped_before = counts[3];
+    check_counters(label);
+    if (16'(counts[2] - dropped_before) != 16'(dropped))
+      fail($sformatf("%s: DROPPED_BITS rose by %0d, expected %0d", label, 16'(counts[2] - dropped_before), dropped));
+    if (16'(counts[3] - skipped_before) != 16'(skipped))
+      fail($sformatf("%s: SKIPPED_WORDS rose by %0d, expected %0d", label, 16'(counts[3] - skipped_before), skipped));
   endtask
 
   // Let the pipeline go idle, wait out the export flush and compare every context with the model
@@ -422,18 +456,20 @@ module tae_tb;
       fail($sformatf("export flush took %0.0f clk_smp cycles, more than 64 x 8", flush_cycles));
     if (!model_enabled)
       return;
+
+    // Skip contexts that no position wrote back since the clk_smp reset, which hold the sweep's state
     changed = 0;
     for (int ctx = 0; ctx < 64; ctx++) begin
+      if (!model.written_back(ctx))
+        continue;
       state = model.context_state(ctx);
-      if (exported[ctx]) begin
-        changed++;
-        if (last_export[ctx] != state)
-          fail($sformatf("context %0d: last export 0x%056x, final state 0x%056x", ctx, last_export[ctx], state));
-      end
-      else if (state != swept_state())
-        fail($sformatf("context %0d changed to 0x%056x but was never exported", ctx, state));
+      changed++;
+      if (!exported[ctx])
+        fail($sformatf("context %0d was written back as 0x%056x but never exported", ctx, state));
+      else if (last_export[ctx] != state)
+        fail($sformatf("context %0d: last export 0x%056x, final state 0x%056x", ctx, last_export[ctx], state));
     end
-    note($sformatf("%0d contexts exported and equal to their final state", changed));
+    note($sformatf("%0d contexts written back since the reset, each last export checked against its final state", changed));
   endtask
 
   // Reset at time 0 and release both resets after their minimum length
@@ -556,6 +592,8 @@ module tae_tb;
     int first;
     int second;
     int third;
+    int fourth;
+    int fifth;
     int last;
     bit [15:0] old_value;
     bit [15:0] new_value;
@@ -569,8 +607,9 @@ module tae_tb;
     pc_receiver.ready_pct = 80;
     start_run();
 
-    // The third sector's bits wait until the reader has left the second one, which has no number
-    // after the reset; earlier, they would meet its words at later positions and be dropped.
+    // Reset with the reader between sectors and the detector inside the second one. The reader
+    // enters the second sector with no number, and a position-0 entry that reaches the head in
+    // such a sector is dropped, so the third sector's bits are held until the reader has left it.
     void'(queue_gap(40));
     first = queue_sector(plain_sector(400));
     void'(queue_gap(300));
@@ -581,17 +620,35 @@ module tae_tb;
     third = queue_sector(plan);
     void'(queue_gap(100));
 
-    // Reset while the reader is between sectors and the detector is inside the second one
     wait_presented(sectors[second].first_tag);
     clocks.smp_cycles(300);
-    note("rst_dec_n asserted with the detector in mid-sector");
+    note("rst_dec_n asserted with the reader between sectors and the detector in mid-sector");
     clocks.pulse_dec();
     note("rst_dec_n released");
 
     check_sector(first);
     check_sector(second, 0);
     check_sector(third);
-    check_counters("after the traffic reset", -1, -1, -1, -1, 1'b0);
+    check_count_changes("after the reset between sectors", 0, sectors[second].length);
+
+    // Reset with the reader inside a sector that it entered with a number. Its bits end early, so
+    // the reset cuts no take. The next start reaches the head while the reader is still inside,
+    // and its position-0 entry waits there and through the gap, with no bits held back.
+    plan = plain_sector(800);
+    plan.bits_words = 150;
+    fourth = queue_sector(plan);
+    void'(queue_gap(150));
+    fifth = queue_sector(plain_sector(400));
+    void'(queue_gap(100));
+
+    wait_reader_past(sectors[fourth].first_tag + 300);
+    note("rst_dec_n asserted with the reader in a sector that it entered with a number");
+    clocks.pulse_dec();
+    note("rst_dec_n released");
+
+    check_sector(fourth);
+    check_sector(fifth);
+    check_count_changes("after the reset in a sector", 0, plan.length - plan.bits_words);
 
     // Reset at every byte of a write packet, with the next byte held back or presented
     for (int presented = 0; presented < 2; presented++)
@@ -771,24 +828,31 @@ module tae_tb;
     pc_receiver.ready_pct = 90;
     start_run();
 
+    // Every sector after the first holds its bits until the counters of the one before have been
+    // read. Otherwise they fill the bit buffer and the link, and the read waits in the link until the
+    // reader is in the next sector.
     void'(queue_gap(40));
     for (int gap = 1; gap <= 3; gap++) begin
       plan = plain_sector(300);
       plan.invalid_at = 100 + 20 * gap;
       plan.invalid_count = gap;
+      plan.held = gap > 1;
       indices.push_back(queue_sector(plan));
       void'(queue_gap(300));
     end
     void'(queue_gap(2000, 1'b0));
     void'(queue_gap(10));
-    indices.push_back(queue_sector(plain_sector(300)));
-    void'(queue_gap(300));
     plan = plain_sector(300);
+    plan.held = 1'b1;
+    indices.push_back(queue_sector(plan));
+    void'(queue_gap(300));
     plan.bits_words = 150;
     indices.push_back(queue_sector(plan));
     void'(queue_gap(300));
     void'(queue_gap(2000, 1'b0));
-    indices.push_back(queue_sector(plain_sector(200)));
+    plan = plain_sector(200);
+    plan.held = 1'b1;
+    indices.push_back(queue_sector(plan));
     void'(queue_gap(40));
 
     updates = 0;
@@ -813,6 +877,8 @@ module tae_tb;
                        16'(after_predictor - before_predictor), record.predictor_updates));
       before_updates = after_updates;
       before_predictor = after_predictor;
+      if (i + 1 < indices.size())
+        detector.release_hold();
       updates += record.updates;
       predictor_updates += record.predictor_updates;
       skipped += record.skipped;
@@ -827,13 +893,11 @@ module tae_tb;
     int index;
     int next;
     sector_plan_t plan;
-    int ahead_cycles;
 
     detector.latency = 100;
     detector.stall_pct = 5;
     pc_receiver.ready_pct = 90;
     start_run();
-    ahead_cycles = offset_words - detector.latency;
 
     // Ordinary sector, then a one-word sector whose bits never come
     void'(queue_gap(40));
@@ -872,8 +936,10 @@ module tae_tb;
       fail($sformatf("SKIPPED_WORDS differs from the model by %0d after an offset write, more than its delay", skipped_skew));
     check_counters("after the offset write in mid-sector");
 
-    // Offset write that moves the reader from a gap into the middle of a sector. The sector's bits
-    // are held back until after the write, because a full bit buffer would stop the packet behind them.
+    // Offset write that moves the reader from a gap into the middle of a sector. Its bits are held
+    // back until after the write, because a full bit buffer would stop the packet behind them. The
+    // reader finds no start in that sector, so its entries are dropped while its words are read,
+    // and the next sector pairs with its own bits.
     void'(queue_gap(200));
     plan = plain_sector(300);
     plan.bits_words = 60;
@@ -886,20 +952,17 @@ module tae_tb;
     note("OFFSET written with the reader in a gap before a sector");
     write(REG_OFFSET, offset_words - 100);
     check_sector(index, 0);
+    check_sector(next);
+    check_count_changes("after the offset write in a gap", plan.bits_words, 0);
 
-    // With no sector number, the reader adopts the number of the skipped sector's first entry at
-    // the next start, so the next sector pairs with the skipped sector's 60 words of bits. Every later
-    // sector would then be one number off, so clear the bit buffer and the number with rst_dec_n.
-    check_sector(next, 59);
-    clocks.pulse_dec();
-    clocks.dec_cycles(20);
-    check_counters("after the offset write in a gap");
-    void'(queue_gap(400));
-
-    // Bits held back in mid-sector until the reader has passed them: the rest of the sector is lost
+    // Bits held back in mid-sector until the reader is 120 words past them. The reader gains on the
+    // late burst only as fast as the link delivers it, so where it would catch up depends on the
+    // link's crossing time, which the model leaves out. The sector ends well before that point, and
+    // the rest of its entries leave in the gap.
+    void'(queue_gap(40));
     plan = plain_sector(400);
     plan.late_at = 150;
-    plan.late_cycles = ahead_cycles + 120;
+    plan.late_cycles = offset_words - detector.latency + 120;
     index = queue_sector(plan);
     void'(queue_gap(700));
     next = queue_sector(plain_sector(200));
@@ -907,12 +970,14 @@ module tae_tb;
     note("late-bit pause queued");
     check_sector(index);
     check_sector(next);
-    check_counters("after the late-bit pause");
+    check_count_changes("after the late-bit pause", plan.length - plan.late_at, plan.length - plan.late_at);
 
-    // The last transfer of a sector arrives once the reader is in the next one
+    // The last transfer of a sector arrives once the reader is 150 words into the next one. That
+    // sector's entries then trail the reader by 150 words with 50 left, too far to catch up, so it
+    // takes none, and the one after it pairs again.
     plan = plain_sector(200);
     plan.late_at = 199;
-    plan.late_cycles = ahead_cycles + 60;
+    plan.late_cycles = offset_words - detector.latency + 30 + 150 + 1;
     index = queue_sector(plan);
     void'(queue_gap(30));
     next = queue_sector(plain_sector(200));
@@ -923,7 +988,7 @@ module tae_tb;
     index = queue_sector(plain_sector(200));
     void'(queue_gap(100));
     check_sector(index);
-    check_counters("after the late last transfer");
+    check_count_changes("after the late last transfer", 2 + sectors[next].length, 2 + sectors[next].length);
 
     // The detector ends a sector early, so the next start reaches the head while words remain
     plan = plain_sector(200);
@@ -935,7 +1000,7 @@ module tae_tb;
     check_sector(index);
     check_sector(next);
 
-    // The detector sends more than the sector holds, so stale entries wait for a short gap
+    // The detector sends more than the sector holds, and the stale entries leave in a short gap
     plan = plain_sector(200);
     plan.extra_words = 6;
     index = queue_sector(plan);
@@ -944,7 +1009,23 @@ module tae_tb;
     void'(queue_gap(100));
     check_sector(index);
     check_sector(next);
-    check_counters("after the early sector ends");
+    check_count_changes("after the early sector ends", 6, 40);
+
+    // Twenty entries past a sector and a gap of four words. Eight stale entries leave in the gap
+    // and twelve are at the head at the next start. Two leave per cycle and the second of them
+    // can be taken, so the entry of word 11 is taken after 22 drops. All of them are in the buffer
+    // already, so this does not depend on the link's timing.
+    plan = plain_sector(200);
+    plan.extra_words = 20;
+    index = queue_sector(plan);
+    void'(queue_gap(4));
+    plan = plain_sector(200);
+    plan.catch_up_words = 20 - 2 * 4 - 1;
+    next = queue_sector(plan);
+    void'(queue_gap(100));
+    check_sector(index);
+    check_sector(next);
+    check_count_changes("after the stale entries at a start", 20 + plan.catch_up_words, plan.catch_up_words);
 
     flush_and_check_contexts();
     check_counters("at the end");
@@ -1368,8 +1449,9 @@ module tae_tb;
     model_enabled = 1'b1;
     check_eqw = 1'b1;
     check_answers = 1'b1;
-    offset_words = 401;
+    offset_words = RESET_OFFSET;
     skipped_skew = 0;
+    counts = '{default: 16'd0};
     control_bits = 3'b111;
     sample_align = 0;
     next_sector_number = 8'd0;

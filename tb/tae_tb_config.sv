@@ -10,7 +10,7 @@ module tae_tb_config (
 
   // Queue one link byte
   function automatic void send(bit [1:0] kind, bit [7:0] data);
-    config_bytes.push_back('{kind: kind, data: data, tag: -1, extra_delay: 0});
+    config_bytes.push_back('{kind: kind, data: data, tag: -1, extra_delay: 0, hold: 0});
   endfunction
 
   // Queue a write packet, or its first bytes only

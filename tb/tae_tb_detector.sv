@@ -32,6 +32,8 @@ module tae_tb_detector (
   longint         handshakes;
   longint         lost_transfers;
   handshake_t     log[$];
+  int             holds_queued;
+  int             holds_released;
   int unsigned    random_state;
 
   initial begin
@@ -44,23 +46,38 @@ module tae_tb_detector (
     presenting = 1'b0;
     handshakes = 0;
     lost_transfers = 0;
+    holds_queued = 0;
+    holds_released = 0;
     vb_valid = 1'b0;
     vb_data = '0;
     vb_type = '0;
   end
 
-  // Queue a sector start, eligible with the given word
-  function automatic void add_sector_start(bit [7:0] number, int tag, int extra_delay = 0);
-    bit_stream.push_back('{kind: KIND_SECTOR, data: number, tag: tag, extra_delay: extra_delay});
+  // Queue a sector start, eligible with the given word; a held one also waits for release_hold
+  function automatic void add_sector_start(bit [7:0] number, int tag, int extra_delay = 0, bit held = 1'b0);
+    int hold;
+    hold = 0;
+    if (held) begin
+      holds_queued++;
+      hold = holds_queued;
+    end
+    bit_stream.push_back('{kind: KIND_SECTOR, data: number, tag: tag, extra_delay: extra_delay, hold: hold});
   endfunction
 
   // Queue the bits of two words, eligible once the later word has been presented
   function automatic void add_bits(bit [3:0] first, bit [3:0] second, int tag, int extra_delay = 0);
-    bit_stream.push_back('{kind: KIND_BITS, data: {second, first}, tag: tag, extra_delay: extra_delay});
+    bit_stream.push_back('{kind: KIND_BITS, data: {second, first}, tag: tag, extra_delay: extra_delay, hold: 0});
+  endfunction
+
+  // Let the oldest held sector start go
+  function automatic void release_hold();
+    holds_released++;
   endfunction
 
   // A bits transfer may go once its word is presented and the latency has passed
   function automatic bit eligible(link_transfer_t transfer);
+    if (transfer.hold > holds_released)
+      return 1'b0;
     if (transfer.tag < 0)
       return 1'b1;
     if (!word_presented.exists(transfer.tag))
@@ -123,7 +140,7 @@ module tae_tb_detector (
 
   // Present one transfer at once, between edges
   task automatic present_now(bit [1:0] kind, bit [7:0] data);
-    current = '{kind: kind, data: data, tag: -1, extra_delay: 0};
+    current = '{kind: kind, data: data, tag: -1, extra_delay: 0, hold: 0};
     presenting = 1'b1;
     vb_valid = 1'b1;
     vb_data = data;

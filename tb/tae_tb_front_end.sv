@@ -21,6 +21,7 @@ module tae_tb_front_end (
 
   word_t       words[$];
   word_t       current;
+  bit          gates[longint];
   bit          frozen;
   int unsigned random_state;
 
@@ -59,6 +60,7 @@ module tae_tb_front_end (
     if (!frozen) begin
       if (current.tag >= 0)
         word_presented[current.tag] = smp_cycle;
+      gates[smp_cycle] = current.gate;
       if (rst_smp_n === 1'b1)
         forward_word(current.data, current.valid, current.gate);
       current = (words.size() > 0) ? words.pop_front() : idle_word();
@@ -68,6 +70,11 @@ module tae_tb_front_end (
       smp_gate = current.gate;
     end
   end
+
+  // Gate bit of the word stored at a cycle
+  function automatic bit gate_at(longint cycle);
+    return gates.exists(cycle) ? gates[cycle] : 1'b0;
+  endfunction
 
   // Hold the queued stream and drive one word while the domain clock is not the tester's
   task automatic freeze(bit [47:0] data, bit valid, bit gate);

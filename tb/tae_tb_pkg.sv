@@ -10,6 +10,7 @@ package tae_tb_pkg;
   localparam int TAPS = 10;
   localparam int EQW_WORDS = (2 * TAPS + 5 + 3) / 4;
   localparam int MIN_RESET_CYCLES = 32;
+  localparam int RESET_OFFSET = 401;
 
   // Register addresses
   localparam int REG_ID = 8'h00;
@@ -36,6 +37,7 @@ package tae_tb_pkg;
     bit [7:0] data;
     int       tag;
     int       extra_delay;
+    int       hold;
   } link_transfer_t;
 
   typedef struct {
@@ -158,6 +160,8 @@ package tae_tb_pkg;
     for (int i = 0; i < 64; i++)
       exported[i] = 1'b0;
     exports_since_reset = 0;
+    offset_words = RESET_OFFSET;
+    skipped_skew = 0;
     if (model_enabled) begin
       model.reset_smp();
       model.eqw_queue.delete();
@@ -173,15 +177,6 @@ package tae_tb_pkg;
       model.reset_dec();
       model.answer_queue.delete();
     end
-  endfunction
-
-  // State that the sweep writes: zero taps and both noise powers at 0x0100
-  function automatic bit [223:0] swept_state();
-    bit [223:0] state;
-    state = '0;
-    state[207:192] = 16'h0100;
-    state[223:208] = 16'h0100;
-    return state;
   endfunction
 
 endpackage
