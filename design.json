@@ -74,7 +74,8 @@
       "+test=forward +regfile_rdw_x +seed=8",
       "+test=occ +seed=9",
       "+test=config +seed=10",
-      "+test=latency +seed=11"
+      "+test=latency +seed=11",
+      "+test=stale +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -555,6 +555,7 @@ module tae_tb;
     int first;
     int second;
     int third;
+    int fourth;
     detector.latency = 150;
     detector.stall_pct = 10;
     pc_receiver.ready_pct = 80;
@@ -583,6 +584,25 @@ module tae_tb;
 
     check_sector(second);
     check_sector(third);
+
+    // Assert rst_smp_n again three cycles after its release, with a gated run presented during
+    // the second reset. No word of that run may be stored, so the next sector pairs as usual.
+    note("rst_smp_n asserted, released and asserted again within three cycles");
+    clocks.pulse_smp();
+    clocks.smp_cycles(3);
+    clocks.assert_smp();
+    void'(queue_gap(20));
+    for (int i = 0; i < 12; i++) begin
+      void'(front_end.add_word({draw(), draw()}, 1'b1, 1'b1));
+      valid_history.push_back(1'b1);
+    end
+    void'(queue_gap(40));
+    fourth = queue_sector(plain_sector(300));
+    void'(queue_gap(60));
+    clocks.release_smp_after(48);
+    note("rst_smp_n released after a gated run");
+    check_sector(fourth);
+
     flush_and_check_contexts();
     check_counters("after the resets", -1, -1, -1, -1, 1'b1);
   endtask
@@ -799,6 +819,41 @@ module tae_tb;
       end
       if (phase % 10 == 9)
         note($sformatf("%0d reset phases done", phase + 1));
+    end
+
+    // Overlap the two resets in both orders, the second falling 3 to 24 clk_dec cycles after the first
+    for (int order = 0; order < 4; order++) begin
+      int lag;
+      lag = 3 + 7 * order;
+      write(REG_ALIGN, 16'(order + 5));
+      expect_register(REG_ALIGN, 16'(order + 5), "ALIGN before overlapping resets");
+      note($sformatf("%s asserted, then %s after %0d clk_dec cycles", order % 2 ? "rst_dec_n" : "rst_smp_n",
+                     order % 2 ? "rst_smp_n" : "rst_dec_n", lag));
+      if (order % 2) begin
+        clocks.assert_dec();
+        fork
+          clocks.release_dec_after(MIN_RESET_CYCLES);
+          begin
+            clocks.dec_cycles(lag);
+            clocks.assert_smp();
+            clocks.release_smp_after(MIN_RESET_CYCLES);
+          end
+        join
+      end
+      else begin
+        clocks.assert_smp();
+        fork
+          clocks.release_smp_after(MIN_RESET_CYCLES);
+          begin
+            clocks.dec_cycles(lag);
+            clocks.assert_dec();
+            clocks.release_dec_after(MIN_RESET_CYCLES);
+          end
+        join
+      end
+      clocks.dec_cycles(12);
+      expect_register(REG_ALIGN, 16'h0000, "ALIGN after overlapping resets");
+      expect_register(REG_ID, 16'h7A00 + TAPS, "ID after overlapping resets");
     end
 
     // Traffic again after the last reset
@@ -1031,6 +1086,80 @@ module tae_tb;
     check_counters("at the end");
   endtask
 
+  // Offset writes swept across the end of a stale tail, with the model off
+  // A write that lands while the reader holds a number leaves the rest of that sector's entries in
+  // the buffer, and the reader drops them two a cycle. For one write time a single stale entry is
+  // left ahead of the next start's position-0 entry at the start word, so that entry is taken as
+  // the second of its cycle. The cycle in which the block applies the write is known only to a few
+  // cycles, so the sweep straddles the end of the tail and each trial must pair fully or not at all.
+  task automatic run_stale();
+    localparam int TRIALS = 10;
+    localparam int GAP = 88;
+    localparam int LEAD = 10;
+    int first;
+    int next;
+    int seen;
+    int rise;
+    int paired_trials;
+    int unpaired_trials;
+    longint window_first;
+    longint window_last;
+    bit [15:0] skipped_before;
+    bit [15:0] value;
+    sector_plan_t plan;
+
+    model_enabled = 1'b0;
+    check_answers = 1'b0;
+    check_eqw = 1'b0;
+    detector.latency = 100;
+    pc_receiver.ready_pct = 100;
+    start_run();
+
+    void'(queue_gap(40));
+    paired_trials = 0;
+    unpaired_trials = 0;
+    skipped_before = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      first = queue_sector(plain_sector(200));
+      void'(queue_gap(GAP));
+      plan = plain_sector(40);
+      plan.late_at = 8;
+      plan.late_cycles = 250;
+      next = queue_sector(plan);
+      void'(queue_gap(300));
+
+      // Move the reader from the first sector into the gap, about ten words before the next start
+      wait_reader_past(sectors[first].first_tag + 2 * GAP + 1 - LEAD - TRIALS / 2 + trial);
+      write(REG_OFFSET, RESET_OFFSET - 100);
+
+      // Count the next sector's updates and skipped words
+      wait_reader_past(sectors[next].last_tag, 40);
+      window_first = word_presented[sectors[next].first_tag] + offset_words + 12 + eqw_monitor.cycle_offset;
+      window_last = word_presented[sectors[next].last_tag] + offset_words + 13 + eqw_monitor.cycle_offset;
+      seen = eqw_monitor.writes_between(window_first, window_last);
+      read(REG_SKIPPED_WORDS, value);
+      rise = 16'(value - skipped_before);
+      skipped_before = value;
+      note($sformatf("trial %0d: sector %0d (number %0d) made %0d updates, SKIPPED_WORDS rose by %0d",
+                     trial, next, sectors[next].number, seen, rise));
+      if (seen == sectors[next].updates && rise == sectors[next].skipped)
+        paired_trials++;
+      else if (seen == 0 && rise == sectors[next].length)
+        unpaired_trials++;
+      else
+        fail($sformatf("trial %0d: %0d updates and %0d skipped words, expected %0d and %0d, or 0 and %0d",
+                       trial, seen, rise, sectors[next].updates, sectors[next].skipped, sectors[next].length));
+
+      // Return to the reset distance in the gap, where the words read again hold no start
+      wait_reader_past(sectors[next].last_tag, 150);
+      write(REG_OFFSET, RESET_OFFSET);
+    end
+
+    note($sformatf("%0d trials paired and %0d not", paired_trials, unpaired_trials));
+    if (paired_trials == 0 || unpaired_trials == 0)
+      fail("the offset writes did not straddle the end of the stale tail");
+  endtask
+
   // Contexts that repeat at every distance from 1 to 9
   task automatic run_forward();
     int indices[$];
@@ -1188,6 +1317,69 @@ module tae_tb;
       // Count the words stored by the pulses through SKIPPED_WORDS
       expect_register(REG_SKIPPED_WORDS, expected_skipped[15:0],
                       $sformatf("40 words and a capture with %0d %s pulses", pulses, smp_side ? "clk_smp" : "clk_dec"));
+    end
+
+    // Shift with both fast clocks running, where only scan_clk may clock either domain
+    for (int shift = 1; shift <= 3; shift += 2) begin
+      pc_receiver.enabled = 1'b0;
+      pc_receiver.set_ready(1'b0);
+      start_index = answer_log.size();
+      foreach (addresses[i])
+        packets.read_packet(addresses[i]);
+      packets.drain();
+      clocks.smp_cycles(60);
+
+      run_tag = queue_gap(40, 1'b1);
+      for (int i = 0; i < 40; i++)
+        run_tag = front_end.add_word({draw(), draw()}, 1'b1, 1'b1);
+      void'(queue_gap(40));
+      wait_presented(run_tag - 20);
+
+      // Enter shift with scan_clk low and let the fast clocks run alone first
+      clocks.wait_both_low();
+      scan_en = 1'b1;
+      #0.05;
+      test_mode = 1'b1;
+      detector.enabled = 1'b0;
+      front_end.freeze({draw(), draw()}, 1'b1, 1'b1);
+      pc_receiver.set_ready(1'b1);
+      clocks.dec_cycles(8);
+
+      // Pulse scan_clk at its own period
+      note($sformatf("shift with %0d scan_clk pulses", shift));
+      repeat (shift) begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b0;
+      end
+      clocks.dec_cycles(8);
+      pc_receiver.set_ready(1'b0);
+      clocks.dec_cycles(2);
+
+      // Leave shift while both clocks are low
+      clocks.wait_both_low();
+      test_mode = 1'b0;
+      #0.05;
+      scan_en = 1'b0;
+      front_end.thaw();
+      detector.enabled = 1'b1;
+      wait_stream_done(40);
+
+      // Count the pc pops and the stored words as for a capture
+      pc_receiver.enabled = 1'b1;
+      clocks.dec_cycles(40);
+      received = answer_log.size() - start_index;
+      first_address = (received > 0) ? answer_log[start_index].address : -1;
+      expected_skipped += 40 + shift;
+      note($sformatf("shift with %0d scan_clk pulses: %0d of 4 read answers left on pc", shift, received));
+      if (received != 4 - shift)
+        fail($sformatf("shift with %0d scan_clk pulses took %0d pc words, expected %0d", shift, 4 - received, shift));
+      else if (received > 0 && first_address != addresses[4 - received])
+        fail($sformatf("first pc answer after the shift is register 0x%02x, expected 0x%02x",
+                       first_address, addresses[4 - received]));
+      expect_register(REG_SKIPPED_WORDS, expected_skipped[15:0],
+                      $sformatf("40 words and a shift with %0d scan_clk pulses", shift));
     end
   endtask
 
@@ -1466,6 +1658,7 @@ module tae_tb;
       "resets": run_resets();
       "gaps": run_gaps();
       "pairing": run_pairing();
+      "stale": run_stale();
       "forward": run_forward();
       "occ": run_occ();
       "config": run_config();

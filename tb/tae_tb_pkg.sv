@@ -11,6 +11,7 @@ package tae_tb_pkg;
   localparam int EQW_WORDS = (2 * TAPS + 5 + 3) / 4;
   localparam int MIN_RESET_CYCLES = 32;
   localparam int RESET_OFFSET = 401;
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   // Register addresses
   localparam int REG_ID = 8'h00;
