@@ -13,7 +13,7 @@ This document gives what you see at the ports and registers. The arithmetic of
 the adaptation, the tap reset values and the pipeline are given in the
 Rancocas-TAE specification (sections Adaptation pipeline, Window and
 equalizer, Error, target and expected responses, LMS update and Noise
-predictor). Figures that depend on ``TAPS`` are given for ``TAPS`` = 10.
+predictor). Figures that depend on ``TAPS`` are given for ``TAPS`` = 8, the value built.
 
 Clocks
 ------
@@ -169,7 +169,7 @@ the list holds entries 4k to 4k+3, entry 4k+i in bits 16i+15 to 16i, with
 zeros past the end. There are ceil((2 x TAPS + 5) / 4) words, which is 6 for
 ``TAPS`` = 8 or 9, 7 for 10 or 11 and 8 for 12.
 
-.. list-table:: eqw words for TAPS = 10
+.. list-table:: eqw words for TAPS = 8
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -189,26 +189,21 @@ zeros past the end. There are ceil((2 x TAPS + 5) / 4) words, which is 6 for
      - fA[6]
      - fA[7]
    * - 2
-     - fA[8]
-     - fA[9]
      - fB[0]
      - fB[1]
-   * - 3
      - fB[2]
      - fB[3]
+   * - 3
      - fB[4]
      - fB[5]
-   * - 4
      - fB[6]
      - fB[7]
-     - fB[8]
-     - fB[9]
-   * - 5
+   * - 4
      - g[0]
      - g[1]
      - g[2]
      - g[3]
-   * - 6
+   * - 5
      - g[4]
      - 0
      - 0
@@ -218,7 +213,7 @@ Every tap update writes one word. eqw_valid is high for one clk_smp cycle,
 eqw_addr is the word number and eqw_data holds that word as the taps stand
 after the update. The word number is 0 after a clk_smp reset and advances by
 one for each update, wrapping after the last word, so in sustained operation
-you see one write per cycle with eqw_addr running 0 to 6 and again. The port
+you see one write per cycle with eqw_addr running 0 to 5 and again. The port
 has no handshake. While eqw_valid is low, eqw_addr and eqw_data hold the
 last write. Both are zero after a clk_smp reset.
 
@@ -525,7 +520,7 @@ Registers
      - ID
      - read
      - 0x7A00 + TAPS
-     - 0x7A0A for ``TAPS`` = 10
+     - 0x7A08 for ``TAPS`` = 8
    * - 0x01
      - CONTROL
      - read/write

@@ -17,8 +17,9 @@ The block is hardened as one flat level named ``tae`` on ASAP7 and closes at
 1.0625 GHz in functional, scan-shift and at-speed capture modes.
 
 The sizing parameter ``TAPS`` is the number of equalizer taps per head. It
-accepts 8 to 12 and is 10 unless stated otherwise. Every figure below that
-depends on it is given for ``TAPS`` = 10.
+accepts 8 to 12 and is set to 8, the value whose placed instance count
+comes nearest 50,000 (runs/taps.rst). Every figure below that depends on it
+is given for ``TAPS`` = 8.
 
 Clocks and resets
 -----------------
@@ -384,7 +385,7 @@ Equalizer coefficient writes
 The exported coefficient list is fA[0..TAPS-1], fB[0..TAPS-1], g[0..4], in
 that order, 2 x TAPS + 5 entries. Word k of the list holds entries 4k to
 4k+3, entry 4k in bits 15:0, with zeros past the end. There are
-ceil((2 x TAPS + 5) / 4) words (7 for ``TAPS`` = 10).
+ceil((2 x TAPS + 5) / 4) words (6 for ``TAPS`` = 8).
 
 After each equalizer update one word is written on eqw. The eqw port
 registers are loaded from the tap registers at the end of stage 12, so
@@ -830,7 +831,8 @@ take the east half. The four predictor regfiles form a column near the east
 edge with their pins facing west, and the link and export logic sit beside
 the east pins. Test pins are on the south edge.
 
-Signals route on M1 to M7. The power grid has followpins on M1 and M2,
+Signals route on M2 to M7, since M1 holds the cells' own pins and the
+followpins. The power grid has followpins on M1 and M2,
 straps on M5 and M6 that cross the macros' M4 supply pins, and a mesh on M8
 and M9 with the block's supply pins on M9. Static IR drop must stay within
 3% per rail with 2.0 mW per 256 x 64 SRAM and 1.5 mW per 64 x 64 regfile.

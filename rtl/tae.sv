@@ -1,7 +1,7 @@
 // Rancocas-TAE top
 
 module tae #(
-  parameter int TAPS = 10
+  parameter int TAPS = 8
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,

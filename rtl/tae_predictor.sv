@@ -99,24 +99,54 @@ module tae_predictor (
   assign write_enable = wb_valid | sweep_write;
   assign write_state = sweep_write ? {init_power, init_power, 192'b0} : wb_state;
 
-  for (genvar k = 0; k < 4; k++) begin : g_state
-    // Bits 63:56 are written as zero and never read.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] slice_read;
-    /* verilator lint_on UNUSEDSIGNAL */
+  // Regfiles, one 56-bit slice each
 
-    tae_sram_64x64 u_state (
-      .clk          (clk),
-      .read_enable  (read_enable),
-      .read_addr    (read_addr),
-      .read_data    (slice_read),
-      .write_enable (write_enable),
-      .write_addr   (wb_ctx),
-      .write_data   ({8'b0, write_state[56*k +: 56]})
-    );
+  // Bits 63:56 of each slice are written as zero and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] slice_read [4];
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    assign read_data[56*k +: 56] = slice_read[55:0];
-  end
+  tae_sram_64x64 u_state0 (
+    .clk          (clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (slice_read[0]),
+    .write_enable (write_enable),
+    .write_addr   (wb_ctx),
+    .write_data   ({8'b0, write_state[55:0]})
+  );
+
+  tae_sram_64x64 u_state1 (
+    .clk          (clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (slice_read[1]),
+    .write_enable (write_enable),
+    .write_addr   (wb_ctx),
+    .write_data   ({8'b0, write_state[111:56]})
+  );
+
+  tae_sram_64x64 u_state2 (
+    .clk          (clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (slice_read[2]),
+    .write_enable (write_enable),
+    .write_addr   (wb_ctx),
+    .write_data   ({8'b0, write_state[167:112]})
+  );
+
+  tae_sram_64x64 u_state3 (
+    .clk          (clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (slice_read[3]),
+    .write_enable (write_enable),
+    .write_addr   (wb_ctx),
+    .write_data   ({8'b0, write_state[223:168]})
+  );
+
+  assign read_data = {slice_read[3][55:0], slice_read[2][55:0], slice_read[1][55:0], slice_read[0][55:0]};
 
   assign flush_data = read_data;
 

@@ -7,7 +7,7 @@ package tae_tb_pkg;
   typedef tae_model_pkg::eqw_word_t model_eqw_t;
   typedef tae_model_pkg::pc_word_t model_pc_t;
 
-  localparam int TAPS = 10;
+  localparam int TAPS = 8;
   localparam int EQW_WORDS = (2 * TAPS + 5 + 3) / 4;
   localparam int MIN_RESET_CYCLES = 32;
   localparam int RESET_OFFSET = 401;
