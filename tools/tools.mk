@@ -1,0 +1,44 @@
+# Tool commands of the flow
+
+THREADS ?= 8
+
+# Synthesis: the script reads its settings from the environment
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_SUMMARY = \[FLOW-040\]
+
+# Layout: each stage script runs in a fresh session
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# Equivalence: the reference is written from the RTL, the job by tools/eqcheck_job.tcl
+EQ_REFERENCE = gatesyn ref --threads $(THREADS)
+EQCHECK = eqcheck
+
+# Messages that stop a stage: constraints that name or do nothing, exceptions lost with their
+# cells, an old command name, and endpoints that no constraint or clock reaches
+SYNTH_STOP = SDC-002
+PNR_STOP = STA-0349|STA-0471|STA-3294|STA-0415|unconstrained endpoints|unclocked register|combinational loops|multiple clocks
+stop_on = if grep -E '$(1)' $(2); then echo "$(2): stopped by the messages above"; exit 1; fi
+
+# Equivalence of the placed netlist with the RTL, in two proofs: the RTL against a netlist
+# synthesized without inferred clock gates, then that netlist against the placed one. The checker
+# finds no relation for inferred gates against the RTL, but reads them as enables where registers
+# pair by name. The second synthesis builds its operators as the first did, which keeps the
+# second proof short. It refuses a path through a link and inputs in its working folder, so each proof
+# runs in the real build folder with its inputs one level down.
+EQ_DIR = $(shell readlink -f $(FLOW_BUILD))/eqcheck
+equivalence: $(RESULTS)/7_place.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/plain $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in
+	RESULTS=$(EQ_DIR)/plain REPORTS=$(EQ_DIR)/plain CLOCK_GATE_CELL= SYNTH_LIKE=$(RESULTS)/1_synth_choices.txt \
+	  $(SYNTH) > $(LOGS)/eqcheck_synth.log 2>&1
+	$(EQ_REFERENCE) --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -D ,$(RTL_DEFINES)) \
+	  --findings $(EQ_DIR)/rtl/in/findings.txt -o $(EQ_DIR)/rtl/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_reference.log 2>&1
+	cp $(EQ_DIR)/plain/1_synth.v $(EQ_DIR)/rtl/in/net.v
+	cp -r $(EQ_DIR)/plain/1_synth_hints $(EQ_DIR)/rtl/in/hints
+	cp $(EQ_DIR)/plain/1_synth.v $(EQ_DIR)/layout/in/ref.v
+	cp $(RESULTS)/7_place.v $(EQ_DIR)/layout/in/net.v
+	tclsh tools/eqcheck_job.tcl rtl > $(EQ_DIR)/rtl/job.yaml
+	tclsh tools/eqcheck_job.tcl layout > $(EQ_DIR)/layout/job.yaml
+	cd $(EQ_DIR)/rtl && $(EQCHECK) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/eqcheck_rtl.log | grep -v "search is at work"
+	cd $(EQ_DIR)/layout && $(EQCHECK) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/eqcheck_layout.log | grep -v "search is at work"
