@@ -1,0 +1,166 @@
+# Rancocas-TAE build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Build folder: a link into the cache, made on first use
+BUILD_CACHE ?= /var/cache/tae-build
+BUILD_LINK := $(shell [ -e build ] || { mkdir -p $(BUILD_CACHE) && ln -sfn $(BUILD_CACHE) build; }; echo build)
+
+# Design sources, as design.json lists them
+DESIGN_JSON ?= design.json
+design_field = $(shell [ -f $(DESIGN_JSON) ] && tclsh flow/design_json.tcl $(DESIGN_JSON) $(1))
+export DESIGN_TOP := $(or $(call design_field,top),tae)
+export RTL_FILES := $(call design_field,files)
+export RTL_INCLUDES := $(call design_field,inc)
+export RTL_DEFINES := $(call design_field,defines)
+
+# Kit views: slow corner of every Vt, SRAM macros with their typical views
+VT_FLAVORS := LVT RVT SLVT
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SLOW_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* *AO*_ASAP7_75t_SL *OA*_ASAP7_75t_SL
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_SL
+
+# Constraints by mode
+export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+export CAPTURE_SDC := constraints/capture.sdc
+export SYNTH_SDC := $(FUNC_SDC)
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+FLOW_BUILD ?= build/tae
+export RESULTS := $(FLOW_BUILD)/results
+export REPORTS := $(FLOW_BUILD)/reports
+LOGS := $(FLOW_BUILD)/logs
+STAMPS := $(FLOW_BUILD)/stamps
+
+include tools/tools.mk
+export THREADS SYNTH_EFFORT RTL_PARAMETERS
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial picture equivalence \
+        check_layout check_layout_bad signoff_sources early ci clean FORCE
+all: place
+
+# A stage's stamp holds the checksums of its inputs, and changes only when one of them does
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(filter-out FORCE,$^); echo "$(stamp_settings)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+stamp_settings = $(DESIGN_TOP) $(RTL_DEFINES) $(RTL_PARAMETERS) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(VT_FLAVORS)
+
+# Run one layout stage script, with its log
+define layout_stage
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@echo "Running $(1)"
+	@SECONDS=0; $(PNR) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(LOGS)/$(1).log; exit 1; }; \
+	  echo "$(1) took $$SECONDS s, log in $(LOGS)/$(1).log"
+	@$(call stop_on,$(PNR_STOP),$(LOGS)/$(1).log)
+endef
+
+$(STAMPS)/synth: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE ; $(stamp)
+$(RESULTS)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@echo "Running 1_synth"
+	@SECONDS=0; $(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -n 20 $(LOGS)/1_synth.log; exit 1; }; \
+	  grep -E "$(SYNTH_SUMMARY)" $(LOGS)/1_synth.log; echo "1_synth took $$SECONDS s, log in $(LOGS)/1_synth.log"
+	@$(call stop_on,$(SYNTH_STOP),$(LOGS)/1_synth.log)
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILES) FORCE ; $(stamp)
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout_stage,2_floorplan,flow/floorplan.tcl)
+
+$(STAMPS)/pdn: $(RESULTS)/2_floorplan.odb flow/pdn.tcl flow/common.tcl FORCE ; $(stamp)
+$(RESULTS)/3_pdn.odb: $(STAMPS)/pdn
+	$(call layout_stage,3_pdn,flow/pdn.tcl)
+
+$(STAMPS)/scan_swap: $(RESULTS)/3_pdn.odb flow/scan_swap.tcl flow/common.tcl FORCE ; $(stamp)
+$(RESULTS)/4_scan_swap.odb: $(STAMPS)/scan_swap
+	$(call layout_stage,4_scan_swap,flow/scan_swap.tcl)
+
+$(STAMPS)/global_place: $(RESULTS)/4_scan_swap.odb flow/global_place.tcl flow/common.tcl $(SDC_FILES) FORCE ; $(stamp)
+$(RESULTS)/5_global_place.odb: $(STAMPS)/global_place
+	$(call layout_stage,5_global_place,flow/global_place.tcl)
+
+$(STAMPS)/scan_stitch: $(RESULTS)/5_global_place.odb flow/scan_stitch.tcl flow/common.tcl FORCE ; $(stamp)
+$(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call layout_stage,6_scan_stitch,flow/scan_stitch.tcl)
+
+$(STAMPS)/place: $(RESULTS)/6_scan_stitch.odb flow/place.tcl flow/common.tcl $(SDC_FILES) FORCE ; $(stamp)
+$(RESULTS)/7_place.odb: $(STAMPS)/place
+	$(call layout_stage,7_place,flow/place.tcl)
+
+$(STAMPS)/cts_trial: $(RESULTS)/7_place.odb flow/cts_trial.tcl flow/common.tcl $(SDC_FILES) FORCE ; $(stamp)
+$(RESULTS)/8_cts_trial.odb: $(STAMPS)/cts_trial
+	$(call layout_stage,8_cts_trial,flow/cts_trial.tcl)
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn: $(RESULTS)/3_pdn.odb
+scan_swap: $(RESULTS)/4_scan_swap.odb
+global_place: $(RESULTS)/5_global_place.odb
+scan_stitch: $(RESULTS)/6_scan_stitch.odb
+place: $(RESULTS)/7_place.odb
+cts_trial: $(REPORTS)/8_clock_budget.txt
+
+clean:
+	rm -rf $(FLOW_BUILD)
+
+# Measure the trial tree in every mode
+$(REPORTS)/8_clock_budget.txt: $(RESULTS)/8_cts_trial.odb flow/clock_budget.tcl
+	@status=0; for mode in func shift capture; do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(PNR) -log $(LOGS)/8_clock_budget_$$mode.log flow/clock_budget.tcl > /dev/null || status=1; \
+	  cat $(REPORTS)/8_clock_budget_$$mode.txt; \
+	done; cat $(REPORTS)/8_clock_budget_{func,shift,capture}.txt > $@; exit $$status
+
+# Hold the floorplan and the placed design to their targets
+check_layout: $(RESULTS)/7_place.odb
+	CHECK_PART=floorplan CHECK_DB=$(RESULTS)/4_scan_swap.odb CHECK_EDIT=$(CHECK_EDIT) $(PNR) tests/check_layout.tcl
+	CHECK_PART=placed CHECK_DB=$(RESULTS)/7_place.odb CHECK_EDIT=$(CHECK_EDIT) $(PNR) tests/check_layout.tcl
+
+# Show that the layout check fails on a layout with a turned SRAM and a cut chain
+check_layout_bad: $(RESULTS)/7_place.odb
+	@mkdir -p $(LOGS)
+	@for part in floorplan:4_scan_swap placed:7_place; do \
+	  if CHECK_PART=$${part%%:*} CHECK_DB=$(RESULTS)/$${part##*:}.odb CHECK_EDIT=tests/cases/turned_sram.tcl \
+	     $(PNR) tests/check_layout.tcl > $(LOGS)/check_layout_bad_$${part%%:*}.log 2>&1; then \
+	    echo "The $${part%%:*} check passed a layout with deliberate faults"; exit 1; \
+	  fi; \
+	done
+	@grep -h "^FAIL" $(LOGS)/check_layout_bad_floorplan.log $(LOGS)/check_layout_bad_placed.log
+	@echo "The layout check fails on tests/cases/turned_sram.tcl, as it should"
+
+# Picture of the placed design
+OPENROAD ?= openroad
+picture: $(REPORTS)/layout.png
+$(REPORTS)/layout.png: $(RESULTS)/7_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/7_place.def PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# Sign-off's checks of the sources, and its early check of the placed design
+SIGNOFF ?= signoff
+signoff_sources:
+	$(SIGNOFF) run signoff/tae.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci
+
+early: $(RESULTS)/7_place.odb
+	$(SIGNOFF) run signoff/tae.toml --early $(RESULTS)/7_place.def -j $(THREADS)
+
+# Continuous integration: sources, the flow through placement, its targets, equivalence and the
+# early sign-off check
+CI_STEPS = signoff_sources place check_layout check_layout_bad equivalence early
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

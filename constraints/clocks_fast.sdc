@@ -1,0 +1,14 @@
+# Fast clocks
+
+set clk_smp_period 941.176
+set clk_dec_period 1250.0
+
+# Create the sample clock
+create_clock -name clk_smp -period $clk_smp_period [get_ports clk_smp]
+set_clock_uncertainty -setup [expr {0.03 * $clk_smp_period}] [get_clocks clk_smp]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_smp]
+
+# Create the detector clock
+create_clock -name clk_dec -period $clk_dec_period [get_ports clk_dec]
+set_clock_uncertainty -setup [expr {0.03 * $clk_dec_period}] [get_clocks clk_dec]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_dec]

@@ -1,0 +1,49 @@
+# Clock tree budget in one mode
+
+source flow/common.tcl
+open_stage 8_cts_trial 0
+
+set mode $::env(MODE)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# Judge the tree at nominal delays: the budget leaves the on-chip variation to the margin
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+estimate_parasitics -placement
+
+# Take the earliest and latest arrival at the clock's sinks from the latency report, rising edges
+proc latency_range {clock} {
+  with_output_to_variable text [list report_clock_latency -clock $clock -digits 3]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> earliest latest]} {
+      return [list $earliest $latest]
+    }
+  }
+  return {}
+}
+
+set budget {clk_smp {350.0 80.0} clk_dec {350.0 80.0}}
+set report [open $reports/8_clock_budget_$mode.txt w]
+set misses 0
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set range [latency_range $name]
+  if {![llength $range]} {
+    if {[dict exists $budget $name]} { error "no latency of $name in $mode mode" }
+    continue
+  }
+  lassign $range earliest latest
+  set line [format "%-8s %-8s insertion %6.1f ps  skew %6.1f ps" $mode $name $latest [expr {$latest - $earliest}]]
+  if {[dict exists $budget $name]} {
+    lassign [dict get $budget $name] insertion_limit skew_limit
+    set within [expr {$latest <= $insertion_limit && $latest - $earliest <= $skew_limit}]
+    if {!$within} { incr misses }
+    append line [format "  budget %.0f / %.0f ps  %s" $insertion_limit $skew_limit [expr {$within ? "within" : "OVER"}]]
+  }
+  puts $line
+  puts $report $line
+}
+close $report
+if {$misses > 0} { error "$misses clocks over their tree budget in $mode mode" }
