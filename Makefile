@@ -48,7 +48,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 include tools/tools.mk
 export THREADS SYNTH_EFFORT RTL_PARAMETERS
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial picture equivalence \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial picture equivalence mode_slack \
         check_layout check_layout_bad signoff_sources early ci clean FORCE
 all: place
 
@@ -123,6 +123,13 @@ $(REPORTS)/8_clock_budget.txt: $(RESULTS)/8_cts_trial.odb flow/clock_budget.tcl
 	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(PNR) -log $(LOGS)/8_clock_budget_$$mode.log flow/clock_budget.tcl > /dev/null || status=1; \
 	  cat $(REPORTS)/8_clock_budget_$$mode.txt; \
 	done; cat $(REPORTS)/8_clock_budget_{func,shift,capture}.txt > $@; exit $$status
+
+# Report placed slack per clock in every mode, before the tree
+mode_slack: $(RESULTS)/7_place.odb flow/mode_slack.tcl
+	@for mode in func shift capture; do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(PNR) -log $(LOGS)/7_place_slack_$$mode.log flow/mode_slack.tcl > /dev/null; \
+	  cat $(REPORTS)/7_place_slack_$$mode.txt; \
+	done
 
 # Hold the floorplan and the placed design to their targets
 check_layout: $(RESULTS)/7_place.odb
