@@ -48,7 +48,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 include tools/tools.mk
 export THREADS SYNTH_EFFORT RTL_PARAMETERS
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial picture equivalence mode_slack \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial picture equivalence mode_slack readme_picture \
         check_layout check_layout_bad signoff_sources early ci clean FORCE
 all: place
 
@@ -153,6 +153,10 @@ OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
 $(REPORTS)/layout.png: $(RESULTS)/7_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/7_place.def PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# Small copy of the placed picture for the README
+readme_picture: $(REPORTS)/layout.png
+	convert $(REPORTS)/layout.png -resize 350x -colors 64 PNG8:doc/images/layout.png
 
 # Sign-off's checks of the sources, and its early check of the placed design
 SIGNOFF ?= signoff

@@ -6,10 +6,8 @@ requirements and the plan. They worked concrete cases through it step by
 step, recomputed its budgets and reported the faults that they could show.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the testbench run, flow run or
-project script that covers it. A testbench run is marked as passing only
-when its last run passed. +test=gaps and +test=resets do not pass yet, and
-every run so far predates the two pairing fixes under `Testbench findings`_,
-whose cases are planned.
+project script that covers it. Every testbench run named here passes on
+6366ecd, in Verilator and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +41,7 @@ whose cases are planned.
        ``OFFSET`` words behind and ``OFFSET`` bit 0 is held at 1. After a
        clk_smp reset the reader starts in the cycle that stores word
        ``OFFSET`` or word 64, whichever is later.
-     - +test=gaps, planned
+     - +test=gaps, passes in the testbench
    * - DR3
      - A word with late bits (a 64-cycle pause of vb_valid or a long packet)
        was skipped, its bits were taken with the next word, and every later
@@ -93,7 +91,7 @@ whose cases are planned.
        header after any reset, and a register changes only on a whole
        packet. vb_ready and pc_valid close on clk_dec edges before the logic
        behind them is reset (R5).
-     - +test=reset_dec passes in the testbench, +test=resets planned
+     - +test=reset_dec and +test=resets pass in the testbench
    * - DR7
      - At power-up the first update of each context read regfile contents
        that nothing had written, so taps, noise powers and exports were
@@ -130,7 +128,9 @@ whose cases are planned.
        cell is SLVT, and the specification gives a per-segment budget at SS
        with 50 ps of margin.
      - Clock-tree trial on the first placed netlist, measured per mode at SS
-       by the project's insertion and skew script, planned run in runs/
+       by the project's insertion and skew script: clk_smp 293.9 ps and
+       63.2 ps, clk_dec 165.0 ps and 10.8 ps, an estimate
+       (runs/first-placement.rst)
    * - DR10
      - A core sized at 54% from the first synthesis (plain flip-flops, no
        taps) measures 57 to 60% once 8,000 flip-flops are swapped to scan
@@ -140,8 +140,9 @@ whose cases are planned.
      - Utilization is defined on the floorplan database after the scan swap
        with taps and before repair buffers, within half a point of 54%, and
        the core is sized from that netlist.
-     - The project's utilization script on the first placed trial, recorded
-       beside the synthesized area over 0.54, planned run in runs/
+     - The project's layout check on the first placed trial: 54.00%, against
+       19,674 um2 of core that the synthesized area over 0.54 would give
+       for the measured 21,042 um2 (runs/first-placement.rst)
    * - DR11
      - ``cells = 100000`` in the sign-off limits is twice the planned 50,000,
        and the size check allows 1.5 times that.
@@ -150,7 +151,8 @@ whose cases are planned.
        estimate because synthesis settings alone move the count by half. The
        size of about 50,000 placed instances, with ``TAPS`` set nearest it,
        is tracked by the project's own figure in the README.
-     - Placed instance count in the README, planned
+     - Placed instance count in the README: 53,981 at ``TAPS`` = 8
+       (runs/taps.rst)
 
 Second reading
 --------------
@@ -205,7 +207,7 @@ the specification.
        window words valid and the bits of the word and the previous word
        taken in one sector. A predictor update also needs the three previous
        positions to have updated the taps in the three previous cycles.
-     - +test=gaps, planned
+     - +test=gaps, passes in the testbench
    * - R5
      - A clk_smp reset dropped vb_ready and pc_valid asynchronously into a
        running detector.
@@ -216,7 +218,7 @@ the specification.
        10 ns of the reset's fall (14 ns when the reset is asserted again
        within 10 ns of its release), inside the minimum lengths of 30.1 ns
        for rst_smp_n and 40 ns for rst_dec_n.
-     - +test=reset_smp passes in the testbench, +test=resets planned
+     - +test=reset_smp and +test=resets pass in the testbench
 
 Testbench findings
 ------------------
@@ -251,7 +253,7 @@ model alike. Each is fixed in the specification.
        the next one. A detector that sends bits ahead of the reader never
        causes that.
      - +test=pairing with an ``OFFSET`` write in a gap before a sector,
-       planned
+       passes in the testbench
    * - TB2
      - After a late-bit pause the reader dropped one stale entry per cycle
        while it read one word per cycle, so it never caught up and the rest
@@ -261,4 +263,5 @@ model alike. Each is fixed in the specification.
        oldest is dropped, the second is handled by the same rules in the
        same cycle, so the reader catches up by one entry per cycle as fast as
        the link delivers them.
-     - +test=pairing with the late-bit pause, planned
+     - +test=pairing with the late-bit pause and stale entries at a sector
+       start, and +test=stale, pass in the testbench

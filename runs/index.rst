@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst
+setup and hold slack of clk_smp at SS with 5% OCV and the locked
+uncertainty, by ideal clocks after placement (``make mode_slack``), unless
+the row says otherwise. Overflow is the global placer's final overflow; no
+run has been routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First synthesis
+     - RTL of de318ea, TAPS 10
+     - synthesis
+     - +0 (estimate)
+     -
+     -
+     -
+     -
+     - 7,594 plus 3,745 of macros
+     - `taps`_
+   * - Size trial, TAPS 8 to 11
+     - RTL of ff6e2e2
+     - placement
+     - +10.3 to +16.1
+     - 0
+     - -6.6 to -6.3
+     - 0.099
+     - not routed
+     - 7,824 to 8,556 placed
+     - `taps`_
+   * - First placed trial, TAPS 8
+     - d7d4b3b
+     - clock tree trial
+     - +10.3
+     - 0
+     - -6.5
+     - 0.099
+     - not routed
+     - 7,824 placed
+     - `first-placement`_
+   * - Equivalence of the placed netlist
+     - d7d4b3b
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - `equivalence`_
+
+.. _taps: taps.rst
+.. _first-placement: first-placement.rst
+.. _equivalence: equivalence.rst
