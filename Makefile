@@ -161,7 +161,7 @@ readme_picture: $(REPORTS)/layout.png
 # Sign-off's checks of the sources, and its early check of the placed design
 SIGNOFF ?= signoff
 signoff_sources:
-	$(SIGNOFF) run signoff/tae.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci
+	$(SIGNOFF) run signoff/tae.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 
 early: $(RESULTS)/7_place.odb
 	$(SIGNOFF) run signoff/tae.toml --early $(RESULTS)/7_place.def -j $(THREADS)
