@@ -4,10 +4,12 @@ Rancocas-TAE integration notes
 Rancocas-TAE is hardened as one flat block named ``tae`` on ASAP7 and closes
 at 1.0625 GHz in functional, scan-shift and at-speed capture modes. The SoC
 carries two instances, one per actuator. The block is a 2:1 rectangle, twice
-as tall as it is wide. Its size is *to be filled from runs*.
+as tall as it is wide. The placed trial has a core of 102.55 by 205.20 um
+(runs/first-placement.rst); the die adds 1.08 um on every side. The outline
+is frozen at RTL freeze, so these sizes can still change.
 
-Figures marked *to be filled from runs* have not been measured yet.
-Figures that rest on the SRAM and regfile views are estimates, because those
+Figures marked *not measured yet* wait for the routed block. Figures that
+rest on the SRAM and regfile views are estimates, because those
 views are typical only and sign-off derates them by 10%.
 
 Views
@@ -32,9 +34,9 @@ Views
    * - SDC
      - one file per mode (func, shift and capture)
 
-The Makefile builds every view from a clean checkout. The make targets, the
-folder that receives the views and the list of Liberty corners are *to be
-filled from runs*.
+The Makefile will build every view from a clean checkout once the routing
+stages are in. Today it builds the placed database, so none of these views
+is delivered yet.
 
 Pins
 ----
@@ -78,19 +80,19 @@ Clocks
      - 941.176 ps
      - 350 ps
      - 80 ps
-     - *to be filled from runs*
+     - 293.9 ps, skew 63.2 ps (trial tree, estimate)
    * - clk_dec
      - detector, east pin
      - 1250 ps
      - 350 ps
      - 80 ps
-     - *to be filled from runs*
+     - 165.0 ps, skew 10.8 ps (trial tree, estimate)
    * - scan_clk
      - south pin, shift only
      - 10 ns
      -
      -
-     - *to be filled from runs*
+     - 362.6 ps, skew 141.4 ps (trial tree, estimate)
 
 clk_smp and clk_dec are asynchronous to each other. The limits hold in every
 mode and count from the pin through the clock controller and the root gates
@@ -161,11 +163,11 @@ budget.
    * - Figure
      - Value
    * - Supply pin names
-     - *to be filled from runs*
+     - VDD and VSS, on M9
    * - Block power in the sustained workload
-     - *to be filled from runs*
+     - *not measured yet*
    * - Worst static drop in the block, per rail
-     - *to be filled from runs*
+     - *not measured yet*
 
 Resets
 ------
@@ -198,9 +200,9 @@ flip-flop (QN output). scan_out is low unless scan_en is high.
    * - Figure
      - Value
    * - Chains in clk_smp and in clk_dec
-     - *to be filled from runs*
+     - 15 and 1 (placed trial)
    * - Chain lengths
-     - *to be filled from runs*
+     - 520 to 521 flip-flops in clk_smp, 194 in clk_dec (placed trial)
 
 Hold rst_smp_n and rst_dec_n high throughout shift and capture. The tester
 must follow this sequence for an at-speed capture:
