@@ -148,6 +148,52 @@ check_layout_bad: $(RESULTS)/7_place.odb
 	@grep -h "^FAIL" $(LOGS)/check_layout_bad_floorplan.log $(LOGS)/check_layout_bad_placed.log
 	@echo "The layout check fails on tests/cases/turned_sram.tcl, as it should"
 
+# Netlist simulations of the placed design. The kit has Verilog models for its RVT cells alone, so
+# the LVT and SLVT cells take the RVT models under their own names in a build copy. Their Liberty
+# functions are the same in every Vt.
+GLS_DIR := build/gls
+KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+GLS_CELLS := $(foreach vt,L SL,$(addprefix $(GLS_DIR)/cells/,$(subst _RVT_,_$(vt)_,$(notdir $(KIT_MODELS)))))
+GLS_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv $(KIT_MODELS) $(GLS_CELLS)
+.PHONY: netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad
+
+$(GLS_CELLS) &: $(KIT_MODELS)
+	@mkdir -p $(GLS_DIR)/cells
+	@for model in $(KIT_MODELS); do \
+	  for vt in L SL; do \
+	    name=$$(basename $$model); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(GLS_DIR)/cells/$${name/_RVT_/_$${vt}_}; \
+	  done; \
+	done
+
+# Count each clock controller's pulses at sampled flip-flops in functional, shift and capture modes
+netlist_clocks: $(RESULTS)/7_place.odb $(GLS_CELLS)
+	python3 tests/netlist_clocks.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	  --out $(GLS_DIR)/clocks --edit "$(GLS_EDIT)"
+
+# Show that the clock check fails when the clk_smp controller's gate is open in capture
+netlist_clocks_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
+	@if python3 tests/netlist_clocks.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	     --out $(GLS_DIR)/clocks_bad --edit tests/cases/occ_test_enable.sed > $(GLS_DIR)/netlist_clocks_bad.log 2>&1; then \
+	  echo "The clock check passed a netlist with a deliberate fault"; exit 1; \
+	fi
+	@grep -E "^X +OCC clk_smp .* wrong$$" $(GLS_DIR)/netlist_clocks_bad.log
+	@echo "The clock check fails on tests/cases/occ_test_enable.sed, as it should"
+
+# Check the control outputs for unknowns after both resets and a sector of traffic
+netlist_unknowns: $(RESULTS)/7_place.odb $(GLS_CELLS)
+	python3 tests/netlist_unknowns.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	  --out $(GLS_DIR)/unknowns --edit "$(GLS_EDIT)"
+
+# Show that the unknown-output check fails when the vb_ready flip-flop misses its reset
+netlist_unknowns_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
+	@if python3 tests/netlist_unknowns.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	     --out $(GLS_DIR)/unknowns_bad --edit tests/cases/ready_without_reset.sed > $(GLS_DIR)/netlist_unknowns_bad.log 2>&1; then \
+	  echo "The unknown-output check passed a netlist with a deliberate fault"; exit 1; \
+	fi
+	@grep "^unknown outputs: vb_ready" $(GLS_DIR)/netlist_unknowns_bad.log
+	@echo "The unknown-output check fails on tests/cases/ready_without_reset.sed, as it should"
+
 # Picture of the placed design
 OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
