@@ -42,3 +42,10 @@ equivalence: $(RESULTS)/7_place.odb
 	tclsh tools/eqcheck_job.tcl layout > $(EQ_DIR)/layout/job.yaml
 	cd $(EQ_DIR)/rtl && $(EQCHECK) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/eqcheck_rtl.log | grep -v "search is at work"
 	cd $(EQ_DIR)/layout && $(EQCHECK) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/eqcheck_layout.log | grep -v "search is at work"
+
+# Netlist simulation at zero delay in four states, from X unless a start option is added. The test
+# scripts give the top, file list, start option and plusargs in the environment.
+GLS_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top $$GLS_TOP -f $$GLS_FILES $$GLS_START $$GLS_PLUSARGS
+GLS_START_ONES = -initreg 1
+GLS_START_ZEROS = -initreg 0
+export GLS_SIM GLS_START_ONES GLS_START_ZEROS
