@@ -78,9 +78,11 @@ project script that covers it. Every testbench run named here passes on
        scan_en, behind an ICG whose test enable is tied low. The tester keeps
        scan_clk low while scan_en changes, and the ICG stays closed from
        scan_en's fall to the first pulse and after the last.
-     - +test=occ passes in the testbench. The zero-delay netlist simulation of
-       pulse counts (project script) and shift-mode timing at sign-off are
-       planned.
+     - +test=occ passes in the testbench. ``make netlist_clocks`` passes on
+       the placed netlist: exact pulse counts 0, 1, 2 and 0 for 0 to 3, the
+       idle domain quiet, both domains clocked from X, ones and zeros, and
+       the first shift edge from scan_clk. Shift-mode timing at sign-off is
+       planned; placed slack in shift is +5,266.7 ps on scan_clk.
    * - DR6
      - rst_dec_n fell between clk_dec edges during a four-byte write packet.
        vb_ready was still high at the next edge, so one byte was taken and
@@ -102,8 +104,9 @@ project script that covers it. Every testbench run named here passes on
        with zero taps and both noise powers at 0x0100, and the reader starts
        after it. The sweep is not a write-back, so it leaves every context
        clean and exports nothing.
-     - +test=reset_smp passes in the testbench. The four-state reset simulation
-       through the first sector (project script) is planned.
+     - +test=reset_smp passes in the testbench. ``make netlist_unknowns``
+       passes on the placed netlist: every pc_data bit is known after a
+       sector of traffic from an all-X start.
    * - DR8
      - The 16-cycle adaptation bound was counted from the take out of the bit
        buffer and left out the previous word's bits in a context. The

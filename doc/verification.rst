@@ -101,6 +101,10 @@ Known limits
 * The model does not model the export register, the transmit queue or
   pc_ready. Exports are checked by membership in each context's write-back
   states, in order, and by the final state.
-* Nothing has run on a netlist yet. The scan chains exist only in the
-  layout, so shifting through them is left to the scan simulation of the
-  full pass.
+* The testbench has not run on a netlist yet. Two project checks simulate
+  the placed netlist at zero delay: ``make netlist_clocks`` counts each
+  clock controller's pulses at sampled flip-flops in every mode (0, 1, 2
+  and 0 pulses for programmed values 0 to 3, the other domain idle, 42 of
+  42 rows), and ``make netlist_unknowns`` finds no unknown control output
+  after both resets and a sector of traffic. Shifting data through the
+  chains is left to the scan simulation of the full pass.
