@@ -1,6 +1,7 @@
 # Rancocas-TAE build
 
 SHELL := bash
+.DEFAULT_GOAL := all
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -27,8 +28,10 @@ CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SC_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export SLOW_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+export FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* *AO*_ASAP7_75t_SL *OA*_ASAP7_75t_SL
 export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_SL
 
@@ -42,13 +45,13 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_BUILD ?= build/tae
 export RESULTS := $(FLOW_BUILD)/results
 export REPORTS := $(FLOW_BUILD)/reports
-LOGS := $(FLOW_BUILD)/logs
+export LOGS := $(FLOW_BUILD)/logs
 STAMPS := $(FLOW_BUILD)/stamps
 
 include tools/tools.mk
 export THREADS SYNTH_EFFORT RTL_PARAMETERS
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial picture equivalence mode_slack readme_picture \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial cts route finish picture equivalence scan_en_arrival scan_en_arrival_bad mode_slack cts_slack route_slack readme_picture \
         check_layout check_layout_bad signoff_sources early ci clean FORCE
 all: place
 
@@ -105,6 +108,19 @@ $(STAMPS)/cts_trial: $(RESULTS)/7_place.odb flow/cts_trial.tcl flow/common.tcl $
 $(RESULTS)/8_cts_trial.odb: $(STAMPS)/cts_trial
 	$(call layout_stage,8_cts_trial,flow/cts_trial.tcl)
 
+$(STAMPS)/cts: $(RESULTS)/7_place.odb flow/cts.tcl flow/corners.tcl flow/macro_clocks.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
+$(RESULTS)/9_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,9_cts,flow/cts.tcl)
+
+$(STAMPS)/route: $(RESULTS)/9_cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
+$(RESULTS)/10_route.odb: $(STAMPS)/route
+	$(call layout_stage,10_route,flow/route.tcl)
+
+$(STAMPS)/finish: $(RESULTS)/10_route.odb flow/finish.tcl flow/common.tcl $(SC_GDS) FORCE ; $(stamp)
+$(RESULTS)/final.odb: $(STAMPS)/finish
+	$(call layout_stage,11_finish,flow/finish.tcl)
+$(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v: $(RESULTS)/final.odb
+
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
@@ -113,23 +129,55 @@ global_place: $(RESULTS)/5_global_place.odb
 scan_stitch: $(RESULTS)/6_scan_stitch.odb
 place: $(RESULTS)/7_place.odb
 cts_trial: $(REPORTS)/8_clock_budget.txt
+cts: $(REPORTS)/9_clock_budget.txt
+route: $(RESULTS)/10_route.odb
+finish: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v
 
 clean:
 	rm -rf $(FLOW_BUILD)
 
-# Measure the trial tree in every mode
+# Measure a built tree in every mode
 $(REPORTS)/8_clock_budget.txt: $(RESULTS)/8_cts_trial.odb flow/clock_budget.tcl
-	@status=0; for mode in func shift capture; do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(PNR) -log $(LOGS)/8_clock_budget_$$mode.log flow/clock_budget.tcl > /dev/null || status=1; \
-	  cat $(REPORTS)/8_clock_budget_$$mode.txt; \
-	done; cat $(REPORTS)/8_clock_budget_{func,shift,capture}.txt > $@; exit $$status
+	$(call clock_budget,8,8_cts_trial)
+$(REPORTS)/9_clock_budget.txt: $(RESULTS)/9_cts.odb flow/clock_budget.tcl
+	$(call clock_budget,9,9_cts)
 
-# Report placed slack per clock in every mode, before the tree
+define clock_budget
+	@status=0; for mode in func shift capture; do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc BUDGET_STAGE=$(2) BUDGET_PREFIX=$(1) \
+	    $(PNR) -log $(LOGS)/$(1)_clock_budget_$$mode.log flow/clock_budget.tcl > /dev/null || status=1; \
+	  cat $(REPORTS)/$(1)_clock_budget_$$mode.txt; \
+	done; cat $(REPORTS)/$(1)_clock_budget_{func,shift,capture}.txt > $@; exit $$status
+endef
+
+# Measure scan_en's arrival at every scan enable against the controllers' wait before the first pulse
+scan_en_arrival: $(RESULTS)/9_cts.odb flow/scan_en_arrival.tcl
+	ARRIVAL_STAGE=9_cts WAIT_CYCLES=4 $(PNR) -log $(LOGS)/scan_en_arrival.log flow/scan_en_arrival.tcl
+
+# Show that the arrival check fails against a controller that does not wait
+scan_en_arrival_bad: $(RESULTS)/9_cts.odb flow/scan_en_arrival.tcl
+	@if ARRIVAL_STAGE=9_cts WAIT_CYCLES=0 $(PNR) -log $(LOGS)/scan_en_arrival_bad.log flow/scan_en_arrival.tcl > /dev/null 2>&1; then \
+	  echo "The arrival check passed against a wait of no cycles"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(REPORTS)/scan_en_arrival.txt
+	@echo "The arrival check fails against a wait of no cycles, as it should"
+
+# Report slack per clock in every mode: placed by ideal clocks, then at both corners behind the
+# tree and on the routed wires
 mode_slack: $(RESULTS)/7_place.odb flow/mode_slack.tcl
+	$(call stage_slack,7_place)
+cts_slack: $(RESULTS)/9_cts.odb flow/mode_slack.tcl flow/corners.tcl
+	$(call stage_slack,9_cts)
+route_slack: $(RESULTS)/10_route.odb flow/mode_slack.tcl flow/corners.tcl
+	$(call stage_slack,10_route)
+
+define stage_slack
 	@for mode in func shift capture; do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(PNR) -log $(LOGS)/7_place_slack_$$mode.log flow/mode_slack.tcl > /dev/null; \
-	  cat $(REPORTS)/7_place_slack_$$mode.txt; \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc SLACK_STAGE=$(1) \
+	    $(PNR) -log $(LOGS)/$(1)_slack_$$mode.log flow/mode_slack.tcl > /dev/null; \
+	  cat $(REPORTS)/$(1)_slack_$$mode.txt; \
 	done
+endef
 
 # Hold the floorplan and the placed design to their targets
 check_layout: $(RESULTS)/7_place.odb

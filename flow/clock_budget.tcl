@@ -1,7 +1,9 @@
 # Clock tree budget in one mode
 
 source flow/common.tcl
-open_stage 8_cts_trial 0
+set stage [expr {[info exists ::env(BUDGET_STAGE)] ? $::env(BUDGET_STAGE) : "8_cts_trial"}]
+set prefix [expr {[info exists ::env(BUDGET_PREFIX)] ? $::env(BUDGET_PREFIX) : 8}]
+open_stage $stage 0
 
 set mode $::env(MODE)
 set ::clock_tree_built 1
@@ -25,7 +27,7 @@ proc latency_range {clock} {
 }
 
 set budget {clk_smp {350.0 80.0} clk_dec {350.0 80.0}}
-set report [open $reports/8_clock_budget_$mode.txt w]
+set report [open $reports/${prefix}_clock_budget_$mode.txt w]
 set misses 0
 foreach clock [get_clocks *] {
   set name [get_name $clock]

@@ -178,9 +178,11 @@ proc port_names {pattern} {
 set die_x0 0.0
 set die_y0 0.0
 set die_x1 $die_width
+# Make pins five wires wide. The width tables of M5 and M6 allow one, five or nine widths and so
+# on, and the router marks a pin of any other size.
 foreach layer {M5 M6} {
   set width [microns [[[$db getTech] findLayer $layer] getWidth]]
-  set pin_size($layer) [list [expr {4 * $width}] [expr {4 * $width}]]
+  set pin_size($layer) [list [expr {5 * $width}] [expr {5 * $width}]]
 }
 
 # West: the sample clock and reset at the middle, samples in to the north, coefficient writes out to the south

@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Slack is the worst
 setup and hold slack of clk_smp at SS with 5% OCV and the locked
 uncertainty, by ideal clocks after placement (``make mode_slack``), unless
-the row says otherwise. Overflow is the global placer's final overflow; no
-run has been routed yet, so no DRC count exists.
+the row says otherwise. Overflow is the global placer's final overflow, or
+the global router's for a routed run, and DRC is the router's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,18 @@ run has been routed yet, so no DRC count exists.
      -
      -
      - `equivalence`_
+   * - First routed layout, TAPS 8
+     - 7d00b6e and the stage scripts
+     - final views, sign-off
+     - +27.2 routed, extracted
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 8,148 routed
+     - `first-route`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
 .. _equivalence: equivalence.rst
+.. _first-route: first-route.rst
