@@ -181,7 +181,11 @@ The open checks held four real misses:
      - open
    * - gatesim
      - ``ERROR scan_out 0x6c39 with scan_en low`` in test=occ, seed 9
-     - open: the chains drive ``scan_out`` straight from their last flip-flops
+     - open: every scan_out is gated (``scan_out_gate_N``, an AND with
+       scan_en), so the fault is the testbench's. Its occ run shifts the
+       chains with scan_clk pulses, which the RTL takes as functional edges
+       and the netlist as chain shifts, and its scan_out check samples in the
+       same time step as the change of scan_en
 
 The partial sign-off on the final layout (``--only
 electrical,clocks,slack``, 13 minutes) left only the pending rows failing,
