@@ -147,8 +147,14 @@ Power
 -----
 
 The block's supply pins are on M9. Inside the block the grid has followpins on
-M1 and M2, straps on M5 and M6 and a mesh on M8 and M9. Signals use M1 to M7
-only.
+M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that covers the
+whole core. Signals use M1 to M7 only.
+
+The block's drop is counted with the supply fed from bumps over it, one for
+each rail every 43.2 um in both directions, on a checkerboard centred on the
+block (spec "Floorplan, power and clock trees"). Your bump array or top grid
+must feed the M9 pins at least that densely. A sparser feed adds drop in
+the block's M8 and M9 mesh.
 
 The block holds its static IR drop within 3% per rail, counted with 2.0 mW for
 each of its four 256 x 64 SRAMs and 1.5 mW for each of its four 64 x 64

@@ -837,6 +837,34 @@ straps on M5 and M6 that cross the macros' M4 supply pins, and a mesh on M8
 and M9 with the block's supply pins on M9. Static IR drop must stay within
 3% per rail with 2.0 mW per 256 x 64 SRAM and 1.5 mW per 64 x 64 regfile.
 
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch of each rail)
+     - Purpose
+   * - M1, M2
+     - followpins
+     - cell rails
+   * - M5
+     - 0.12 um, 4.32 um
+     - cross the macros' M4 supply pins
+   * - M6
+     - 0.288 um, 8.64 um
+     -
+   * - M7
+     - 0.544 um, 10.8 um
+     - joins M6 to the mesh, about 10% of M7's tracks
+   * - M8, M9
+     - 1.6 um, 5.4 um
+     - mesh over the whole core, M9 straps are the supply pins
+
+The drop is judged with the block fed from the chip's bumps over it. They
+lie on a 21.6 um checkerboard centred on the block, so each rail has a
+16 um bump every 43.2 um, with VDD and VSS bumps 30.5 um apart on the
+diagonals. A bump feeds every crossing of its rail's M8 and M9 straps under
+its pad. Over the block this gives 15 VDD and 10 VSS bumps.
+
 Each fast clock's tree, from its pin through the controller and the root
 gates to every flip-flop and macro clock pin, must stay within 350 ps of
 insertion delay and 80 ps of skew in every mode. Every cell on a clock path

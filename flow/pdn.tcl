@@ -17,14 +17,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Space the M5 straps so that at least two pairs cross the narrowest macro's M4 supply pins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# Cover the whole core with M8 and M9, which carry no signals, so that the regfiles on the east
+# edge and the SRAMs on the west edge sit under the mesh
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join M6 to the mesh through sparse M7 straps, since no via stack is built from M6 to M8 without
+# Join M6 to the mesh through the M7 straps, since no via stack is built from M6 to M8 without
 # them. Space the V6 and V8 cuts wider than the default, which breaks their spacing rules.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -38,23 +41,56 @@ pdngen
 
 check_supplies
 
-# Write the feed points for sign-off: each M9 strap, a quarter of its length from either end
+# Write the feed points for sign-off. The chip's bumps lie on a 21.6 um checkerboard centred on
+# the block, VDD where both indices are even and VSS where both are odd, so each rail has a bump
+# every 43.2 um. Each bump is a 16 um pad, and it feeds every crossing of its rail's M8 and M9
+# straps under it.
+set bump_pitch 21.6
+set pad_half 8.0
+set core [[ord::get_db_block] getCoreArea]
+set centre_x [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
+set centre_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
 set report [open $reports/3_pdn_sources.toml w]
 puts $report "\[power\]"
-foreach net {VDD VSS} {
-  set points {}
+foreach net {VDD VSS} parity {0 1} {
+  set columns {}
+  set rows {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set x0 [microns [$box xMin]]
+      set x1 [microns [$box xMax]]
       set y0 [microns [$box yMin]]
-      set length [expr {[microns [$box yMax]] - $y0}]
-      foreach share {0.25 0.75} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y0 + $share * $length}]]
-      }
+      set y1 [microns [$box yMax]]
+      if {$layer eq "M9"} { lappend columns [list [expr {($x0 + $x1) / 2.0}] $y0 $y1] }
+      if {$layer eq "M8"} { lappend rows [list [expr {($y0 + $y1) / 2.0}] $x0 $x1] }
     }
   }
-  puts $report "sources.$net = \[[join [lsort -dictionary $points] {, }]\]"
+  set points {}
+  set bumps 0
+  for {set i -6} {$i <= 6} {incr i} {
+    for {set j -6} {$j <= 6} {incr j} {
+      if {($i & 1) != $parity || ($j & 1) != $parity} continue
+      set bump_x [expr {$centre_x + $bump_pitch * $i}]
+      set bump_y [expr {$centre_y + $bump_pitch * ($j + 0.5)}]
+      set fed 0
+      foreach column $columns {
+        lassign $column x column_y0 column_y1
+        if {abs($x - $bump_x) > $pad_half} continue
+        foreach row $rows {
+          lassign $row y row_x0 row_x1
+          if {abs($y - $bump_y) > $pad_half} continue
+          if {$x < $row_x0 || $x > $row_x1 || $y < $column_y0 || $y > $column_y1} continue
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          incr fed
+        }
+      }
+      if {$fed > 0} { incr bumps }
+    }
+  }
+  puts "$net: [llength $points] feed points under $bumps bumps"
+  puts $report "sources.$net = \[[join [lsort -unique -dictionary $points] {, }]\]"
 }
 close $report
 
