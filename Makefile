@@ -138,16 +138,36 @@ clean:
 
 # Measure a built tree in every mode
 $(REPORTS)/8_clock_budget.txt: $(RESULTS)/8_cts_trial.odb flow/clock_budget.tcl
-	$(call clock_budget,8,8_cts_trial)
+	$(call clock_budget,8,8_cts_trial,slow)
 $(REPORTS)/9_clock_budget.txt: $(RESULTS)/9_cts.odb flow/clock_budget.tcl
-	$(call clock_budget,9,9_cts)
+	$(call clock_budget,9,9_cts,slow)
+
+# Measure the final tree at both corners
+.PHONY: clock_budget_final clock_budget_bad
+clock_budget_final: $(RESULTS)/final.odb flow/clock_budget.tcl
+	$(call clock_budget,11,final,slow)
+	$(call clock_budget,11,final,fast)
+
+# Show that the budget check fails against a budget that the tree cannot meet
+clock_budget_bad: $(RESULTS)/final.odb flow/clock_budget.tcl
+	@mkdir -p $(LOGS)
+	@if BUDGET_LIMITS="clk_smp {200.0 20.0} clk_dec {200.0 20.0}" MODE=func MODE_SDC=constraints/func.sdc \
+	     BUDGET_STAGE=final BUDGET_PREFIX=bad BUDGET_CORNER=slow \
+	     $(PNR) -log $(LOGS)/clock_budget_bad.log flow/clock_budget.tcl > /dev/null 2>&1; then \
+	  echo "The budget check passed a budget of 200 / 20 ps"; exit 1; \
+	fi
+	@grep -h "OVER" $(REPORTS)/bad_clock_budget_func.txt
+	@echo "The budget check fails against a budget of 200 / 20 ps, as it should"
 
 define clock_budget
-	@status=0; for mode in func shift capture; do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc BUDGET_STAGE=$(2) BUDGET_PREFIX=$(1) \
-	    $(PNR) -log $(LOGS)/$(1)_clock_budget_$$mode.log flow/clock_budget.tcl > /dev/null || status=1; \
-	  cat $(REPORTS)/$(1)_clock_budget_$$mode.txt; \
-	done; cat $(REPORTS)/$(1)_clock_budget_{func,shift,capture}.txt > $@; exit $$status
+	@status=0; suffix=$$([ $(3) = slow ] || echo _$(3)); \
+	for mode in func shift capture; do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc BUDGET_STAGE=$(2) BUDGET_PREFIX=$(1) BUDGET_CORNER=$(3) \
+	    $(PNR) -log $(LOGS)/$(1)_clock_budget_$$mode$$suffix.log flow/clock_budget.tcl > /dev/null || status=1; \
+	  cat $(REPORTS)/$(1)_clock_budget_$$mode$$suffix.txt; \
+	done; \
+	if [ $(1) != 11 ]; then cat $(REPORTS)/$(1)_clock_budget_{func,shift,capture}.txt > $(REPORTS)/$(1)_clock_budget.txt; fi; \
+	exit $$status
 endef
 
 # Measure scan_en's arrival at every scan enable against the controllers' wait before the first pulse
@@ -196,10 +216,11 @@ check_layout_bad: $(RESULTS)/7_place.odb
 	@grep -h "^FAIL" $(LOGS)/check_layout_bad_floorplan.log $(LOGS)/check_layout_bad_placed.log
 	@echo "The layout check fails on tests/cases/turned_sram.tcl, as it should"
 
-# Netlist simulations of the placed design. The kit has Verilog models for its RVT cells alone, so
-# the LVT and SLVT cells take the RVT models under their own names in a build copy. Their Liberty
-# functions are the same in every Vt.
+# Netlist simulations of the placed design, or of the netlist that GLS_NETLIST names. The kit has
+# Verilog models for its RVT cells alone, so the LVT and SLVT cells take the RVT models under their
+# own names in a build copy. Their Liberty functions are the same in every Vt.
 GLS_DIR := build/gls
+GLS_NETLIST ?= $(RESULTS)/7_place.v
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 GLS_CELLS := $(foreach vt,L SL,$(addprefix $(GLS_DIR)/cells/,$(subst _RVT_,_$(vt)_,$(notdir $(KIT_MODELS)))))
 GLS_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv $(KIT_MODELS) $(GLS_CELLS)
@@ -216,12 +237,12 @@ $(GLS_CELLS) &: $(KIT_MODELS)
 
 # Count each clock controller's pulses at sampled flip-flops in functional, shift and capture modes
 netlist_clocks: $(RESULTS)/7_place.odb $(GLS_CELLS)
-	python3 tests/netlist_clocks.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	python3 tests/netlist_clocks.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	  --out $(GLS_DIR)/clocks --edit "$(GLS_EDIT)"
 
 # Show that the clock check fails when the clk_smp controller's gate is open in capture
 netlist_clocks_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
-	@if python3 tests/netlist_clocks.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	@if python3 tests/netlist_clocks.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	     --out $(GLS_DIR)/clocks_bad --edit tests/cases/occ_test_enable.sed > $(GLS_DIR)/netlist_clocks_bad.log 2>&1; then \
 	  echo "The clock check passed a netlist with a deliberate fault"; exit 1; \
 	fi
@@ -230,17 +251,40 @@ netlist_clocks_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
 
 # Check the control outputs for unknowns after both resets and a sector of traffic
 netlist_unknowns: $(RESULTS)/7_place.odb $(GLS_CELLS)
-	python3 tests/netlist_unknowns.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	python3 tests/netlist_unknowns.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	  --out $(GLS_DIR)/unknowns --edit "$(GLS_EDIT)"
 
 # Show that the unknown-output check fails when the vb_ready flip-flop misses its reset
 netlist_unknowns_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
-	@if python3 tests/netlist_unknowns.py --netlist $(RESULTS)/7_place.v --models $(GLS_MODELS) \
+	@if python3 tests/netlist_unknowns.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	     --out $(GLS_DIR)/unknowns_bad --edit tests/cases/ready_without_reset.sed > $(GLS_DIR)/netlist_unknowns_bad.log 2>&1; then \
 	  echo "The unknown-output check passed a netlist with a deliberate fault"; exit 1; \
 	fi
 	@grep "^unknown outputs: vb_ready" $(GLS_DIR)/netlist_unknowns_bad.log
 	@echo "The unknown-output check fails on tests/cases/ready_without_reset.sed, as it should"
+
+# Trace every scan chain in the netlist, hold it to the stitch report and shift a random stream
+# through all of them. The netlist is not a prerequisite, so that a run on final.v never restarts
+# the layout.
+SCAN_NETLIST ?= $(RESULTS)/7_place.v
+SCAN_REPORT ?= $(REPORTS)/6_scan_chains.txt
+.PHONY: scan_shift scan_shift_bad
+
+scan_shift: $(GLS_CELLS)
+	python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
+	  --out $(GLS_DIR)/scan_shift --edit "$(GLS_EDIT)"
+
+# Show that the shift check fails when one flip-flop of chain 0 has its scan enable tied low
+scan_shift_bad: $(GLS_CELLS)
+	@mkdir -p $(GLS_DIR)/scan_shift_bad
+	@if python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
+	     --out $(GLS_DIR)/scan_shift_bad --edit tests/cases/scan_enable_tied_low.sed \
+	     > $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log 2>&1; then \
+	  echo "The shift check passed a netlist with a deliberate fault"; exit 1; \
+	fi
+	@grep -E "^chain 0 .* wrong .* FAIL$$" $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log
+	@grep -E ": 15 chains passed, 1 failed$$" $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log
+	@echo "The shift check fails on tests/cases/scan_enable_tied_low.sed, as it should"
 
 # Picture of the placed design
 OPENROAD ?= openroad
@@ -260,9 +304,53 @@ signoff_sources:
 early: $(RESULTS)/7_place.odb
 	$(SIGNOFF) run signoff/tae.toml --early $(RESULTS)/7_place.def -j $(THREADS)
 
-# Continuous integration: sources, the flow through placement, its targets, equivalence and the
-# early sign-off check
-CI_STEPS = signoff_sources place check_layout check_layout_bad equivalence early
+# Compare the feed points in the sign-off configuration with those that the grid stage wrote
+.PHONY: power_sources power_sources_bad check_final capture_slack signoff
+power_sources: $(RESULTS)/3_pdn.odb
+	python3 tests/power_sources.py --config signoff/tae.toml --report $(REPORTS)/3_pdn_sources.toml
+
+# Show that the comparison fails when one feed point has moved
+power_sources_bad: $(RESULTS)/3_pdn.odb
+	@mkdir -p $(LOGS)
+	@sed '0,/"M9", \([0-9.]*\),/s//"M9", 1\1,/' $(REPORTS)/3_pdn_sources.toml > $(LOGS)/moved_source.toml
+	@if python3 tests/power_sources.py --config signoff/tae.toml --report $(LOGS)/moved_source.toml > $(LOGS)/power_sources_bad.log; then \
+	  echo "The feed point comparison passed a moved point"; exit 1; \
+	fi
+	@grep FAIL $(LOGS)/power_sources_bad.log | head -1
+	@echo "The feed point comparison fails on a moved point, as it should"
+
+# Hold the routed design to the placed design's targets: chains, clock gates and Vt
+check_final: $(RESULTS)/final.odb
+	CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb $(PNR) tests/check_layout.tcl
+
+# At-speed capture slack from sign-off's capture mode, and its failing case
+SIGNOFF_OUT ?= build/signoff
+capture_slack:
+	python3 tests/capture_slack.py $(SIGNOFF_OUT)/report.json | tee $(SIGNOFF_OUT)/capture_slack.txt
+	@if python3 tests/capture_slack.py tests/cases/capture_negative.json > /dev/null; then \
+	  echo "The capture slack record passed a negative slack"; exit 1; \
+	fi
+	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
+
+# Everything from the sources to GDS, the project's own checks on the final layout and netlist,
+# and the whole sign-off
+SIGNOFF_STEPS = finish power_sources power_sources_bad check_layout check_layout_bad check_final \
+  clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
+  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
+  equivalence route_slack
+signoff:
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step GLS_NETLIST=$(RESULTS)/final.v SCAN_NETLIST=$(RESULTS)/final.v || \
+	    { echo "signoff: $$step failed"; exit 1; }; \
+	done
+	$(SIGNOFF) run signoff/tae.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory capture_slack
+
+# Continuous integration: sources, the flow through placement, its targets, the netlist simulations,
+# equivalence and the early sign-off check
+CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
+  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad equivalence early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

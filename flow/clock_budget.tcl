@@ -3,7 +3,19 @@
 source flow/common.tcl
 set stage [expr {[info exists ::env(BUDGET_STAGE)] ? $::env(BUDGET_STAGE) : "8_cts_trial"}]
 set prefix [expr {[info exists ::env(BUDGET_PREFIX)] ? $::env(BUDGET_PREFIX) : 8}]
-open_stage $stage 0
+set corner [expr {[info exists ::env(BUDGET_CORNER)] ? $::env(BUDGET_CORNER) : "slow"}]
+
+# Read the corner's cell views; the macros have their typical views alone
+switch $corner {
+  slow { set libraries $::env(SLOW_LIBS) }
+  fast { set libraries $::env(FAST_LIBS) }
+  default { error "unknown corner $corner" }
+}
+foreach lib [concat $libraries $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $results/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set mode $::env(MODE)
 set ::clock_tree_built 1
@@ -27,7 +39,9 @@ proc latency_range {clock} {
 }
 
 set budget {clk_smp {350.0 80.0} clk_dec {350.0 80.0}}
-set report [open $reports/${prefix}_clock_budget_$mode.txt w]
+if {[info exists ::env(BUDGET_LIMITS)]} { set budget $::env(BUDGET_LIMITS) }
+set suffix [expr {$corner eq "slow" ? "" : "_$corner"}]
+set report [open $reports/${prefix}_clock_budget_$mode$suffix.txt w]
 set misses 0
 foreach clock [get_clocks *] {
   set name [get_name $clock]
@@ -37,7 +51,7 @@ foreach clock [get_clocks *] {
     continue
   }
   lassign $range earliest latest
-  set line [format "%-8s %-8s insertion %6.1f ps  skew %6.1f ps" $mode $name $latest [expr {$latest - $earliest}]]
+  set line [format "%-8s %-4s %-8s insertion %6.1f ps  skew %6.1f ps" $mode $corner $name $latest [expr {$latest - $earliest}]]
   if {[dict exists $budget $name]} {
     lassign [dict get $budget $name] insertion_limit skew_limit
     set within [expr {$latest <= $insertion_limit && $latest - $earliest <= $skew_limit}]
@@ -48,4 +62,4 @@ foreach clock [get_clocks *] {
   puts $report $line
 }
 close $report
-if {$misses > 0} { error "$misses clocks over their tree budget in $mode mode" }
+if {$misses > 0} { error "$misses clocks over their tree budget in $mode mode at the $corner corner" }
