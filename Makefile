@@ -40,7 +40,7 @@ export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 export CAPTURE_SDC := constraints/capture.sdc
 export SYNTH_SDC := $(FUNC_SDC)
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc))
 
 FLOW_BUILD ?= build/tae
 export RESULTS := $(FLOW_BUILD)/results
@@ -67,7 +67,7 @@ stamp_settings = $(DESIGN_TOP) $(RTL_DEFINES) $(RTL_PARAMETERS) $(SYNTH_EFFORT) 
 define layout_stage
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	@echo "Running $(1)"
-	@SECONDS=0; $(PNR) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(LOGS)/$(1).log; exit 1; }; \
+	@SECONDS=0; $(3) $(PNR) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(LOGS)/$(1).log; exit 1; }; \
 	  echo "$(1) took $$SECONDS s, log in $(LOGS)/$(1).log"
 	@$(call stop_on,$(PNR_STOP),$(LOGS)/$(1).log)
 endef
@@ -132,6 +132,16 @@ cts_trial: $(REPORTS)/8_clock_budget.txt
 cts: $(REPORTS)/9_clock_budget.txt
 route: $(RESULTS)/10_route.odb
 finish: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v
+
+# Hand-off views: abstract, netlist, GDS, SPEF, SDC and a timing model per corner, each corner in
+# a session of its own so that neither model takes the other's delays
+.PHONY: views
+views: $(RESULTS)/views/$(DESIGN_TOP)_fast.lib
+$(STAMPS)/views: $(RESULTS)/final.odb flow/views.tcl flow/common.tcl constraints/views.sdc $(SDC_FILES) FORCE ; $(stamp)
+$(RESULTS)/views/$(DESIGN_TOP)_slow.lib: $(STAMPS)/views
+	$(call layout_stage,12_views_slow,flow/views.tcl,VIEW_CORNER=slow)
+$(RESULTS)/views/$(DESIGN_TOP)_fast.lib: $(RESULTS)/views/$(DESIGN_TOP)_slow.lib
+	$(call layout_stage,12_views_fast,flow/views.tcl,VIEW_CORNER=fast)
 
 clean:
 	rm -rf $(FLOW_BUILD)
@@ -334,7 +344,7 @@ capture_slack:
 
 # Everything from the sources to GDS, the project's own checks on the final layout and netlist,
 # and the whole sign-off
-SIGNOFF_STEPS = finish power_sources power_sources_bad check_layout check_layout_bad check_final \
+SIGNOFF_STEPS = finish views power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
   equivalence route_slack
