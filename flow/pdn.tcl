@@ -14,8 +14,9 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Space the M5 straps so that at least two pairs cross the narrowest macro's M4 supply pins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+# Space the M5 straps so that at least three pairs cross the narrowest macro's M4 supply pins,
+# which carry the regfiles' current and set the worst drop
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
