@@ -343,7 +343,7 @@ capture_slack:
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
 # Everything from the sources to GDS, the project's own checks on the final layout and netlist,
-# and the whole sign-off
+# and the whole sign-off (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
 SIGNOFF_STEPS = finish views power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
@@ -354,7 +354,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step GLS_NETLIST=$(RESULTS)/final.v SCAN_NETLIST=$(RESULTS)/final.v || \
 	    { echo "signoff: $$step failed"; exit 1; }; \
 	done
-	$(SIGNOFF) run signoff/tae.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/tae.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory capture_slack
 
 # Continuous integration: sources, the flow through placement, its targets, the netlist simulations,

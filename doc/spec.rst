@@ -847,8 +847,8 @@ and M9 with the block's supply pins on M9. Static IR drop must stay within
      - followpins
      - cell rails
    * - M5
-     - 0.12 um, 4.32 um
-     - cross the macros' M4 supply pins
+     - 0.12 um, 2.16 um
+     - cross the macros' M4 supply pins, at least three pairs a macro
    * - M6
      - 0.288 um, 8.64 um
      -

@@ -48,8 +48,16 @@ Runs
      - The same with the regfile model returning X on a read and write of
        one address in one cycle.
    * - occ
-     - Capture with 0 to 3 pulses in each domain while the other is idle;
-       shift with 1 and 3 scan_clk pulses counted at the ports.
+     - Capture with 0 to 3 pulses in each domain while the other is idle,
+       counted in pc pops and SKIPPED_WORDS. Shift with both fast clocks
+       running and scan_clk held low, which must move neither domain. Shift
+       with 1 and 3 scan_clk pulses, after which the state is undefined,
+       because on the netlist the pulses move the scan chains. Both resets
+       then follow at their minimum length, with a read waiting at vb and
+       pc_ready high. The run checks that no handshake completes from the
+       fourth clk_dec edge of the reset, that no answer queued before the
+       shift comes out, that the configuration registers read their reset
+       values, and that a sector and its exports match the model.
    * - config
      - Register map, read answers, unknown commands, headers mid-packet,
        stray bytes, pending ALIGN, STEP and STEP2.
@@ -61,18 +69,29 @@ Runs
        buffered entries is taken.
 
 Every check was seen to fail once on a scratch copy of the testbench with
-one expected value or condition changed (65 such copies, all caught). The
+one expected value or condition changed (65 such copies, all caught), and
+the checks added since then to the occ run on a further scratch copy. The
 RTL holds assertions for the take-to-update depth (9 cycles to the taps, 10
 to the predictor state), for the predictor's forwarding, and for no
 history SRAM ever getting a read and a write in one cycle.
 
+Output sampling
+---------------
+
+The clock generator triggers an event 1 ps before each rising edge of
+clk_smp and clk_dec, while the clock is still low, and the monitors copy the
+DUT outputs and pc_ready there and judge the edge by those copies. On a
+zero-delay netlist the flip-flops of an edge can update before or after a
+process woken by that edge, so a new check must read these copies and not
+the port at the edge.
+
 Mutants
 -------
 
-The sign-off mutant check catches 28 of 30 mutants over all modules and 19
-of 20 in control logic (6366ecd). Three survive, and no test was found for
-them because none changes what the ports show under the specified
-protocol:
+The sign-off mutant check catches 28 of 30 mutants over all modules and 18
+of 20 in control logic (sign-off mutant check on this testbench). Four
+survive, and no test was found for them because none changes what the ports
+show under the specified protocol:
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +109,23 @@ protocol:
    * - ``taken_stages != 0`` stuck at 1 in the root gate's enable
      - The datapath clock then runs when it could stop, which costs power
        and changes no output.
+   * - ``request_seen`` stuck at 0 in ``smp_link_hold``
+     - The clk_smp end of both link queues then stops one clk_smp cycle
+       after the request has crossed, from the acknowledge. In that cycle
+       the reset's own synchronizer in clk_smp (dec_in_smp or smp_own)
+       already holds the link, because it asserts within 2 clk_smp cycles
+       of the fall and the request needs 3 clk_dec edges and 2 clk_smp
+       edges. The request alone holds the link only for a reset shorter
+       than 12 cycles of its clock, or at power-up before the
+       synchronizers have filled, when both queues are emptied afterwards.
+
+The last entry was also checked with the reset controller alone, driven by
+8 seeds of 4,000 reset rounds: each reset alone, both overlapping,
+rst_dec_n asserted again 0 to 14.5 ns after a release, and the clk_smp
+period varied by up to 5%. At the 32-cycle minimum, request_seen never rose
+while neither dec_in_smp nor smp_own was high (about 37,000 rises). It did
+with rst_dec_n held for 8 clk_dec cycles or rst_smp_n for 10 clk_smp
+cycles. No run of the testbench reaches that cycle either.
 
 Known limits
 ------------
@@ -101,10 +137,17 @@ Known limits
 * The model does not model the export register, the transmit queue or
   pc_ready. Exports are checked by membership in each context's write-back
   states, in order, and by the final state.
-* The testbench has not run on a netlist yet. Two project checks simulate
-  the placed netlist at zero delay: ``make netlist_clocks`` counts each
-  clock controller's pulses at sampled flip-flops in every mode (0, 1, 2
-  and 0 pulses for programmed values 0 to 3, the other domain idle, 42 of
-  42 rows), and ``make netlist_unknowns`` finds no unknown control output
-  after both resets and a sector of traffic. Shifting data through the
-  chains is left to the scan simulation of the full pass.
+* Sign-off runs every run on the synthesized and on the final netlist, from
+  three random starts and from all ones. Besides, ``make netlist_clocks``
+  counts each clock controller's pulses at sampled flip-flops in every mode
+  (0, 1, 2 and 0 pulses for programmed values 0 to 3, the other domain idle,
+  42 of 42 rows), ``make netlist_unknowns`` finds no unknown control output
+  after both resets and a sector of traffic, and ``make scan_shift`` shifts
+  a random stream through all 16 chains from unknown and from all-ones
+  states. All three run on the placed netlist in CI and on the final one in
+  ``make signoff``.
+* Two inputs still change in the time step of a clk_dec edge:
+  ``detector.withdraw()`` in the reset_dec run drops vb_valid there, and the
+  occ run's ``pc_receiver.set_ready()`` calls follow ``clocks.dec_cycles()``
+  directly. Either outcome is legal, and no run failed on it, but the edge
+  that sees the change is not fixed.

@@ -690,7 +690,7 @@ module tae_tb;
                        presented ? ", next byte presented" : ""));
         clocks.assert_dec();
         @(posedge clk_dec);
-        if (presented && vb_ready === 1'b1)
+        if (presented && detector.vb_ready_sampled === 1'b1)
           taken++;
         detector.withdraw();
         clocks.release_dec_after(MIN_RESET_CYCLES - 1);
@@ -1209,7 +1209,47 @@ module tae_tb;
     check_counters("after the repeating contexts", -1, -1, 0, 0, 1'b1);
   endtask
 
-  // Capture pulses of the clock controllers, counted at the ports
+  // Enter shift while both fast clocks are low, holding the stimulus
+  task automatic enter_shift();
+    clocks.wait_both_low();
+    scan_en = 1'b1;
+    #0.05;
+    test_mode = 1'b1;
+    detector.enabled = 1'b0;
+    front_end.freeze({draw(), draw()}, 1'b1, 1'b1);
+  endtask
+
+  // Return to functional mode while both fast clocks are low
+  task automatic leave_shift();
+    clocks.wait_both_low();
+    test_mode = 1'b0;
+    #0.05;
+    scan_en = 1'b0;
+    test_smp_pulses = 2'd0;
+    test_dec_pulses = 2'd0;
+    front_end.thaw();
+    detector.enabled = 1'b1;
+  endtask
+
+  // Queue reads behind a stopped pc port, then a run of gated words without bits
+  task automatic queue_reads_and_run(int addresses[4]);
+    int run_tag;
+    pc_receiver.enabled = 1'b0;
+    pc_receiver.set_ready(1'b0);
+    foreach (addresses[i])
+      packets.read_packet(addresses[i]);
+    packets.drain();
+    clocks.smp_cycles(60);
+
+    // Stop in the middle of the run, so that every stored word counts as skipped
+    run_tag = queue_gap(40, 1'b1);
+    for (int i = 0; i < 40; i++)
+      run_tag = front_end.add_word({draw(), draw()}, 1'b1, 1'b1);
+    void'(queue_gap(40));
+    wait_presented(run_tag - 20);
+  endtask
+
+  // Capture pulses of the clock controllers, counted at the ports, then shift
   task automatic run_occ();
     int expected_skipped;
     int addresses[4];
@@ -1217,9 +1257,13 @@ module tae_tb;
     int first_address;
     int pulses;
     int expected_pops;
-    int run_tag;
     bit smp_side;
     int start_index;
+    int reset_addresses[6];
+    bit [15:0] reset_values[6];
+    longint pc_words;
+    longint vb_transfers;
+    int sector;
 
     model_enabled = 1'b0;
     check_answers = 1'b0;
@@ -1245,30 +1289,11 @@ module tae_tb;
     for (int capture = 0; capture < 8; capture++) begin
       smp_side = capture < 4;
       pulses = capture % 4;
-
-      // Queue four read answers behind a stopped pc port
-      pc_receiver.enabled = 1'b0;
-      pc_receiver.set_ready(1'b0);
       start_index = answer_log.size();
-      foreach (addresses[i])
-        packets.read_packet(addresses[i]);
-      packets.drain();
-      clocks.smp_cycles(60);
-
-      // Capture in the middle of a sector that gets no bits, so every stored word counts as skipped
-      run_tag = queue_gap(40, 1'b1);
-      for (int i = 0; i < 40; i++)
-        run_tag = front_end.add_word({draw(), draw()}, 1'b1, 1'b1);
-      void'(queue_gap(40));
-      wait_presented(run_tag - 20);
+      queue_reads_and_run(addresses);
 
       // Shift, with scan_clk held low
-      clocks.wait_both_low();
-      scan_en = 1'b1;
-      #0.05;
-      test_mode = 1'b1;
-      detector.enabled = 1'b0;
-      front_end.freeze({draw(), draw()}, 1'b1, 1'b1);
+      enter_shift();
       test_smp_pulses = smp_side ? pulses[1:0] : 2'd0;
       test_dec_pulses = smp_side ? 2'd0 : pulses[1:0];
       pc_receiver.set_ready(1'b1);
@@ -1282,15 +1307,7 @@ module tae_tb;
       pc_receiver.set_ready(1'b0);
       clocks.dec_cycles(6);
 
-      // Back to functional mode, switching while both clocks are low
-      clocks.wait_both_low();
-      test_mode = 1'b0;
-      #0.05;
-      scan_en = 1'b0;
-      test_smp_pulses = 2'd0;
-      test_dec_pulses = 2'd0;
-      front_end.thaw();
-      detector.enabled = 1'b1;
+      leave_shift();
       wait_stream_done(40);
 
       // Count the pops of the pc port through the answers that are left
@@ -1319,33 +1336,49 @@ module tae_tb;
                       $sformatf("40 words and a capture with %0d %s pulses", pulses, smp_side ? "clk_smp" : "clk_dec"));
     end
 
-    // Shift with both fast clocks running, where only scan_clk may clock either domain
+    // Shift with both fast clocks running and scan_clk held low, where neither domain may move
+    start_index = answer_log.size();
+    queue_reads_and_run(addresses);
+    enter_shift();
+    pc_receiver.set_ready(1'b1);
+    note("shift with both fast clocks running and scan_clk held low");
+    clocks.dec_cycles(40);
+    pc_receiver.set_ready(1'b0);
+    clocks.dec_cycles(2);
+    leave_shift();
+    wait_stream_done(40);
+
+    // All four answers are still queued, in order, and only the run's words were skipped
+    pc_receiver.enabled = 1'b1;
+    clocks.dec_cycles(40);
+    received = answer_log.size() - start_index;
+    expected_skipped += 40;
+    note($sformatf("shift with scan_clk low: %0d of 4 read answers left on pc", received));
+    if (received != 4)
+      fail($sformatf("shift with scan_clk low left %0d of 4 read answers on pc", received));
+    for (int i = 0; i < received && i < 4; i++)
+      if (answer_log[start_index + i].address != addresses[i])
+        fail($sformatf("answer %0d after the shift is register 0x%02x, expected 0x%02x",
+                       i, answer_log[start_index + i].address, addresses[i]));
+    expect_register(REG_SKIPPED_WORDS, expected_skipped[15:0], "40 words and a shift with scan_clk held low");
+
+    // Shift with scan_clk pulses. On the netlist they move the scan chains, so nothing is known
+    // of either domain afterwards until both resets have acted, and the block must then come
+    // back as from power-up.
+    reset_addresses = '{REG_ID, REG_CONTROL, REG_OFFSET, REG_ALIGN, REG_STEP, REG_STEP2};
+    reset_values = '{16'h7A00 + TAPS, 16'h0007, 16'(RESET_OFFSET), 16'h0000, 16'h888A, 16'h0016};
     for (int shift = 1; shift <= 3; shift += 2) begin
-      pc_receiver.enabled = 1'b0;
-      pc_receiver.set_ready(1'b0);
+      model_enabled = 1'b0;
+      check_answers = 1'b0;
+      check_eqw = 1'b0;
       start_index = answer_log.size();
-      foreach (addresses[i])
-        packets.read_packet(addresses[i]);
-      packets.drain();
-      clocks.smp_cycles(60);
+      queue_reads_and_run(addresses);
 
-      run_tag = queue_gap(40, 1'b1);
-      for (int i = 0; i < 40; i++)
-        run_tag = front_end.add_word({draw(), draw()}, 1'b1, 1'b1);
-      void'(queue_gap(40));
-      wait_presented(run_tag - 20);
-
-      // Enter shift with scan_clk low and let the fast clocks run alone first
-      clocks.wait_both_low();
-      scan_en = 1'b1;
-      #0.05;
-      test_mode = 1'b1;
-      detector.enabled = 1'b0;
-      front_end.freeze({draw(), draw()}, 1'b1, 1'b1);
+      // Pulse scan_clk at its own period, with pc_ready high
+      enter_shift();
+      eqw_monitor.enabled = 1'b0;
       pc_receiver.set_ready(1'b1);
       clocks.dec_cycles(8);
-
-      // Pulse scan_clk at its own period
       note($sformatf("shift with %0d scan_clk pulses", shift));
       repeat (shift) begin
         #(SCAN_PERIOD_NS / 2.0);
@@ -1357,29 +1390,61 @@ module tae_tb;
       pc_receiver.set_ready(1'b0);
       clocks.dec_cycles(2);
 
-      // Leave shift while both clocks are low
-      clocks.wait_both_low();
-      test_mode = 1'b0;
-      #0.05;
-      scan_en = 1'b0;
-      front_end.thaw();
-      detector.enabled = 1'b1;
-      wait_stream_done(40);
-
-      // Count the pc pops and the stored words as for a capture
+      // Assert both resets in the time step that leaves shift, with the model and every
+      // monitor following from there
+      leave_shift();
+      model_enabled = 1'b1;
+      check_answers = 1'b1;
+      check_eqw = 1'b1;
+      eqw_monitor.enabled = 1'b1;
       pc_receiver.enabled = 1'b1;
+      clocks.assert_both();
+      start_index = answer_log.size();
+      note("rst_smp_n and rst_dec_n asserted after the shift");
+
+      // Release each reset after its minimum length. From the fourth clk_dec edge a read packet
+      // waits at vb and pc_ready is high, so that any handshake in reset would show.
+      fork
+        clocks.release_smp_after(MIN_RESET_CYCLES);
+        clocks.release_dec_after(MIN_RESET_CYCLES);
+        begin
+          clocks.dec_cycles(3);
+          #(dec_period_ns / 4.0);
+          pc_words = pc_receiver.words_taken;
+          vb_transfers = detector.handshakes;
+          packets.read_packet(REG_STEP);
+        end
+      join
+      if (pc_receiver.words_taken != pc_words)
+        fail($sformatf("%0d pc words taken in reset after the shift", pc_receiver.words_taken - pc_words));
+      if (detector.handshakes != vb_transfers)
+        fail($sformatf("%0d vb transfers taken in reset after the shift", detector.handshakes - vb_transfers));
+      note("both resets released");
+
+      // The read in reset is answered, and no answer queued before the shift comes out
+      packets.drain();
       clocks.dec_cycles(40);
-      received = answer_log.size() - start_index;
-      first_address = (received > 0) ? answer_log[start_index].address : -1;
-      expected_skipped += 40 + shift;
-      note($sformatf("shift with %0d scan_clk pulses: %0d of 4 read answers left on pc", shift, received));
-      if (received != 4 - shift)
-        fail($sformatf("shift with %0d scan_clk pulses took %0d pc words, expected %0d", shift, 4 - received, shift));
-      else if (received > 0 && first_address != addresses[4 - received])
-        fail($sformatf("first pc answer after the shift is register 0x%02x, expected 0x%02x",
-                       first_address, addresses[4 - received]));
-      expect_register(REG_SKIPPED_WORDS, expected_skipped[15:0],
-                      $sformatf("40 words and a shift with %0d scan_clk pulses", shift));
+      if (answer_log.size() - start_index != 1)
+        fail($sformatf("%0d read answers after the resets, expected 1", answer_log.size() - start_index));
+      for (int i = start_index; i < answer_log.size(); i++)
+        if (answer_log[i].address != REG_STEP)
+          fail($sformatf("answer for register 0x%02x after the resets, which was read before the shift",
+                         answer_log[i].address));
+
+      // Registers read their reset values
+      foreach (reset_addresses[i])
+        expect_register(reset_addresses[i], reset_values[i],
+                        $sformatf("reset value after the shift with %0d scan_clk pulses", shift));
+      control_bits = reset_values[1][2:0];
+
+      // A sector is found and adapted on as after power-up
+      void'(queue_gap(offset_words + 100));
+      sector = queue_sector(plain_sector(200));
+      void'(queue_gap(40));
+      check_sector(sector);
+      flush_and_check_contexts();
+      check_counters($sformatf("after the shift with %0d scan_clk pulses and both resets", shift),
+                     -1, -1, 0, 0, 1'b1);
     end
   endtask
 

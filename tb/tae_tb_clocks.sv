@@ -11,6 +11,9 @@ module tae_tb_clocks (
 
   import tae_tb_pkg::*;
 
+  // Lead of the sampling events, one step of the time precision
+  localparam realtime SAMPLE_LEAD_NS = 0.001;
+
   realtime smp_first_edge;
   realtime dec_first_edge;
   int unsigned random_state;
@@ -30,15 +33,20 @@ module tae_tb_clocks (
     clk_dec = 1'b0;
     rst_smp_n = 1'b0;
     rst_dec_n = 1'b0;
+    dec_rise_time = -1.0;
   end
 
-  // Generate clk_smp from absolute edge times so that rounding does not accumulate
+  // Generate clk_smp from absolute edge times so that rounding does not accumulate. Trigger
+  // smp_sample while the clock is still low, and let the monitors read DUT outputs there. On a
+  // netlist the flip-flops of an edge may update before or after a process woken by that edge.
   initial begin
     realtime edge_time;
     #0;
     edge_time = smp_first_edge;
     forever begin
-      #(edge_time - $realtime);
+      #(edge_time - SAMPLE_LEAD_NS - $realtime);
+      -> smp_sample;
+      #SAMPLE_LEAD_NS;
       smp_cycle++;
       clk_smp = 1'b1;
       #(edge_time + smp_period_ns / 2.0 - $realtime);
@@ -47,13 +55,17 @@ module tae_tb_clocks (
     end
   end
 
-  // Generate clk_dec
+  // Generate clk_dec in the same way. Set dec_rise_time before the clock rises, so that every
+  // change caused by the edge already sees it.
   initial begin
     realtime edge_time;
     #0;
     edge_time = dec_first_edge;
     forever begin
-      #(edge_time - $realtime);
+      #(edge_time - SAMPLE_LEAD_NS - $realtime);
+      -> dec_sample;
+      #SAMPLE_LEAD_NS;
+      dec_rise_time = $realtime;
       clk_dec = 1'b1;
       #(edge_time + dec_period_ns / 2.0 - $realtime);
       clk_dec = 1'b0;

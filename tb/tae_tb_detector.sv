@@ -35,6 +35,7 @@ module tae_tb_detector (
   int             holds_queued;
   int             holds_released;
   int unsigned    random_state;
+  logic           vb_ready_sampled;
 
   initial begin
     random_state = stream_seed(3);
@@ -85,10 +86,14 @@ module tae_tb_detector (
     return smp_cycle >= word_presented[transfer.tag] + latency + transfer.extra_delay;
   endfunction
 
+  // Sample vb_ready just ahead of each clk_dec edge
+  always @(dec_sample)
+    vb_ready_sampled = vb_ready;
+
   // Take a handshake, then choose what to present next
   always @(posedge clk_dec) begin
     handshake_t entry;
-    if (enabled && presenting && vb_ready === 1'b1) begin
+    if (enabled && presenting && vb_ready_sampled === 1'b1) begin
       presenting = 1'b0;
       handshakes++;
       entry.transfer = current;

@@ -23,18 +23,23 @@ module tae_tb_eqw_monitor (
   longint     writes_since_reset;
   realtime    last_write_time;
   longint     compared;
+  bit         enabled;
   int         next_address;
   bit         offset_known;
   longint     cycle_offset;
   int         epoch;
   bit [4:0]   held_addr;
   bit [63:0]  held_data;
+  logic        eqw_valid_sampled;
+  logic [4:0]  eqw_addr_sampled;
+  logic [63:0] eqw_data_sampled;
 
   initial begin
     writes = 0;
     writes_since_reset = 0;
     last_write_time = 0.0;
     compared = 0;
+    enabled = 1'b1;
     next_address = 0;
     offset_known = 1'b0;
     cycle_offset = 0;
@@ -43,7 +48,14 @@ module tae_tb_eqw_monitor (
     held_data = '0;
   end
 
-  // Record each write
+  // Sample the outputs just ahead of each clk_smp edge
+  always @(smp_sample) begin
+    eqw_valid_sampled = eqw_valid;
+    eqw_addr_sampled = eqw_addr;
+    eqw_data_sampled = eqw_data;
+  end
+
+  // Record each write from the sampled outputs
   always @(posedge clk_smp) begin
     timed_eqw_t entry;
     if (epoch != reset_epoch) begin
@@ -56,34 +68,38 @@ module tae_tb_eqw_monitor (
       held_addr = '0;
       held_data = '0;
     end
-    else if (eqw_valid === 1'b1) begin
+    else if (!enabled) begin
+      // Shifted state is on the outputs until rst_smp_n clears it, so judge nothing
+    end
+    else if (eqw_valid_sampled === 1'b1) begin
       writes++;
       writes_since_reset++;
       last_write_time = $realtime;
       write_cycles.push_back(smp_cycle);
       write_times.push_back($realtime);
-      if ($isunknown(eqw_data) || $isunknown(eqw_addr))
-        fail($sformatf("eqw write with unknown bits: addr %b data %b", eqw_addr, eqw_data));
-      if (eqw_addr != next_address)
-        fail($sformatf("eqw_addr %0d, expected word %0d", eqw_addr, next_address));
-      if (eqw_addr == EQW_WORDS - 1 && (eqw_data >> (16 * LAST_WORD_ENTRIES)) != '0)
-        fail($sformatf("eqw word %0d not zero past the list: 0x%016x", eqw_addr, eqw_data));
+      if ($isunknown(eqw_data_sampled) || $isunknown(eqw_addr_sampled))
+        fail($sformatf("eqw write with unknown bits: addr %b data %b",
+                       eqw_addr_sampled, eqw_data_sampled));
+      if (eqw_addr_sampled != next_address)
+        fail($sformatf("eqw_addr %0d, expected word %0d", eqw_addr_sampled, next_address));
+      if (eqw_addr_sampled == EQW_WORDS - 1 && (eqw_data_sampled >> (16 * LAST_WORD_ENTRIES)) != '0)
+        fail($sformatf("eqw word %0d not zero past the list: 0x%016x", eqw_addr_sampled, eqw_data_sampled));
       next_address = (next_address + 1) % EQW_WORDS;
-      held_addr = eqw_addr;
-      held_data = eqw_data;
-      entry.word.addr = eqw_addr;
-      entry.word.data = eqw_data;
+      held_addr = eqw_addr_sampled;
+      held_data = eqw_data_sampled;
+      entry.word.addr = eqw_addr_sampled;
+      entry.word.data = eqw_data_sampled;
       entry.cycle = smp_cycle;
       if (check_eqw)
         seen.push_back(entry);
     end
-    else if (eqw_valid !== 1'b0)
-      fail($sformatf("eqw_valid unknown: %b", eqw_valid));
-    else if (eqw_addr !== held_addr || eqw_data !== held_data) begin
+    else if (eqw_valid_sampled !== 1'b0)
+      fail($sformatf("eqw_valid unknown: %b", eqw_valid_sampled));
+    else if (eqw_addr_sampled !== held_addr || eqw_data_sampled !== held_data) begin
       fail($sformatf("eqw_addr %0d data 0x%016x with eqw_valid low, the last write was addr %0d data 0x%016x",
-                     eqw_addr, eqw_data, held_addr, held_data));
-      held_addr = eqw_addr;
-      held_data = eqw_data;
+                     eqw_addr_sampled, eqw_data_sampled, held_addr, held_data));
+      held_addr = eqw_addr_sampled;
+      held_data = eqw_data_sampled;
     end
   end
 

@@ -33,6 +33,10 @@ module tae_tb_pc_receiver (
   bit [5:0]    waiting_ctx;
   int          held_epoch;
   int unsigned random_state;
+  logic        pc_valid_sampled;
+  logic [63:0] pc_data_sampled;
+  logic [5:0]  pc_ctx_sampled;
+  logic        pc_ready_sampled;
 
   initial begin
     random_state = stream_seed(4);
@@ -123,6 +127,14 @@ module tae_tb_pc_receiver (
     end
   endfunction
 
+  // Sample the port just ahead of each clk_dec edge
+  always @(dec_sample) begin
+    pc_valid_sampled = pc_valid;
+    pc_data_sampled = pc_data;
+    pc_ctx_sampled = pc_ctx;
+    pc_ready_sampled = pc_ready;
+  end
+
   // Check that pc holds its word, then take a word on each handshake and choose pc_ready
   always @(posedge clk_dec) begin
     bit in_reset;
@@ -138,40 +150,43 @@ module tae_tb_pc_receiver (
       waiting = 1'b0;
     end
     else if (!in_reset) begin
-      if (waiting && (pc_valid !== 1'b1 || pc_data !== waiting_data || pc_ctx !== waiting_ctx))
+      if (waiting && (pc_valid_sampled !== 1'b1 || pc_data_sampled !== waiting_data
+                      || pc_ctx_sampled !== waiting_ctx))
         fail($sformatf("pc word changed before it was taken: ctx %0d data 0x%016x, then valid %b ctx %0d data 0x%016x",
-                       waiting_ctx, waiting_data, pc_valid, pc_ctx, pc_data));
-      if (pc_valid === 1'b0 && held_known && (pc_data !== held_data || pc_ctx !== held_ctx)
-          && !(zero_allowed && pc_data === '0 && pc_ctx === '0))
+                       waiting_ctx, waiting_data, pc_valid_sampled, pc_ctx_sampled, pc_data_sampled));
+      if (pc_valid_sampled === 1'b0 && held_known
+          && (pc_data_sampled !== held_data || pc_ctx_sampled !== held_ctx)
+          && !(zero_allowed && pc_data_sampled === '0 && pc_ctx_sampled === '0))
       begin
         fail($sformatf("pc_data 0x%016x ctx %0d with pc_valid low, the last transfer was 0x%016x ctx %0d",
-                       pc_data, pc_ctx, held_data, held_ctx));
+                       pc_data_sampled, pc_ctx_sampled, held_data, held_ctx));
         held_known = 1'b0;
       end
     end
 
     waiting = 1'b0;
-    if (enabled && pc_ready === 1'b1 && pc_valid === 1'b1) begin
+    if (enabled && pc_ready_sampled === 1'b1 && pc_valid_sampled === 1'b1) begin
       words_taken++;
-      held_data = pc_data;
-      held_ctx = pc_ctx;
+      held_data = pc_data_sampled;
+      held_ctx = pc_ctx_sampled;
       held_known = 1'b1;
       zero_allowed = in_reset;
       if (in_reset)
         ignored_words++;
-      else if ($isunknown(pc_data) || $isunknown(pc_ctx))
-        fail($sformatf("pc word taken with unknown bits: ctx %b data %b", pc_ctx, pc_data));
-      else if (pc_data[61:58] != 4'd0 || pc_data[63:62] > 2'd1)
-        fail($sformatf("pc word with a bad header: 0x%016x", pc_data));
-      else if (pc_data[63:62] == 2'd1)
-        take_answer(pc_data, pc_ctx);
+      else if ($isunknown(pc_data_sampled) || $isunknown(pc_ctx_sampled))
+        fail($sformatf("pc word taken with unknown bits: ctx %b data %b",
+                       pc_ctx_sampled, pc_data_sampled));
+      else if (pc_data_sampled[61:58] != 4'd0 || pc_data_sampled[63:62] > 2'd1)
+        fail($sformatf("pc word with a bad header: 0x%016x", pc_data_sampled));
+      else if (pc_data_sampled[63:62] == 2'd1)
+        take_answer(pc_data_sampled, pc_ctx_sampled);
       else
-        take_beat(pc_data, pc_ctx);
+        take_beat(pc_data_sampled, pc_ctx_sampled);
     end
-    else if (enabled && pc_valid === 1'b1 && !in_reset) begin
+    else if (enabled && pc_valid_sampled === 1'b1 && !in_reset) begin
       waiting = 1'b1;
-      waiting_data = pc_data;
-      waiting_ctx = pc_ctx;
+      waiting_data = pc_data_sampled;
+      waiting_ctx = pc_ctx_sampled;
     end
 
     if (enabled) begin

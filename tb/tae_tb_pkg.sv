@@ -67,6 +67,11 @@ package tae_tb_pkg;
   int                      skipped_skew;
   int                      reset_epoch;
 
+  // Sampling points and edge times
+  event                    smp_sample;
+  event                    dec_sample;
+  realtime                 dec_rise_time;
+
   // Word bookkeeping
   longint                  word_presented[int];
   int                      next_tag;
