@@ -296,13 +296,13 @@ scan_shift_bad: $(GLS_CELLS)
 	@grep -E ": 15 chains passed, 1 failed$$" $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log
 	@echo "The shift check fails on tests/cases/scan_enable_tied_low.sed, as it should"
 
-# Picture of the placed design
+# Picture of the routed design
 OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
-$(REPORTS)/layout.png: $(RESULTS)/7_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/7_place.def PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+$(REPORTS)/layout.png: $(RESULTS)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
-# Small copy of the placed picture for the README
+# Small copy of the routed picture for the README
 readme_picture: $(REPORTS)/layout.png
 	convert $(REPORTS)/layout.png -resize 350x -colors 64 PNG8:doc/images/layout.png
 
@@ -334,7 +334,7 @@ check_final: $(RESULTS)/final.odb
 	CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb $(PNR) tests/check_layout.tcl
 
 # At-speed capture slack from sign-off's capture mode, and its failing case
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= build/signoff/tae
 capture_slack:
 	python3 tests/capture_slack.py $(SIGNOFF_OUT)/report.json | tee $(SIGNOFF_OUT)/capture_slack.txt
 	@if python3 tests/capture_slack.py tests/cases/capture_negative.json > /dev/null; then \

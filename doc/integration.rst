@@ -4,12 +4,11 @@ Rancocas-TAE integration notes
 Rancocas-TAE is hardened as one flat block named ``tae`` on ASAP7 and closes
 at 1.0625 GHz in functional, scan-shift and at-speed capture modes. The SoC
 carries two instances, one per actuator. The block is a 2:1 rectangle, twice
-as tall as it is wide. The placed trial has a core of 102.55 by 205.20 um
-(runs/first-placement.rst); the die adds 1.08 um on every side. The outline
-is frozen at RTL freeze, so these sizes can still change.
+as tall as it is wide. The core is 102.55 by 205.20 um and the die
+104.71 by 207.36 um (21,711.8 um2), 1.08 um more on every side. The outline
+is frozen with the RTL.
 
-Figures marked *not measured yet* wait for the routed block. Figures that
-rest on the SRAM and regfile views are estimates, because those
+Figures that rest on the SRAM and regfile views are estimates, because those
 views are typical only and sign-off derates them by 10%.
 
 Views
@@ -26,17 +25,20 @@ Views
    * - LEF
      - the abstract, with pins, obstructions and the M9 supply pins
    * - Liberty
-     - timing views of the routed block, one per corner
+     - timing models of the routed block, one for SS and one for FF
    * - Netlist
      - the final routed netlist, with scan
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - one file per mode (func, shift and capture)
+     - the functional constraints as the block was timed, and
+       ``constraints/`` holds one file per mode (func, shift and capture)
 
-The Makefile will build every view from a clean checkout once the routing
-stages are in. Today it builds the placed database, so none of these views
-is delivered yet.
+``make views`` builds every view from a clean checkout into
+``build/tae/results/views``. Each timing model comes from a session that
+read only its own corner, and from constraints without the neighbours'
+drivers (``constraints/views.sdc``), so that no arc counts the clock port's
+driver. The models have not yet been read back by a chip-level flow.
 
 Pins
 ----
@@ -170,10 +172,10 @@ budget.
      - Value
    * - Supply pin names
      - VDD and VSS, on M9
-   * - Block power in the sustained workload
-     - *not measured yet*
-   * - Worst static drop in the block, per rail
-     - *not measured yet*
+   * - Block power in the sustained workload, TT (estimate)
+     - 74.1 mW, of which 44.8 mW in the SRAMs and regfiles
+   * - Worst static drop in the block, per rail (estimate)
+     - VDD 1.33% (9.3 mV), VSS 1.97% (13.8 mV), at a predictor regfile
 
 Resets
 ------

@@ -71,7 +71,30 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 8,148 routed
      - `first-route`_
 
+   * - Power grid over the core, bump feed
+     - 803151f and 6142961
+     - final views, power and drop
+     - +28.3 routed, extracted
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - as routed
+     - `power-grid`_
+   * - Whole sign-off, recorded
+     - 77ea8d9
+     - sign-off
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - `signoff`_
+
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
 .. _equivalence: equivalence.rst
 .. _first-route: first-route.rst
+.. _power-grid: power-grid.rst
+.. _signoff: signoff.rst

@@ -1,0 +1,17 @@
+name,figure,value
+tae,bench_cycles,6846
+tae,bench_update_rate_pct,100
+tae,bench_vb_to_eqw_cycles,17
+tae,cell_area_um2,8023.93
+tae,core_area_um2,21042.4
+tae,die_area_um2,21711.8
+tae,excepted_endpoints,2504
+tae,exceptions,22
+tae,hold_slack_ns,0.009478
+tae,max_delays_ns,0.941176
+tae,period_ns,0.941176
+tae,power_mw,74.0567
+tae,setup_slack_ns,0.032508
+tae,synth_cells,48386
+tae,timed_endpoints,50966
+tae,wire_length_um,344384
