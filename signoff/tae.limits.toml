@@ -83,3 +83,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_update_rate_pct"
 min = 100.0
+
+# Outline at RTL freeze: a 2:1 rectangle at 54% utilization, core 102.546 x 205.200 um
+# in a 1.08 um ring, so the die is 104.706 x 207.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 21712.0
