@@ -51,8 +51,8 @@ STAMPS := $(FLOW_BUILD)/stamps
 include tools/tools.mk
 export THREADS SYNTH_EFFORT RTL_PARAMETERS
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial cts route finish picture equivalence scan_en_arrival scan_en_arrival_bad mode_slack cts_slack route_slack readme_picture \
-        check_layout check_layout_bad signoff_sources early ci clean FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts_trial cts route finish picture equivalence scan_en_arrival scan_en_arrival_bad mode_slack cts_slack route_slack final_slack readme_picture \
+        check_layout check_layout_bad signoff_sources early ci clean eco FORCE
 all: place
 
 # A stage's stamp holds the checksums of its inputs, and changes only when one of them does
@@ -116,9 +116,19 @@ $(STAMPS)/route: $(RESULTS)/9_cts.odb flow/route.tcl flow/corners.tcl flow/commo
 $(RESULTS)/10_route.odb: $(STAMPS)/route
 	$(call layout_stage,10_route,flow/route.tcl)
 
-$(STAMPS)/finish: $(RESULTS)/10_route.odb flow/finish.tcl flow/common.tcl $(SC_GDS) FORCE ; $(stamp)
+# Post-route repair against the margins below, in ps; with nothing failing it keeps the routed
+# database unchanged
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+$(STAMPS)/eco: private stamp_settings += eco $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+$(STAMPS)/eco: $(RESULTS)/10_route.odb flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
+$(RESULTS)/11_eco.odb: $(STAMPS)/eco
+	$(call layout_stage,11_eco,flow/eco.tcl)
+
+$(STAMPS)/finish: $(RESULTS)/11_eco.odb flow/finish.tcl flow/common.tcl $(SC_GDS) FORCE ; $(stamp)
 $(RESULTS)/final.odb: $(STAMPS)/finish
-	$(call layout_stage,11_finish,flow/finish.tcl)
+	$(call layout_stage,12_finish,flow/finish.tcl)
 $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v: $(RESULTS)/final.odb
 
 synth: $(RESULTS)/1_synth.v
@@ -131,6 +141,7 @@ place: $(RESULTS)/7_place.odb
 cts_trial: $(REPORTS)/8_clock_budget.txt
 cts: $(REPORTS)/9_clock_budget.txt
 route: $(RESULTS)/10_route.odb
+eco: $(RESULTS)/11_eco.odb
 finish: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v
 
 # Hand-off views: abstract, netlist, GDS, SPEF, SDC and a timing model per corner, each corner in
@@ -193,13 +204,15 @@ scan_en_arrival_bad: $(RESULTS)/9_cts.odb flow/scan_en_arrival.tcl
 	@echo "The arrival check fails against a wait of no cycles, as it should"
 
 # Report slack per clock in every mode: placed by ideal clocks, then at both corners behind the
-# tree and on the routed wires
+# tree, on the routed wires and on the release layout
 mode_slack: $(RESULTS)/7_place.odb flow/mode_slack.tcl
 	$(call stage_slack,7_place)
 cts_slack: $(RESULTS)/9_cts.odb flow/mode_slack.tcl flow/corners.tcl
 	$(call stage_slack,9_cts)
 route_slack: $(RESULTS)/10_route.odb flow/mode_slack.tcl flow/corners.tcl
 	$(call stage_slack,10_route)
+final_slack: $(RESULTS)/final.odb flow/mode_slack.tcl flow/corners.tcl
+	$(call stage_slack,final)
 
 define stage_slack
 	@for mode in func shift capture; do \
@@ -343,19 +356,29 @@ capture_slack:
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
 # Everything from the sources to GDS, the project's own checks on the final layout and netlist,
-# and the whole sign-off (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
+# and the whole sign-off (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv). Every
+# step runs even when an earlier one fails, and the failures are listed at the end.
 SIGNOFF_STEPS = finish views power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  equivalence route_slack
+  equivalence final_slack
 signoff:
-	@for step in $(SIGNOFF_STEPS); do \
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step GLS_NETLIST=$(RESULTS)/final.v SCAN_NETLIST=$(RESULTS)/final.v || \
-	    { echo "signoff: $$step failed"; exit 1; }; \
-	done
-	$(SIGNOFF) run signoff/tae.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory capture_slack
+	    { echo "signoff: $$step failed"; failed="$$failed $$step"; }; \
+	done; \
+	echo "== sign-off command"; \
+	$(SIGNOFF) run signoff/tae.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || \
+	  { echo "signoff: the sign-off command failed"; failed="$$failed sign-off"; }; \
+	echo "== capture_slack"; \
+	$(MAKE) --no-print-directory capture_slack || { echo "signoff: capture_slack failed"; failed="$$failed capture_slack"; }; \
+	steps=$$(( $(words $(SIGNOFF_STEPS)) + 2 )); \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \
+	fi; \
+	echo "signoff: all $$steps steps passed"
 
 # Continuous integration: sources, the flow through placement, its targets, the netlist simulations,
 # equivalence and the early sign-off check

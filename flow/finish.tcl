@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/common.tcl
-open_stage 10_route 0
+open_stage 11_eco 0
 
 # Fill the rows with fillers of every flavour, since a gap takes the implant of its neighbours,
 # and join the new cells to the supplies
@@ -41,8 +41,8 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 if {[catch {exec -ignorestderr klayout -zz -rd design_name=$::env(DESIGN_TOP) -rd in_def=$results/final.def \
       -rd in_files=$::env(SC_GDS) -rd seal_file= -rd out_file=$results/final.gds \
       -rd tech_file=$results/klayout.lyt -rd layer_map= -r $flow_util/def2stream.py \
-      >$::env(LOGS)/11_merge_gds.log 2>@1} message]} {
+      >$::env(LOGS)/12_merge_gds.log 2>@1} message]} {
   file delete $results/final.gds
-  error "GDS merge failed, see $::env(LOGS)/11_merge_gds.log: $message"
+  error "GDS merge failed, see $::env(LOGS)/12_merge_gds.log: $message"
 }
-puts "final.gds written, log in $::env(LOGS)/11_merge_gds.log"
+puts "final.gds written, log in $::env(LOGS)/12_merge_gds.log"
