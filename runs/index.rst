@@ -70,7 +70,6 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,148 routed
      - `first-route`_
-
    * - Power grid over the core, bump feed
      - 803151f and 6142961
      - final views, power and drop
@@ -81,6 +80,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - as routed
      - `power-grid`_
+   * - ECO stage against a 15 ps hold margin
+     - 4e98cce, own build
+     - ECO, final views
+     - +28.2 routed, extracted
+     - 0
+     - +17.2 (FF), from +9.5
+     - 0
+     - 0
+     - 1,228 hold buffers added
+     - `eco-hold-margin`_
    * - Whole sign-off, recorded
      - 77ea8d9
      - sign-off
@@ -97,4 +106,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _equivalence: equivalence.rst
 .. _first-route: first-route.rst
 .. _power-grid: power-grid.rst
+.. _eco-hold-margin: eco-hold-margin.rst
 .. _signoff: signoff.rst
