@@ -133,15 +133,27 @@ cts: $(REPORTS)/9_clock_budget.txt
 route: $(RESULTS)/10_route.odb
 finish: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v
 
-# Hand-off views: abstract, netlist, GDS, SPEF, SDC and a timing model per corner, each corner in
-# a session of its own so that neither model takes the other's delays
+# Hand-off views: the abstract, SPEF, netlist and GDS once, and the constraints and a timing model
+# of each mode at each corner. Every file of constraints and every model is written in a session
+# of its own, with that corner's cell views alone.
+VIEW_DIR := $(RESULTS)/views
+VIEW_MODES := func shift capture
+VIEW_CORNERS := slow fast
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 .PHONY: views
-views: $(RESULTS)/views/$(DESIGN_TOP)_fast.lib
-$(STAMPS)/views: $(RESULTS)/final.odb flow/views.tcl flow/common.tcl constraints/views.sdc $(SDC_FILES) FORCE ; $(stamp)
-$(RESULTS)/views/$(DESIGN_TOP)_slow.lib: $(STAMPS)/views
-	$(call layout_stage,12_views_slow,flow/views.tcl,VIEW_CORNER=slow)
-$(RESULTS)/views/$(DESIGN_TOP)_fast.lib: $(RESULTS)/views/$(DESIGN_TOP)_slow.lib
-	$(call layout_stage,12_views_fast,flow/views.tcl,VIEW_CORNER=fast)
+views: $(VIEW_MODELS)
+$(STAMPS)/views: $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds flow/views.tcl flow/view_constraints.tcl \
+  flow/view_model.tcl flow/common.tcl $(SDC_FILES) FORCE ; $(stamp)
+$(VIEW_DIR)/$(DESIGN_TOP).spef: $(STAMPS)/views
+	$(call layout_stage,12_views,flow/views.tcl)
+$(VIEW_DIR)/$(DESIGN_TOP)_%_slow.sdc: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	$(call layout_stage,12_views_$*_slow_sdc,flow/view_constraints.tcl,VIEW_MODE=$* VIEW_CORNER=slow)
+$(VIEW_DIR)/$(DESIGN_TOP)_%_fast.sdc: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	$(call layout_stage,12_views_$*_fast_sdc,flow/view_constraints.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
+$(VIEW_DIR)/$(DESIGN_TOP)_%_slow.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.sdc
+	$(call layout_stage,12_views_$*_slow_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=slow)
+$(VIEW_DIR)/$(DESIGN_TOP)_%_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.sdc
+	$(call layout_stage,12_views_$*_fast_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
 
 clean:
 	rm -rf $(FLOW_BUILD)
