@@ -155,6 +155,55 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.sdc
 $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.sdc
 	$(call layout_stage,12_views_$*_fast_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
 
+# Read the views back as the chip's flow will: each mode's constraints against the netlist, and
+# each model in a small wrapper against the block's own timing, at both corners
+READBACK_DIR := $(FLOW_BUILD)/readback
+READBACK_SCRIPTS := tests/readback.sh tests/readback.tcl tests/readback_block.tcl tests/readback_sdc.tcl tests/readback_common.tcl
+READBACK_RUN = PNR="$(PNR)" VIEW_DIR=$(VIEW_DIR) bash tests/readback.sh
+.PHONY: readback readback_bad
+readback: $(VIEW_MODELS) $(READBACK_SCRIPTS)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    echo "== readback $$mode $$corner"; \
+	    $(READBACK_RUN) $$mode $$corner $(READBACK_DIR)/$${mode}_$$corner || status=1; \
+	  done; \
+	done; \
+	echo "== readback summary"; \
+	printf "%-8s %-6s %-24s %-24s\n" mode corner constraints model; \
+	passed=0; failed=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    run=$(READBACK_DIR)/$${mode}_$$corner; \
+	    constraints=$$(tail -n 1 $$run/sdc_result.txt 2>/dev/null | sed 's/.*: //' || true); \
+	    model=$$(tail -n 1 $$run/result.txt 2>/dev/null | sed 's/.*: //' || true); \
+	    printf "%-8s %-6s %-24s %-24s\n" $$mode $$corner "$${constraints:-did not run}" "$${model:-did not run}"; \
+	    if [[ "$$constraints" == *" 0 failed" && "$$model" == *" 0 failed" ]]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	echo "readback: $$passed passed, $$failed failed"; \
+	[ $$status = 0 ] && [ $$failed = 0 ]
+
+# Show that the read-back fails on a model whose hold at smp_valid is raised, and on constraints
+# whose latest arrival at vb_valid is moved
+readback_bad: $(VIEW_MODELS) $(READBACK_SCRIPTS)
+	@mkdir -p $(READBACK_DIR)/cases
+	@sed -f tests/cases/model_hold_raised.sed $(VIEW_DIR)/$(DESIGN_TOP)_func_slow.lib > $(READBACK_DIR)/cases/model.lib
+	@sed -f tests/cases/constraints_delay_moved.sed $(VIEW_DIR)/$(DESIGN_TOP)_func_slow.sdc > $(READBACK_DIR)/cases/constraints.sdc
+	@if cmp -s $(VIEW_DIR)/$(DESIGN_TOP)_func_slow.lib $(READBACK_DIR)/cases/model.lib || \
+	    cmp -s $(VIEW_DIR)/$(DESIGN_TOP)_func_slow.sdc $(READBACK_DIR)/cases/constraints.sdc; then \
+	  echo "A failing case changed nothing in its copy"; exit 1; \
+	fi
+	@if READBACK_LIB=$(READBACK_DIR)/cases/model.lib READBACK_SDC_FILE=$(READBACK_DIR)/cases/constraints.sdc \
+	     $(READBACK_RUN) func slow $(READBACK_DIR)/func_slow_bad > $(READBACK_DIR)/cases/readback_bad.log 2>&1; then \
+	  echo "The read-back passed views with deliberate faults"; exit 1; \
+	fi
+	@grep -E "^(clk_dec +setup|port groups|smp_valid +hold) .* FAIL$$|^differing: |^func (constraints )?slow: " \
+	  $(READBACK_DIR)/cases/readback_bad.log | awk '!seen[$$0]++'
+	@grep -qE "^smp_valid +hold .* FAIL$$" $(READBACK_DIR)/cases/readback_bad.log
+	@grep -qE "^differing: vb_valid setup$$" $(READBACK_DIR)/cases/readback_bad.log
+	@echo "The read-back fails on tests/cases/model_hold_raised.sed and tests/cases/constraints_delay_moved.sed, as it should"
+
 clean:
 	rm -rf $(FLOW_BUILD)
 
