@@ -208,7 +208,7 @@ foreach clock [dict keys [dict get $block_figures insertion]] {
 # Turn a slack into the port's own figure, where plain port delays bound the path
 proc arc_value {check group figure} {
   lassign $figure slack port clock
-  if {$clock eq "-"} { return "" }
+  if {![dict exists $::block_periods $clock]} { return "" }
   set period [dict get $::block_periods $clock]
   set setup [dict get $::block_uncertainty $clock setup]
   set hold [dict get $::block_uncertainty $clock hold]
@@ -242,7 +242,7 @@ dict for {group checks} [dict get $block_figures figures] {
       continue
     }
     set clock [lindex $block_figure 2]
-    set period [expr {$clock eq "-" ? $fastest : [dict get $block_periods $clock]}]
+    set period [expr {[dict exists $block_periods $clock] ? [dict get $block_periods $clock] : $fastest}]
     set limit [expr {max(0.01 * $period, 3.0)}]
     set difference [expr {[lindex $model_figure 0] - [lindex $block_figure 0]}]
     set block_value [arc_value $check $group $block_figure]
@@ -276,7 +276,7 @@ dict for {clock range} [dict get $block_figures insertion] {
 }
 
 # Print the table and count its rows with the checks above
-set format "%-16s %-26s %-9s %9s %9s %8s %6s  %s"
+set format "%-16s %-24s %-16s %9s %9s %8s %6s  %s"
 set table [list [format $format group check clock block model diff limit result]]
 foreach row $rows {
   lappend table [format $format {*}$row]

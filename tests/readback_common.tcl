@@ -106,7 +106,12 @@ proc port_groups {} {
 }
 
 # The worst path of a group of ports in each check: setup and hold from inputs, late and early
-# clock-to-output at outputs. Each figure is {slack port clock}, or empty where nothing is timed.
+# clock-to-output at outputs. Each figure is {slack port clocks}, where clocks names the launching
+# and the capturing clock, or empty where nothing is timed.
+proc clock_name {clock} {
+  expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}
+}
+
 proc port_figures {} {
   set figures {}
   dict for {group ports} [port_groups] {
@@ -120,9 +125,10 @@ proc port_figures {} {
       foreach path [find_timing_paths $side [dict get $ports ports] -path_delay $delay -sort_by_slack -group_path_count 1] {
         set slack [get_property $path slack]
         if {[llength $worst] && $slack >= [lindex $worst 0]} continue
-        set clock [get_property $path ${end}_clock]
-        set clock [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
-        set worst [list $slack [get_full_name [get_property $path $end]] $clock]
+        set launch [clock_name [get_property $path startpoint_clock]]
+        set capture [clock_name [get_property $path endpoint_clock]]
+        set clocks [expr {$launch eq $capture ? $launch : "$launch>$capture"}]
+        set worst [list $slack [get_full_name [get_property $path $end]] $clocks]
       }
       dict set figures $group $check $worst
     }
