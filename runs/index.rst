@@ -91,6 +91,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      -
      -
      - `signoff`_
+   * - Hand-off views read back
+     - layout of 7353d41, views of 572bf32
+     - views, read-back
+     - +28.3 routed, extracted
+     - 0
+     - +9.5 (FF)
+     -
+     -
+     - as routed
+     - `views-readback`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -98,3 +108,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _first-route: first-route.rst
 .. _power-grid: power-grid.rst
 .. _signoff: signoff.rst
+.. _views-readback: views-readback.rst
