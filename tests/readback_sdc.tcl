@@ -30,7 +30,10 @@ switch $source {
   }
   view {
     set constraints [expr {[info exists ::env(READBACK_SDC_FILE)] && $::env(READBACK_SDC_FILE) ne "" ? $::env(READBACK_SDC_FILE) : "$views/${top}_${mode}_$corner.sdc"}]
-    if {[regexp {(^|[\s\{\"])/(opt|usr|var|work|root|home|tmp)/} [read [open $constraints]] path]} {
+    set file [open $constraints]
+    set text [read $file]
+    close $file
+    if {[regexp {(^|[\s\{\"])/(opt|usr|var|work|root|home|tmp)/} $text path]} {
       error "$constraints names a path of this machine: $path"
     }
     read_sdc $constraints
