@@ -30,14 +30,14 @@ Causes and fixes
 ----------------
 
 The constraints view held the functional mode alone, and the files in
-``constraints/`` source the sign-off helper for their port budgets. Each
-mode's constraints are now read on the routed block with its extracted wires
-and written back with ``write_sdc``, so that every budget names the register
-that the helper chose as its reference. That register is the one nearest the
-mean clock arrival, and it differs between the corners. A single file
-written at SS and read at FF timed the port groups up to 6.7 ps away from the
-mode's own constraints, and clk_dec setup 1.14 ps away, so each mode has a
-file for each corner.
+``constraints/`` source the sign-off command's ``sdc.tcl`` for their port
+budgets. Each mode's constraints are now read on the routed block with its
+extracted wires and written back with ``write_sdc``, so that every budget
+names the register that ``at_mean_arrival`` chose as its reference. That
+register is the one nearest the mean clock arrival, and it differs between
+the corners. A single file written at SS and read at FF timed the port
+groups up to 6.7 ps away from the mode's own constraints, and clk_dec setup
+1.14 ps away, so each mode has a file for each corner.
 
 ``write_abstract_lef -bloat_occupied_layers`` obstructs every layer it finds
 over the whole die, the six implant layers and the M8 and M9 mesh included,
@@ -65,7 +65,7 @@ chip must derate the block's instance as it derates its own cells.
      - Before
      - After
    * - Constraints
-     - func only, sourcing the sign-off helper
+     - func only, sourcing the sign-off ``sdc.tcl``
      - 6 files, plain commands
    * - Models
      - func at SS and FF
