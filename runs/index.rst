@@ -92,7 +92,7 @@ the global router's for a routed run, and DRC is the router's marker count.
      -
      - `signoff`_
    * - Hand-off views read back
-     - layout of 7353d41, views of 572bf32
+     - layout of 7353d41, views of e737d28
      - views, read-back
      - +28.3 routed, extracted
      - 0

@@ -3,7 +3,7 @@ Hand-off views and their read-back
 
 The views were built by ``make views`` from the routed layout of commit
 7353d41's sources (``final.odb``, ``final.v`` and ``final.gds``), with the
-view and read-back scripts of commit 572bf32, and read back by ``make
+view and read-back scripts of commit e737d28, and read back by ``make
 readback`` and ``make readback_bad``, 4 threads each. Building the views took
 75 s and the read-back of all three modes at both corners 58 s.
 
