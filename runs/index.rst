@@ -100,6 +100,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      -
      -
      - `signoff`_
+   * - Hand-off views read back
+     - layout of 7353d41, views of e737d28
+     - views, read-back
+     - +28.3 routed, extracted
+     - 0
+     - +9.5 (FF)
+     -
+     -
+     - as routed
+     - `views-readback`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -108,3 +118,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _power-grid: power-grid.rst
 .. _eco-hold-margin: eco-hold-margin.rst
 .. _signoff: signoff.rst
+.. _views-readback: views-readback.rst
