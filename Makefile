@@ -40,7 +40,7 @@ export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 export CAPTURE_SDC := constraints/capture.sdc
 export SYNTH_SDC := $(FUNC_SDC)
-SDC_FILES := $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc))
+SDC_FILES := $(wildcard constraints/*.sdc)
 
 FLOW_BUILD ?= build/tae
 export RESULTS := $(FLOW_BUILD)/results
@@ -156,15 +156,15 @@ views: $(VIEW_MODELS)
 $(STAMPS)/views: $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds flow/views.tcl flow/view_constraints.tcl \
   flow/view_model.tcl flow/common.tcl $(SDC_FILES) FORCE ; $(stamp)
 $(VIEW_DIR)/$(DESIGN_TOP).spef: $(STAMPS)/views
-	$(call layout_stage,12_views,flow/views.tcl)
+	$(call layout_stage,13_views,flow/views.tcl)
 $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.sdc: $(VIEW_DIR)/$(DESIGN_TOP).spef
-	$(call layout_stage,12_views_$*_slow_sdc,flow/view_constraints.tcl,VIEW_MODE=$* VIEW_CORNER=slow)
+	$(call layout_stage,13_views_$*_slow_sdc,flow/view_constraints.tcl,VIEW_MODE=$* VIEW_CORNER=slow)
 $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.sdc: $(VIEW_DIR)/$(DESIGN_TOP).spef
-	$(call layout_stage,12_views_$*_fast_sdc,flow/view_constraints.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
+	$(call layout_stage,13_views_$*_fast_sdc,flow/view_constraints.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
 $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.sdc
-	$(call layout_stage,12_views_$*_slow_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=slow)
+	$(call layout_stage,13_views_$*_slow_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=slow)
 $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.sdc
-	$(call layout_stage,12_views_$*_fast_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
+	$(call layout_stage,13_views_$*_fast_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
 
 # Read the views back as the chip's flow will: each mode's constraints against the netlist, and
 # each model in a small wrapper against the block's own timing, at both corners
@@ -419,7 +419,7 @@ capture_slack:
 # Everything from the sources to GDS, the project's own checks on the final layout and netlist,
 # and the whole sign-off (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv). Every
 # step runs even when an earlier one fails, and the failures are listed at the end.
-SIGNOFF_STEPS = finish views power_sources power_sources_bad check_layout check_layout_bad check_final \
+SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
   equivalence final_slack

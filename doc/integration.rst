@@ -3,114 +3,289 @@ Rancocas-TAE integration notes
 
 Rancocas-TAE is hardened as one flat block named ``tae`` on ASAP7 and closes
 at 1.0625 GHz in functional, scan-shift and at-speed capture modes. The SoC
-carries two instances, one per actuator. The block is a 2:1 rectangle, twice
-as tall as it is wide. The core is 102.55 by 205.20 um and the die
-104.71 by 207.36 um (21,711.8 um2), 1.08 um more on every side. The outline
-is frozen with the RTL.
-
-Figures that rest on the SRAM and regfile views are estimates, because those
-views are typical only and sign-off derates them by 10%.
+carries two instances, one per actuator. Each instance connects to its own
+front end on the west edge and its own detector on the east edge, and to the
+test controller on the south edge. The figures in these notes come from the
+release layout, built and signed off from a clean checkout by ``make signoff``
+(runs/signoff.rst). Figures that rest on the SRAM and regfile views are
+estimates, because those views are typical only and sign-off derates them by
+10%.
 
 Views
 -----
 
+``make views`` writes every view of the release layout into
+``build/tae/results/views``. Each timing model and each constraints file
+comes from a session that read only its own corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 28 72
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the merged layout of the block
-   * - LEF
-     - the abstract, with pins, obstructions and the M9 supply pins
-   * - Liberty
-     - timing models of the routed block, one for SS and one for FF
-   * - Netlist
-     - the final routed netlist, with scan
-   * - SPEF
+   * - ``tae.gds``
+     - the merged layout
+   * - ``tae.v``
+     - the final netlist, with scan
+   * - ``tae.lef``
+     - the abstract: signal pins, VDD and VSS on M8 and M9, obstructions on
+       M1 to M7
+   * - ``tae.spef``
      - parasitics of the routed block
-   * - SDC
-     - the functional constraints as the block was timed, and
-       ``constraints/`` holds one file per mode (func, shift and capture)
+   * - ``tae_MODE_CORNER.sdc``
+     - constraints of func, shift and capture at slow and fast, in plain SDC
+       that names only ports, clocks, cells and leaf pins
+   * - ``tae_MODE_CORNER.lib``
+     - a timing model of each mode at each corner, with the clock pins'
+       insertion and the port arcs
 
-``make views`` builds every view from a clean checkout into
-``build/tae/results/views``. Each timing model comes from a session that
-read only its own corner, and from constraints without the neighbours'
-drivers (``constraints/views.sdc``), so that no arc counts the clock port's
-driver. The models have not yet been read back by a chip-level flow.
+The SDC files need only the netlist and the kit's Liberty files. Each mode has
+one file for each corner, because every port budget is written against the
+register nearest the mean clock arrival, and that register differs between
+the corners. The models hold the block's 5% derates in their setup and hold
+checks, but their clock-to-output arcs and clock tree paths are nominal, so
+derate the block's instance as you derate your own cells.
+
+``make readback`` reads the views back as a chip-level flow does: it places
+the block by its LEF and one model in a small wrapper, loads the mode's
+constraints and times the ports (runs/views-readback.rst). On the release
+layout, every model arc agreed with the block's own timing within 0.6 ps at
+SS and FF in all three modes, and all 247 pins had router access.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die (the LEF's SIZE)
+     - 104.706 x 207.360 um, 21,711.8 um2
+   * - Core
+     - 102.546 x 205.200 um, 1.08 um inside the die on every side
+   * - Signal layers
+     - M1 to M7, obstructed over the whole block but for a notch at each pin
+   * - Supply layers
+     - M8 and M9, the block's mesh over the core
+
+The block is twice as tall as it is wide. Place it in R0 or MX (mirrored
+north to south). Both keep the sample and coefficient interface on the west
+edge and the detector interface on the east edge, so the second instance can
+be either. MX puts the test pins on the north edge and mirrors the supply
+feed points, so give each instance the bump positions of its own orientation.
+MY and R180 swap the west and east edges and suit only a floorplan whose
+front end lies east of the block.
+
+Route nothing of the chip over the block. Its signal layers are obstructed,
+and M8 and M9 carry its supply mesh. The block needs no halo of its own,
+because its 1.08 um ring holds no cell. Leave a routing channel beside the
+west and east edges for the wires to the 122 and 86 pins there.
 
 Pins
 ----
 
+Positions are from the block's lower left corner in R0. Every pin is a square
+on the die edge, reached on its own layer from outside the block.
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 10 40 12 38
 
    * - Edge
      - Pins
+     - Layer
+     - Position (um)
    * - West
-     - clk_smp, rst_smp_n, smp_data, smp_valid, smp_gate, eqw_data, eqw_addr,
-       eqw_valid
+     - eqw_data (64), eqw_addr (5), eqw_valid
+     - M6
+     - y 3.8 to 98.0
+   * - West
+     - rst_smp_n, clk_smp
+     - M6
+     - y 101.2 and 106.2
+   * - West
+     - smp_data (48), smp_valid, smp_gate
+     - M6
+     - y 109.7 to 203.3
    * - East
-     - clk_dec, rst_dec_n, vb_data, vb_type, vb_valid, vb_ready, pc_data,
-       pc_ctx, pc_valid, pc_ready
+     - pc_data (64), pc_ctx (6), pc_valid
+     - M6
+     - y 3.7 to 98.0
+   * - East
+     - rst_dec_n, clk_dec
+     - M6
+     - y 101.2 and 106.2
+   * - East
+     - vb_data (8), vb_type (2), vb_valid, vb_ready, pc_ready
+     - M6
+     - y 112.3 to 200.6
    * - South
-     - scan_clk, scan_en, test_mode, scan_in, scan_out, test_smp_pulses,
-       test_dec_pulses
+     - test_smp_pulses (2)
+     - M5
+     - x 4.1 to 6.1
+   * - South
+     - scan_in (16), scan_out (16), interleaved
+     - M5
+     - x 10.3 to 94.4
+   * - South
+     - scan_en, scan_clk, test_mode
+     - M5
+     - x 50.4 to 54.4
+   * - South
+     - test_dec_pulses (2)
+     - M5
+     - x 98.6 to 100.6
    * - North
      - none
+     -
+     -
 
-The front end connects to the west edge and the detector to the east edge.
 The protocol of each port is given in the Rancocas-TAE interface document.
 
 Clocks
 ------
 
+clk_smp and clk_dec are asynchronous to each other. Each fast clock passes
+its controller at the pin, then the root gates and a tree of SLVT buffers to
+every flip-flop and macro clock pin. The limits are 350 ps of insertion and
+80 ps of skew per fast clock in every mode, controllers included.
+
+The table gives the latest insertion from the pin and the skew over all
+sinks, measured on the release tree by ``make clock_budget_final`` with a
+BUFx4_ASAP7_75t_R driving the pin.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 14 16 12 18
+   :widths: 16 16 17 17 17 17
 
    * - Clock
-     - Source
-     - Period
-     - Insertion limit
-     - Skew limit
-     - Insertion at SS
+     - Mode
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Insertion FF (ps)
+     - Skew FF (ps)
    * - clk_smp
-     - read-channel PLL through the front end, west pin
-     - 941.176 ps
-     - 350 ps
-     - 80 ps
-     - 293.9 ps, skew 63.2 ps (trial tree, estimate)
+     - func, capture
+     - 273.9
+     - 35.0
+     - 170.4
+     - 25.6
+   * - clk_smp
+     - shift
+     - 264.5
+     - 5.9
+     - 167.8
+     - 2.9
    * - clk_dec
-     - detector, east pin
-     - 1250 ps
-     - 350 ps
-     - 80 ps
-     - 165.0 ps, skew 10.8 ps (trial tree, estimate)
+     - func, capture
+     - 178.5
+     - 8.3
+     - 113.2
+     - 8.5
+   * - clk_dec
+     - shift
+     - 178.5
+     - 4.4
+     - 113.2
+     - 2.2
    * - scan_clk
-     - south pin, shift only
-     - 10 ns
-     -
-     -
-     - 362.6 ps, skew 141.4 ps (trial tree, estimate)
+     - shift
+     - 347.9
+     - 105.2
+     - 233.4
+     - 69.2
 
-clk_smp and clk_dec are asynchronous to each other. The limits hold in every
-mode and count from the pin through the clock controller and the root gates
-to every flip-flop and macro clock pin. The front end and the detector
-balance their trees to the same insertion figure at their pins as the block,
-so that an edge that reaches the two pins of a port together also reaches the
-registers on both sides together. Use the measured figure of each mode when
-you balance.
+In shift, clk_smp and clk_dec reach only their controllers' own flip-flops,
+and scan_clk reaches every chain. scan_clk has no insertion or skew limit.
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the front end and the detector balance their trees to the block's
+insertion at the pins. Without a driver at the pin, on the extracted wires,
+the port registers' arrivals span these ranges, which are also the first
+entries of the models' clock tree tables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - func, capture SS (ps)
+     - func, capture FF (ps)
+     - shift SS (ps)
+     - shift FF (ps)
+   * - clk_smp
+     - 221.6 to 254.9
+     - 136.1 to 162.8
+     - 248.8 to 253.8
+     - 160.4 to 162.8
+   * - clk_dec
+     - 153.0 to 167.0
+     - 95.8 to 107.8
+     - 163.5 to 167.0
+     - 106.1 to 107.8
+   * - scan_clk
+     -
+     -
+     - 189.1 to 290.9
+     - 119.8 to 182.8
+
+A timer that reads the models propagates your clock into the block and adds
+these figures itself. Balance your own tree so that the registers that drive
+and take the block's ports are clocked at your pin's arrival plus the
+block's mid-range figure at each corner.
+
+Clock controllers and test
+--------------------------
+
+Each fast domain has an on-chip clock controller at its pin. Its multiplexer
+passes scan_clk when test_mode and scan_en are both high, and otherwise the
+fast clock through the controller's gate. In functional mode (test_mode low)
+the gate is open. In capture (test_mode high, scan_en low) the gate passes
+exactly the programmed number of fast pulses.
+
+Hold rst_smp_n and rst_dec_n high throughout shift and capture. A capture
+goes as follows:
+
+1. Shift with test_mode and scan_en high. While shifting, set the pulse
+   count of one domain (test_smp_pulses or test_dec_pulses, 0, 1 or 2) and
+   the other to 0. The value 3 is reserved and gives no pulse.
+2. Keep clk_smp and clk_dec running, stop scan_clk low and lower scan_en.
+3. Each controller samples scan_en through a two-stage synchronizer and,
+   five fast cycles after that shows it low, passes its pulses.
+4. Wait at least 12 clk_dec cycles (15 ns), then raise scan_en with scan_clk
+   still low, and shift out.
+
+scan_clk must stay low whenever scan_en changes. Program one domain at a
+time, because the pulses of two programmed domains are not ordered. scan_en
+reaches every scan enable 1,318.3 ps after its pin, well inside the
+controllers' wait of four fast cycles (3,764.7 ps), so its fall has settled
+before the first pulse.
+
+There is full scan in 16 chains, each within one domain, and every chain
+inverts at each flip-flop (QN output). scan_out is low unless scan_en is
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Chains
+     - Flip-flops
+   * - 15 in clk_smp
+     - 520 to 521 each
+   * - 1 in clk_dec
+     - 194
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the block's registers. The
-outside delay is the share of the period that the SoC may use between the
+The outside delay is the share of the period that the SoC may use between the
 neighbour's register and the pin, at most the maximum for setup and at least
-the minimum for hold.
+the minimum for hold. Every input, clocks included, is timed with a
+BUFx4_ASAP7_75t_R driver, and every output with a 5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -136,92 +311,110 @@ the minimum for hold.
      - clk_dec
      - 0 to 560 ps
      - func, capture
-   * - every timed port
+   * - every data port, scan_in and scan_out
      - scan_clk
      - 0 to 4 ns
      - shift
 
-Every input, clocks included, is timed with a BUFx4_ASAP7_75t_R driver, and
-every output with a 5 fF load. scan_en, test_mode and the pulse counts are
-static in each mode, and the resets are asynchronous.
-
-Power
------
-
-The block's supply pins are on M9. Inside the block the grid has followpins on
-M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that covers the
-whole core. Signals use M1 to M7 only.
-
-The block's drop is counted with the supply fed from bumps over it, one for
-each rail every 43.2 um in both directions, on a checkerboard centred on the
-block (spec "Floorplan, power and clock trees"). Your bump array or top grid
-must feed the M9 pins at least that densely. A sparser feed adds drop in
-the block's M8 and M9 mesh.
-
-The block holds its static IR drop within 3% per rail, counted with 2.0 mW for
-each of its four 256 x 64 SRAMs and 1.5 mW for each of its four 64 x 64
-regfiles. The drop of the SoC's grid up to the block's pins adds to the
-block's own, so the SoC must keep its share within what remains of the chip's
-budget.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Value
-   * - Supply pin names
-     - VDD and VSS, on M9
-   * - Block power in the sustained workload, TT (estimate)
-     - 74.1 mW, of which 44.8 mW in the SRAMs and regfiles
-   * - Worst static drop in the block, per rail (estimate)
-     - VDD 1.33% (9.3 mV), VSS 1.97% (13.8 mV), at a predictor regfile
+scan_en, test_mode and the pulse counts are static in each mode, and the
+resets are asynchronous. In capture the ports keep their functional budgets.
 
 Resets
 ------
 
 rst_smp_n and rst_dec_n are asynchronous, active low, one per domain, and are
-synchronized inside the block, so you need not align their release with a
-clock. Each must be asserted for at least 32 cycles of its own clock, alone or
-together with the other, and both clocks must run while either is asserted.
-You may reset either domain alone. The effects of each reset are given in the
-interface document.
+synchronized inside the block, so their release needs no alignment with a
+clock. Each must be asserted for at least 32 cycles of its own clock, alone
+or together with the other, and both clocks must run while either is
+asserted. The resets may be released in either order.
 
-After rst_smp_n the block sweeps the predictor for 64 cycles, and at the
-reset value of ``OFFSET`` the reader starts about 405 clk_smp cycles after
-release. The front end must keep smp_gate low for the first 8 clk_smp cycles
-after release. After both resets are released vb_ready rises within 8
-clk_dec cycles. The block drops words and bits until the next sector start,
-so adaptation resumes with the next sector.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
-Scan and capture
-----------------
+   * - Reset alone
+     - What the ports show
+   * - rst_smp_n
+     - vb_ready and pc_valid fall on a clk_dec edge before any clk_smp
+       register is reset, and both link queues are emptied. eqw_valid stays
+       low and the taps return to their reset values. No sample is stored
+       while the domain is in reset. After release the block sweeps the
+       predictor for 64 cycles, and at the reset value of ``OFFSET`` the
+       reader starts about 405 clk_smp cycles after release. Keep smp_gate
+       low for the first 8 clk_smp cycles after release.
+   * - rst_dec_n
+     - vb_ready and pc_valid fall on clk_dec edges, both link queues are
+       emptied and a partly received packet is dropped. Taps, predictor
+       contents and configuration registers keep their values, so eqw writes
+       in progress complete.
 
-There is full scan in 16 chains. Each chain lies within one domain, most of
-them in clk_smp and at least one in clk_dec, and every chain inverts at each
-flip-flop (QN output). scan_out is low unless scan_en is high.
+vb_ready and pc_valid stay low until both domains are out of reset, and rise
+within 8 clk_dec cycles after the later release. After either reset the block
+drops words and bits until the next sector start, so adaptation resumes with
+the next sector. The interface document gives the full effect of each reset.
+
+Power
+-----
+
+Inside the block the grid has followpins on M1 and M2, straps on M5 (every
+2.16 um), M6 (every 8.64 um) and M7 (every 10.8 um), and a mesh of 1.6 um
+straps on M8 and M9 every 5.4 um over the whole core. The LEF gives VDD and
+VSS as pins on both layers: on M9 as 19 vertical straps of each rail, on M8 as
+38 horizontal straps of each rail, 1.6 um wide, with the two rails'
+straps alternating 2.7 um apart.
+
+The block's drop is counted with the supply fed where the M8 and M9 straps
+cross under 16 um bumps, one bump of each rail every 43.2 um in both
+directions, on a checkerboard centred on the block. Your bumps or top grid
+must feed the M9 pins at least that densely, at these bump centres (R0, from
+the lower left corner of the die):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 10.18, 53.38, 96.58
+     - 26.38, 69.58, 112.78, 155.98, 199.18
+   * - VSS
+     - 29.08, 72.28
+     - 7.48, 50.68, 93.88, 137.08, 180.28
+
+A sparser feed adds drop in the block's M8 and M9 mesh.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure
+   * - Figure (estimates)
      - Value
-   * - Chains in clk_smp and in clk_dec
-     - 15 and 1 (placed trial)
-   * - Chain lengths
-     - 520 to 521 flip-flops in clk_smp, 194 in clk_dec (placed trial)
+   * - Block power in the sustained workload, TT
+     - 74.1 mW, of which 44.8 mW in the SRAMs and regfiles
+   * - Mean current per bump at 0.7 V
+     - VDD 7.1 mA (15 bumps), VSS 10.6 mA (10 bumps)
+   * - Worst static drop in the block, per rail
+     - VDD 1.33% (9.3 mV), VSS 1.97% (13.8 mV), at a predictor regfile
 
-Hold rst_smp_n and rst_dec_n high throughout shift and capture. The tester
-must follow this sequence for an at-speed capture:
+The block holds its static drop within 3% per rail, counted with 2.0 mW for
+each of its four 256 x 64 SRAMs and 1.5 mW for each of its four 64 x 64
+regfiles. The drop of the SoC's grid up to the block's pins adds to the
+block's own, so the SoC must keep its share within what remains of the
+chip's budget. The current per bump is the block's power over the supply
+voltage, shared evenly. The share of each bump was not measured.
 
-1. Shift with test_mode and scan_en high. While shifting, set the pulse
-   count of one domain (0, 1 or 2) and the other to 0.
-2. Keep clk_smp and clk_dec running, stop scan_clk low and lower scan_en.
-3. Wait at least 12 clk_dec cycles (15 ns).
-4. Raise scan_en with scan_clk still low, and shift out.
+Not checked
+-----------
 
-scan_clk must stay low whenever scan_en changes. Program one domain at a
-time, because the pulses of two programmed domains are not ordered. The
-controller's timing is given in the interface document, section Capture
-pulses.
+These were not checked on the block, and the chip flow must cover them:
+
+* current density and electromigration, since the kit has no current limits;
+* signal integrity (crosstalk and noise) on the block's wires and at its pins;
+* the SRAM and regfile views at SS and FF, since they are typical only, so
+  every figure through them is an estimate with a 10% derate;
+* routing from the chip to the pins (the router's access to every pin was
+  checked, no route was made);
+* the GDS against the chip's rules, since the kit has no full DRC deck
+  beyond the flow's, and LVS without device extraction.
