@@ -91,14 +91,14 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 1,228 hold buffers added
      - `eco-hold-margin`_
    * - Whole sign-off, recorded
-     - 77ea8d9
+     - 77ea8d9, layout of 6142961
      - sign-off
-     - see record
-     -
-     -
-     -
-     -
-     -
+     - +32.5 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,024 routed
      - `signoff`_
    * - Hand-off views read back
      - layout of 7353d41, views of e737d28
@@ -106,8 +106,8 @@ the global router's for a routed run, and DRC is the router's marker count.
      - +28.3 routed, extracted
      - 0
      - +9.5 (FF)
-     -
-     -
+     - 0
+     - 0
      - as routed
      - `views-readback`_
 
