@@ -49,3 +49,8 @@ GLS_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top $$GLS_TOP -
 GLS_START_ONES = -initreg 1
 GLS_START_ZEROS = -initreg 0
 export GLS_SIM GLS_START_ONES GLS_START_ZEROS
+
+# RTL simulation of the own tests, in four states from X. The test scripts give the top, file list
+# and plusargs in the environment.
+RTL_SIM = poppy sim --timescale 1ns/1ps --threads 4 --top $$RTL_TOP -f $$RTL_FILES $$RTL_PLUSARGS
+export RTL_SIM
