@@ -80,9 +80,13 @@ After a reset of either domain the reader has no sector number, so words and
 bits are dropped until the next sector start (see `Pairing bits with
 words`_).
 
-The minimum reset length is 32 cycles of the reset's own clock, for each
-reset, whether asserted alone or together with the other. The handshake that
-the length covers is as follows (n is the reset's two-stage synchronizer):
+The minimum reset length is 32 cycles of the reset's own clock. It holds for
+every assertion of each reset, alone or together with the other, however
+soon the assertion follows a release. At power-up both resets must be
+asserted, each for at least its minimum length counted from the first rising
+edge of its clock, and the outputs are undefined until then. The handshake
+that the length covers is as follows (n is the reset's two-stage
+synchronizer):
 
 1. The reset's synchronizer in its own domain asserts (2 cycles). That
    domain's link end stops pushing and popping (link hold).
@@ -797,11 +801,26 @@ flip-flop before the first pulse.
 Clock gating
 ~~~~~~~~~~~~
 
-Root clock gates stop the datapath branches (window, equalizer, error, LMS,
-predictor) while the reader takes nothing and the pipeline is empty. The
-history writer, pointers, configuration, export and link stay on the
+Two root clock gates stop the datapath branches while they have no work.
+The history writer, pointers, configuration, export and link stay on the
 ungated branch. Root and inferred clock gates have their test enable on
 scan_en.
+
+The window branch runs while the reader reads and for a few cycles after it
+stops, which happens only while the reader waits for its first word after a
+clk_smp reset or an ``OFFSET`` write.
+
+The adapt branch (equalizer, error, LMS and predictor) passes only these
+clk_smp edges:
+
+* the edges that end stages 3 to 13 of each taken position, 11 for each
+  position,
+* every edge from the one after the clk_smp registers are reset until the
+  sweep has ended,
+* two edges for each read of a dirty context for export.
+
+Through a stretch of cycles without any of these the branch gets no edge,
+and a position taken in stage 2 finds it running at the end of its stage 3.
 
 Scan
 ~~~~
