@@ -296,6 +296,25 @@ scan_shift_bad: $(GLS_CELLS)
 	@grep -E ": 15 chains passed, 1 failed$$" $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log
 	@echo "The shift check fails on tests/cases/scan_enable_tied_low.sed, as it should"
 
+# Count the adapt branch's clock edges in the RTL through idle stretches and on restart. The
+# testbench may not look inside the block, so this test stands beside it.
+RTL_MODELS := $(wildcard tb/models/*.v) tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
+RTL_TEST_DIR := build/rtl_tests
+.PHONY: clock_gating clock_gating_bad
+
+clock_gating:
+	python3 tests/clock_gating.py --rtl $(RTL_FILES) --models $(RTL_MODELS) --out $(RTL_TEST_DIR)/clock_gating
+
+# Show that the gating test fails when the adapt branch's gate never closes
+clock_gating_bad:
+	@mkdir -p $(RTL_TEST_DIR)/clock_gating_bad
+	@if python3 tests/clock_gating.py --rtl $(RTL_FILES) --models $(RTL_MODELS) --out $(RTL_TEST_DIR)/clock_gating_bad \
+	     --edit tests/cases/adapt_gate_open.sed > $(RTL_TEST_DIR)/clock_gating_bad/clock_gating_bad.log 2>&1; then \
+	  echo "The gating test passed RTL with a deliberate fault"; exit 1; \
+	fi
+	@grep -E "^idle_between_sectors .* FAIL$$" $(RTL_TEST_DIR)/clock_gating_bad/clock_gating_bad.log
+	@echo "The gating test fails on tests/cases/adapt_gate_open.sed, as it should"
+
 # Picture of the routed design
 OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
