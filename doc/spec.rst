@@ -81,12 +81,12 @@ bits are dropped until the next sector start (see `Pairing bits with
 words`_).
 
 The minimum reset length is 32 cycles of the reset's own clock. It holds for
-every assertion of each reset, alone or together with the other, however
-soon the assertion follows a release. At power-up both resets must be
-asserted, each for at least its minimum length counted from the first rising
-edge of its clock, and the outputs are undefined until then. The handshake
-that the length covers is as follows (n is the reset's two-stage
-synchronizer):
+every assertion of each reset, at power-up too, alone or together with the
+other, however soon the assertion follows a release. After power-up the
+state and the outputs are undefined until both resets have been asserted
+for their minimum length, each counted from the first rising edge of its
+clock. The handshake that the length covers is as follows (n is the reset's
+two-stage synchronizer):
 
 1. The reset's synchronizer in its own domain asserts (2 cycles). That
    domain's link end stops pushing and popping (link hold).
