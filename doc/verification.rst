@@ -89,43 +89,254 @@ Mutants
 -------
 
 The sign-off mutant check catches 28 of 30 mutants over all modules and 18
-of 20 in control logic (sign-off mutant check on this testbench). Four
-survive, and no test was found for them because none changes what the ports
-show under the specified protocol:
+of 20 in control logic (sign-off mutant check at 95d4bf4). In each draw it
+proved one more mutant equivalent and set one aside. Four survive it.
+Mutant 93 changes only a clock inside the block, which the
+testbench may not probe, and an own test catches it. The other three change
+nothing at the ports as long as the inputs keep to the specification, as the
+arguments below show case by case. Each of them needs a reset shorter than
+its minimum length, scan_en raised too early, or a state before both
+power-up resets have acted, when the specification leaves the outputs
+undefined.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it is not seen
-   * - ``u_occ_smp.shift_select`` stuck at 0 at the multiplexer's inverter
-     - The gated fast clock is already off in shift, so the multiplexer
-       still gives scan_clk. It differs only if scan_en rose within 12 fast
-       cycles of its fall, which the protocol forbids.
-   * - ``u_reset.reopening`` stuck at 0
-     - It moves the clk_smp reset earlier only when rst_smp_n falls again
-       within about 9 ns of a release, when every clk_smp register still
-       holds its reset value.
-   * - ``taken_stages != 0`` stuck at 1 in the root gate's enable
-     - The datapath clock then runs when it could stop, which costs power
-       and changes no output.
-   * - ``request_seen`` stuck at 0 in ``smp_link_hold``
-     - The clk_smp end of both link queues then stops one clk_smp cycle
-       after the request has crossed, from the acknowledge. In that cycle
-       the reset's own synchronizer in clk_smp (dec_in_smp or smp_own)
-       already holds the link, because it asserts within 2 clk_smp cycles
-       of the fall and the request needs 3 clk_dec edges and 2 clk_smp
-       edges. The request alone holds the link only for a reset shorter
-       than 12 cycles of its clock, or at power-up before the
-       synchronizers have filled, when both queues are emptied afterwards.
+     - Test or proof
+     - Run that shows it
+   * - 5, ``u_occ_smp.shift_select`` stuck at 0 at pin A of
+       ``u_select_inv``
+     - Equivalent under the scan_en protocol (`Shift multiplexer`_)
+     - The argument below
+   * - 25, ``u_reset.reopening`` stuck at 0
+     - Equivalent under the minimum reset length (`Reopening`_)
+     - The argument below
+   * - 93, ``taken_stages != '0`` stuck at 1 in ``adapt_enable``
+     - Own test: no edge of the adapt branch through two idle stretches,
+       every edge of stages 3 to 13 of each taken position, and every eqw
+       write on its cycle
+     - ``make clock_gating`` passes on the RTL, and
+       ``make clock_gating_bad`` fails on the mutant, which
+       ``tests/cases/adapt_gate_open.sed`` applies to a build copy (95d4bf4)
+   * - 111, ``request_seen`` stuck at 0 in ``smp_link_hold``
+     - Equivalent under the minimum reset length
+       (`Request in the link hold`_)
+     - The argument below
 
-The last entry was also checked with the reset controller alone, driven by
-8 seeds of 4,000 reset rounds: each reset alone, both overlapping,
-rst_dec_n asserted again 0 to 14.5 ns after a release, and the clk_smp
-period varied by up to 5%. At the 32-cycle minimum, request_seen never rose
-while neither dec_in_smp nor smp_own was high (about 37,000 rises). It did
-with rst_dec_n held for 8 clk_dec cycles or rst_smp_n for 10 clk_smp
-cycles. No run of the testbench reaches that cycle either.
+The sign-off mutant check still counts mutant 93 as a survivor, because its
+benches may not look inside the block. ``make clock_gating`` runs the RTL
+from X in the four-state simulator with two sectors of 64 words 800 words
+apart, and records at every clk_smp edge whether ``adapt_clock`` rose with
+it. It judges these spans of clk_smp edges, from the cycles in which the
+sector words are taken (the word's own cycle plus ``OFFSET`` + 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Edges
+     - RTL
+     - Mutant 93
+   * - idle, from 100 cycles after the release to the first take
+     - 142 to 488
+     - 0 of 347
+     - 347 of 347
+   * - sector 1, stages 3 to 13 of its positions
+     - 489 to 562
+     - 74 of 74
+     - 74 of 74
+   * - idle, from 64 x 8 cycles after stage 13 of sector 1 to the next
+       take
+     - 1075 to 1352
+     - 0 of 278
+     - 278 of 278
+   * - restart, stage 3 of sector 2's first position
+     - 1353
+     - 1 of 1
+     - 1 of 1
+   * - sector 2, stages 3 to 13 of its positions
+     - 1353 to 1426
+     - 74 of 74
+     - 74 of 74
+
+Both give all 126 eqw writes on their cycles. The same simulation, run by
+hand on the design that the sign-off mutant check writes (its
+``mutated.v``, with the gate cell's output probed and mutant 93 switched on
+by its plusarg), gave the same counts, so the sed script makes the check's
+own mutant.
+
+In the testbench's runs the mutant also showed at the ports, but only
+inside a clk_smp reset (see `Simulation beside the mutants`_). Its adapt
+branch runs in the reset's first cycle, so eqw_data and eqw_addr reach zero
+one cycle sooner than in the RTL. That lies within the 13 cycles that the
+specification allows, so no check at the ports can hold it.
+
+Shift multiplexer
+~~~~~~~~~~~~~~~~~
+
+With mutant 5 the inverter always gives 1, so the clk_smp domain clock
+becomes clk_gated OR (scan_clk AND shift_select) instead of the
+multiplexer's choice. The two differ only while shift_select is high, with
+test_mode and scan_en both high, and only if the controller's gate passes a
+clk_smp pulse then. In test mode the gate's enable is window.
+
+* Functional mode and capture. shift_select is low, so both clocks are
+  clk_gated.
+* Entering shift from functional mode. While test_mode is low every clk_smp
+  edge clears window and copies the synchronized scan_en into armed. After
+  test_mode rises every edge clears window again, through the first branch
+  once the synchronizer shows scan_en high and through the last one before
+  that, because armed is still low. If test_mode rises while clk_smp
+  is high, the gate holds its last enable until clk_smp falls. The mutant's
+  clock then stays high until clk_smp falls, while the multiplexer falls at
+  once to scan_clk, which is low. Neither gives a rising edge, so every
+  flip-flop sees the same edges.
+* Entering shift from capture. window is high only on counts 3 and 4 after
+  the synchronized fall of scan_en, so the last pulse is on the eighth
+  clk_smp edge after the fall at the latest. armed is then cleared, and
+  window stays low until the synchronizer shows scan_en high again. scan_en
+  rises 12 fast cycles after its fall at the earliest, so window is low
+  throughout shift.
+* Leaving shift. shift_select falls with test_mode or scan_en, and both
+  clocks are clk_gated again.
+* Power-up in shift. The controller's flip-flops start in any state, so
+  window can pass clk_smp pulses on the first three edges, until the
+  synchronizer shows scan_en high. Both resets are high in shift, so these
+  pulses come before the power-up resets, while the state and the outputs
+  are undefined. They move the clk_smp registers from one power-up state to
+  another, and the mutant then behaves as the RTL does from that state.
+
+The clocks therefore differ only if scan_en rises within 8 clk_smp cycles
+of its fall, which the protocol forbids, or before the power-up resets.
+
+Reopening
+~~~~~~~~~
+
+reopening is set on the clk_smp edge after closing falls at a release of
+rst_smp_n, and it is cleared once closed_seen has fallen, at most 10
+clk_smp cycles after the release. Mutant 25 reads it as 0 in both places
+that read it:
+
+* closing follows smp_own one edge later. In the RTL closing stays low
+  while reopening is set, unless dec_in_smp is high.
+* closed in clk_dec follows closing_seen OR smp_in_dec. In the RTL
+  smp_in_dec raises it only while reopening_seen is low.
+
+So closing, closed, their synchronized copies and smp_reset are high in the
+mutant whenever they are high in the RTL. closing differs only in an
+assertion of rst_smp_n that begins while reopening is set, and closed only
+in one that begins while reopening_seen is set, about 12 ns after the
+release at the latest.
+
+* The queues and the east ports. closing reaches them only through
+  closing_seen in dec_any. The mutant's closing_seen rises two clk_dec edges
+  after closing, so not before smp_in_dec shows the same assertion, and the
+  RTL's closing rises within 11 clk_smp cycles of the fall. The assertion
+  lasts at least 32 clk_smp cycles, so smp_in_dec is high at every clk_dec
+  edge where the two closing_seen differ, and dec_any is the same. The
+  phase, both link holds and clears, vb_ready and pc_valid then follow the
+  RTL.
+* The clk_smp reset. smp_reset falls on the same edge in both, the one
+  after smp_own falls, because a legal assertion raises it in both before
+  then. In an assertion that begins while reopening or reopening_seen is
+  set, the mutant raises it sooner. smp_own is already high then, so the
+  clk_smp end of both queues is held in both designs and no entry moves.
+  The only other clk_smp output is the eqw port, which holds zero, because
+  no position can update before the reader starts, 64 cycles after the
+  previous clk_smp reset, and both designs raise the new reset within about
+  25 cycles of the release. The registers that the mutant resets sooner are
+  reset in the RTL too before the release. Registers without a reset, the
+  history SRAMs and the regfiles hold arbitrary values after any reset in
+  the RTL as well. The reader reads only words stored since the last reset,
+  and the sweep rewrites every context.
+* Power-up. The controller's flip-flops start in any state, so the mutant's
+  clk_smp reset can also rise earlier in the power-up resets, while the
+  outputs are undefined. At the end of both resets closing, closed and
+  their synchronized copies are high in both designs, so both leave the
+  reset as from any legal reset.
+
+Request in the link hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+smp_link_hold stops the clk_smp end of both queues and the export. With
+mutant 111 it is smp_own OR dec_in_smp OR acknowledge, and acknowledge is
+request_seen one clk_smp edge later. The two differ only in the first
+clk_smp cycle of a request, and only if neither reset shows in clk_smp
+then. Nothing in the reset controller reads smp_link_hold, so the
+controller runs the same in both. The request (phase bit 0) rises when the
+phase leaves RUN, for one of these reasons:
+
+* rst_dec_n asserted. dec_in_smp is high from the second clk_smp edge after
+  the fall. The request rises on the third clk_dec edge after the fall at
+  the earliest and reaches request_seen two clk_smp edges later. At the
+  latest, when the phase still waits in RELEASE for the last round's
+  acknowledge, request_seen rises about 10 ns after the fall. rst_dec_n is
+  low for at least 40 ns, so dec_in_smp is high when request_seen rises.
+* rst_smp_n asserted, alone or with rst_dec_n. The same holds with smp_own,
+  which is high from the second clk_smp edge after the fall and for at
+  least 30.1 ns.
+* closing_seen. closing rises only after smp_own, inside an assertion of
+  rst_smp_n, which is the case above. The phase reaches RUN again only after
+  dec_any has been low, so a closing_seen left from an earlier reset can't
+  raise a request.
+* Power-up. The phase and the synchronizer stages start in any state, so
+  request_seen can be high in the first two clk_smp cycles while smp_own
+  and dec_in_smp still hold power-up values, and the mutant may pop or push
+  an entry then. That comes before the power-up resets, while the outputs
+  are undefined. rst_smp_n then resets every clk_smp register with a reset,
+  and either reset clears every queue pointer of both ends. Registers and
+  entries without a reset hold arbitrary values after power-up in the RTL
+  as well.
+
+The link therefore differs only for a reset that is released before its
+request reaches clk_smp, about 10 ns after the fall at the latest.
+
+Simulation beside the mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three arguments were also checked by simulating the block in Verilator
+beside a copy with each of the four mutants, with every output compared just ahead of
+every clk_smp and clk_dec edge. The harness was built in the build folder
+from the testbench and is not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Seeds
+     - Seeds with a difference at a port
+   * - Resets of 32 to 40 cycles alone, together and overlapping, half of
+       them asserted again 5 ps to 16 ns after a release, 300 rounds with
+       configuration traffic
+     - 140
+     - none
+   * - The same, 5 or 20 rounds, from random states of the reset and clock
+       controllers
+     - 200
+     - none
+   * - Scan rounds that keep to the scan_en protocol, 40 rounds
+     - 140
+     - none
+   * - Shift at power-up from random controller states, then as above
+     - 100
+     - mutant 5 in 1, from a pulse before the power-up resets
+   * - Resets of 2 to 31 cycles
+     - 100
+     - mutant 25 in 64 (vb_ready), mutant 111 in 13 (vb_ready, pc_data)
+   * - scan_en raised 2 to 8 clk_dec cycles after its fall
+     - 100
+     - mutant 5 in 62 (pc_valid, pc_data)
+
+In 40 seeds of each of the first and third rows, mutant 5 never changed the
+domain clock and mutant 111 never changed smp_link_hold. In those seeds of
+the first row mutant 25 moved the clk_smp reset in 31 to 93 cycles of each
+seed, which never reached a port. From random controller states mutant 111 changed
+smp_link_hold at the first clk_smp edge in 5 of 100 seeds, before the
+resets had acted. An earlier check of the reset controller alone, with 8
+seeds of 4,000 reset rounds and the clk_smp period varied by up to 5%, saw
+no rise of request_seen without dec_in_smp or smp_own at the 32-cycle
+minimum either.
 
 Known limits
 ------------
