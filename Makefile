@@ -441,7 +441,7 @@ capture_slack:
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  equivalence final_slack
+  clock_gating clock_gating_bad equivalence final_slack
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -463,7 +463,8 @@ signoff:
 # Continuous integration: sources, the flow through placement, its targets, the netlist simulations,
 # equivalence and the early sign-off check
 CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
-  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad equivalence early
+  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
+  clock_gating clock_gating_bad equivalence early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
