@@ -7,7 +7,7 @@ carries two instances, one per actuator. Each instance connects to its own
 front end on the west edge and its own detector on the east edge, and to the
 test controller on the south edge. The figures in these notes come from the
 release layout, built and signed off from a clean checkout by ``make signoff``
-(runs/signoff.rst). Figures that rest on the SRAM and regfile views are
+(runs/clean-signoff.rst). Figures that rest on the SRAM and regfile views are
 estimates, because those views are typical only and sign-off derates them by
 10%.
 

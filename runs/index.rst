@@ -110,6 +110,26 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - as routed
      - `views-readback`_
+   * - Clean-checkout sign-off with the ECO stage, recorded
+     - 4722533
+     - sign-off
+     - +32.5 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,024 routed
+     - `clean-signoff`_, `required-results`_
+   * - Release run of the sign-off command
+     - layout of 4722533
+     - sign-off, release
+     - +32.5 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,024 routed
+     - `release`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -119,3 +139,6 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _eco-hold-margin: eco-hold-margin.rst
 .. _signoff: signoff.rst
 .. _views-readback: views-readback.rst
+.. _clean-signoff: clean-signoff.rst
+.. _required-results: required-results.rst
+.. _release: release.rst
