@@ -7,7 +7,7 @@ A fresh clone of 4722533 with an empty build folder ran::
 
 It rebuilt the block from the RTL to GDS with the ECO stage, wrote and read
 back the hand-off views, ran every own check with its failing case, then the
-whole sign-off and the capture record. Every one of the 23 steps passed, and
+whole sign-off and the capture record. Every one of the 25 steps passed, and
 the sign-off command ended with SIGNOFF PASS, 28 checks passed and 6 with
 nothing to judge. The die-area goal of the locked limits is in and met
 (21,711.8 um2 against at most 21,712). The run took 36 minutes on 8
