@@ -548,36 +548,72 @@ Registers
      - MU_W 3:0, MAIN_TAP 6:4 (0 to 4)
    * - 0x08
      - UPDATES
-     - read
+     - read, write clears
      - 0
      - tap updates
    * - 0x09
      - DROPPED_BITS
-     - read
+     - read, write clears
      - 0
      - bit-buffer entries dropped
    * - 0x0A
      - SKIPPED_WORDS
-     - read
+     - read, write clears
      - 0
      - words in a sector whose bits were not taken
    * - 0x0B
      - PARITY_ERRORS
-     - read
+     - read, write clears
      - 0
      - words read with a parity mismatch
    * - 0x0C
      - EXPORTS
-     - read
+     - read, write clears
      - 0
      - contexts captured for export
    * - 0x0D
      - PREDICTOR_UPDATES
-     - read
+     - read, write clears
      - 0
      - predictor updates
+   * - 0x0E
+     - REVISION
+     - read
+     - 0x0001
+     - release of the register map, 0x0001 for release 1.1
 
-The counters are 16 bits wide and wrap. Every register takes its reset value
+The counters are 16 bits wide and stop at 0xFFFF. ``DROPPED_BITS`` counts
+two when both entries of a cycle are dropped, so from 0xFFFE it also stops at
+0xFFFF. A write packet to a counter's address clears that counter, and its
+value bytes are ignored. The clear takes effect in the same cycle as any other
+write, so a counter read after the write completes shows only events counted
+from that cycle on.
+
+A clear and an event can meet in one clk_smp cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - In the cycle the write takes effect
+     - Counter value in the next cycle
+   * - no event
+     - 0
+   * - one event
+     - 1
+   * - two dropped entries (``DROPPED_BITS``)
+     - 2
+   * - no clear, counter at 0xFFFF, any event
+     - 0xFFFF
+   * - no clear, ``DROPPED_BITS`` at 0xFFFE, two dropped entries
+     - 0xFFFF
+
+No event is lost to a clear. A clear as the first packet after a reset leaves
+the counter at that cycle's count, as at any other time.
+
+Release 1.0 answers 0 at address 0x0E, ignores writes to the counters, and
+its counters wrap from 0xFFFF to 0. Nothing else in the register map or at the
+ports differs between the releases. Every register takes its reset value
 at a clk_smp reset. ``OFFSET`` bit 0 reads as 1, so the distance is odd, 1 to
 1,023. ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, whether
 it is still pending or not. Bits outside the listed fields are ignored on

@@ -722,34 +722,50 @@ take effect at once, and so does ``OFFSET`` as described above.
      - MU_W 3:0, MAIN_TAP 6:4 (0 to 4)
    * - 0x08
      - UPDATES
-     - read
+     - read, write clears
      - 0
-     - tap updates, wrapping
+     - tap updates
    * - 0x09
      - DROPPED_BITS
-     - read
+     - read, write clears
      - 0
-     - bit-buffer entries dropped, wrapping
+     - bit-buffer entries dropped
    * - 0x0A
      - SKIPPED_WORDS
-     - read
+     - read, write clears
      - 0
-     - words in a sector without their bits, wrapping
+     - words in a sector without their bits
    * - 0x0B
      - PARITY_ERRORS
-     - read
+     - read, write clears
      - 0
-     - wrapping
+     - words read with a parity mismatch
    * - 0x0C
      - EXPORTS
-     - read
+     - read, write clears
      - 0
-     - contexts captured for export, wrapping
+     - contexts captured for export
    * - 0x0D
      - PREDICTOR_UPDATES
-     - read
+     - read, write clears
      - 0
-     - wrapping
+     - predictor updates
+   * - 0x0E
+     - REVISION
+     - read
+     - 0x0001
+     - release of the register map
+
+The six counters are 16 bits wide and stop at 0xFFFF. ``DROPPED_BITS``
+can count two in one cycle, and from 0xFFFE it then stops at 0xFFFF too. A
+write packet to a counter's address clears the counter in the cycle in which
+the write takes effect, and its value bytes are ignored. An event counted in
+that same clk_smp cycle is kept: the counter then holds that cycle's count
+(0, 1 or 2) instead of 0, so no event is lost. ``REVISION`` reads 0x0001.
+
+Release 1.0 differs in these registers only. Its counters wrap from 0xFFFF
+to 0, a write to a counter is ignored, and address 0x0E is unlisted and reads
+0.
 
 ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, pending or
 not. Bits outside the listed fields are ignored on write and read as 0. A
