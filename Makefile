@@ -389,6 +389,29 @@ clock_gating_bad:
 	@grep -E "^idle_between_sectors .* FAIL$$" $(RTL_TEST_DIR)/clock_gating_bad/clock_gating_bad.log
 	@echo "The gating test fails on tests/cases/adapt_gate_open.sed, as it should"
 
+# Release 1.1, a change made as an ECO on the 1.0 layout. Its RTL, model and testbench are the
+# 1.0 sources with the patches in eco/ applied, in a copy under the build folder.
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_BASE := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv tb/models/*.v))
+.PHONY: eco_sources
+eco_sources: $(ECO_SOURCES)/applied
+
+$(ECO_BUILD)/stamps/sources: $(ECO_PATCHES) $(ECO_BASE) FORCE
+	@mkdir -p $(ECO_BUILD)/stamps
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@cp -r --parents $(ECO_BASE) $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch; \
+	done
+	@touch $@
+
 # Picture of the routed design
 OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
