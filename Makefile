@@ -112,9 +112,19 @@ $(STAMPS)/cts: $(RESULTS)/7_place.odb flow/cts.tcl flow/corners.tcl flow/macro_c
 $(RESULTS)/9_cts.odb: $(STAMPS)/cts
 	$(call layout_stage,9_cts,flow/cts.tcl)
 
+# Release 1.1 starts from the 1.0 database after post-route repair, and its change stands in for
+# routing. The stages after it are those of 1.0.
+ECO_FLOW_BUILD := build/tae_1_1
+ECO_BASE_DB := build/tae/results/11_eco.odb
+ifeq ($(FLOW_BUILD),$(ECO_FLOW_BUILD))
+$(STAMPS)/change: $(ECO_BASE_DB) eco/counters.tcl flow/common.tcl FORCE ; $(stamp)
+$(RESULTS)/10_route.odb: $(STAMPS)/change
+	$(call layout_stage,10_change,eco/counters.tcl,ECO_START=$(ECO_BASE_DB))
+else
 $(STAMPS)/route: $(RESULTS)/9_cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
 $(RESULTS)/10_route.odb: $(STAMPS)/route
 	$(call layout_stage,10_route,flow/route.tcl)
+endif
 
 # Post-route repair against the margins below, in ps; with nothing failing it keeps the routed
 # database unchanged
@@ -411,6 +421,16 @@ $(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch; \
 	done
 	@touch $@
+
+# The release 1.1 reference netlist, synthesized from the patched copy, and its layout
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW_BUILD) DESIGN_JSON=eco/design.json
+.PHONY: eco_reference eco_layout
+eco_reference: eco_sources
+	$(ECO_MAKE) synth
+
+eco_layout: eco_reference
+	$(MAKE) --no-print-directory eco
+	$(ECO_MAKE) finish
 
 # Picture of the routed design
 OPENROAD ?= openroad
