@@ -27,7 +27,8 @@ stop_on = if grep -E '$(1)' $(2); then echo "$(2): stopped by the messages above
 # second proof short. It refuses a path through a link and inputs in its working folder, so each proof
 # runs in the real build folder with its inputs one level down.
 EQ_DIR = $(shell readlink -f $(FLOW_BUILD))/eqcheck
-equivalence: $(RESULTS)/7_place.odb
+EQ_NETLIST ?= $(RESULTS)/7_place.v
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/plain $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in
 	RESULTS=$(EQ_DIR)/plain REPORTS=$(EQ_DIR)/plain CLOCK_GATE_CELL= SYNTH_LIKE=$(RESULTS)/1_synth_choices.txt \
 	  $(SYNTH) > $(LOGS)/eqcheck_synth.log 2>&1
@@ -37,7 +38,7 @@ equivalence: $(RESULTS)/7_place.odb
 	cp $(EQ_DIR)/plain/1_synth.v $(EQ_DIR)/rtl/in/net.v
 	cp -r $(EQ_DIR)/plain/1_synth_hints $(EQ_DIR)/rtl/in/hints
 	cp $(EQ_DIR)/plain/1_synth.v $(EQ_DIR)/layout/in/ref.v
-	cp $(RESULTS)/7_place.v $(EQ_DIR)/layout/in/net.v
+	cp $(EQ_NETLIST) $(EQ_DIR)/layout/in/net.v
 	tclsh tools/eqcheck_job.tcl rtl > $(EQ_DIR)/rtl/job.yaml
 	tclsh tools/eqcheck_job.tcl layout > $(EQ_DIR)/layout/job.yaml
 	cd $(EQ_DIR)/rtl && $(EQCHECK) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/eqcheck_rtl.log | grep -v "search is at work"
