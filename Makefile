@@ -140,6 +140,7 @@ $(STAMPS)/finish: $(RESULTS)/11_eco.odb flow/finish.tcl flow/common.tcl $(SC_GDS
 $(RESULTS)/final.odb: $(STAMPS)/finish
 	$(call layout_stage,12_finish,flow/finish.tcl)
 $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v: $(RESULTS)/final.odb
+$(RESULTS)/7_place.v: $(RESULTS)/7_place.odb
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -330,12 +331,12 @@ $(GLS_CELLS) &: $(KIT_MODELS)
 	done
 
 # Count each clock controller's pulses at sampled flip-flops in functional, shift and capture modes
-netlist_clocks: $(RESULTS)/7_place.odb $(GLS_CELLS)
+netlist_clocks: $(GLS_NETLIST) $(GLS_CELLS)
 	python3 tests/netlist_clocks.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	  --out $(GLS_DIR)/clocks --edit "$(GLS_EDIT)"
 
 # Show that the clock check fails when the clk_smp controller's gate is open in capture
-netlist_clocks_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
+netlist_clocks_bad: $(GLS_NETLIST) $(GLS_CELLS)
 	@if python3 tests/netlist_clocks.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	     --out $(GLS_DIR)/clocks_bad --edit tests/cases/occ_test_enable.sed > $(GLS_DIR)/netlist_clocks_bad.log 2>&1; then \
 	  echo "The clock check passed a netlist with a deliberate fault"; exit 1; \
@@ -344,12 +345,12 @@ netlist_clocks_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
 	@echo "The clock check fails on tests/cases/occ_test_enable.sed, as it should"
 
 # Check the control outputs for unknowns after both resets and a sector of traffic
-netlist_unknowns: $(RESULTS)/7_place.odb $(GLS_CELLS)
+netlist_unknowns: $(GLS_NETLIST) $(GLS_CELLS)
 	python3 tests/netlist_unknowns.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	  --out $(GLS_DIR)/unknowns --edit "$(GLS_EDIT)"
 
 # Show that the unknown-output check fails when the vb_ready flip-flop misses its reset
-netlist_unknowns_bad: $(RESULTS)/7_place.odb $(GLS_CELLS)
+netlist_unknowns_bad: $(GLS_NETLIST) $(GLS_CELLS)
 	@if python3 tests/netlist_unknowns.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
 	     --out $(GLS_DIR)/unknowns_bad --edit tests/cases/ready_without_reset.sed > $(GLS_DIR)/netlist_unknowns_bad.log 2>&1; then \
 	  echo "The unknown-output check passed a netlist with a deliberate fault"; exit 1; \
@@ -447,6 +448,11 @@ SIGNOFF ?= signoff
 signoff_sources:
 	$(SIGNOFF) run signoff/tae.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 
+# The same for the release 1.1 sources, with the ECO's patches applied
+.PHONY: eco_signoff_sources
+eco_signoff_sources: eco_sources
+	$(SIGNOFF) run signoff/tae_1_1.toml --only design,bench -j $(THREADS) --out build/signoff-ci-1.1
+
 early: $(RESULTS)/7_place.odb
 	$(SIGNOFF) run signoff/tae.toml --early $(RESULTS)/7_place.def -j $(THREADS)
 
@@ -478,13 +484,28 @@ capture_slack:
 	fi
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
-# Everything from the sources to GDS, the project's own checks on the final layout and netlist,
-# and the whole sign-off (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv). Every
-# step runs even when an earlier one fails, and the failures are listed at the end.
+# Everything from the sources to GDS for 1.0 and, by its ECO, for 1.1, the project's own checks on
+# each final layout and netlist, and the whole sign-off of both (SIGNOFF_FLAGS=--record writes their
+# figures to runs/signoff.csv). Checks of what the ECO keeps frozen (floorplan, feed points, scan
+# enable arrival) and the failing cases of the 1.0 checks run on 1.0 alone. The two sign-off runs go
+# side by side, except when they record, since both write the same file. Every step runs even when
+# an earlier one fails, and the failures are listed at the end.
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
   clock_gating clock_gating_bad equivalence final_slack
+ECO_OWN_STEPS = eco_layout eco_power_sources
+ECO_FLOW_STEPS = views readback check_final clock_budget_final netlist_clocks netlist_unknowns scan_shift \
+  clock_gating equivalence final_slack
+ECO_FINAL = $(ECO_FLOW_BUILD)/results/final.v
+ECO_STEP_VARS = GLS_NETLIST=$(ECO_FINAL) SCAN_NETLIST=$(ECO_FINAL) EQ_NETLIST=$(ECO_FINAL) SCAN_REPORT=$(REPORTS)/6_scan_chains.txt
+ECO_SIGNOFF_OUT ?= build/signoff/tae_1_1
+SIGNOFF_THREADS ?= 7
+
+.PHONY: eco_power_sources
+eco_power_sources: $(RESULTS)/3_pdn.odb
+	python3 tests/power_sources.py --config signoff/tae_1_1.toml --report $(REPORTS)/3_pdn_sources.toml
+
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -492,12 +513,27 @@ signoff:
 	  $(MAKE) --no-print-directory $$step GLS_NETLIST=$(RESULTS)/final.v SCAN_NETLIST=$(RESULTS)/final.v || \
 	    { echo "signoff: $$step failed"; failed="$$failed $$step"; }; \
 	done; \
-	echo "== sign-off command"; \
-	$(SIGNOFF) run signoff/tae.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || \
-	  { echo "signoff: the sign-off command failed"; failed="$$failed sign-off"; }; \
-	echo "== capture_slack"; \
+	for step in $(ECO_OWN_STEPS); do \
+	  echo "== 1.1 $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: 1.1 $$step failed"; failed="$$failed 1.1-$$step"; }; \
+	done; \
+	for step in $(ECO_FLOW_STEPS); do \
+	  echo "== 1.1 $$step"; \
+	  $(ECO_MAKE) $$step $(ECO_STEP_VARS) || { echo "signoff: 1.1 $$step failed"; failed="$$failed 1.1-$$step"; }; \
+	done; \
+	echo "== sign-off command, 1.0 and 1.1"; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/tae.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/tae.log 2>&1 & first=$$!; \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then wait $$first; fi; \
+	$(SIGNOFF) run signoff/tae_1_1.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/tae_1_1.log 2>&1 & second=$$!; \
+	wait $$first || { failed="$$failed sign-off"; }; \
+	wait $$second || { failed="$$failed 1.1-sign-off"; }; \
+	cat build/signoff/tae.log build/signoff/tae_1_1.log; \
+	echo "== capture_slack, 1.0 and 1.1"; \
 	$(MAKE) --no-print-directory capture_slack || { echo "signoff: capture_slack failed"; failed="$$failed capture_slack"; }; \
-	steps=$$(( $(words $(SIGNOFF_STEPS)) + 2 )); \
+	$(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || \
+	  { echo "signoff: 1.1 capture_slack failed"; failed="$$failed 1.1-capture_slack"; }; \
+	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS)) + 4 )); \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \
 	fi; \
@@ -505,7 +541,7 @@ signoff:
 
 # Continuous integration: sources, the flow through placement, its targets, the netlist simulations,
 # equivalence and the early sign-off check
-CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
+CI_STEPS = signoff_sources eco_signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
   scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
   clock_gating clock_gating_bad equivalence early
 ci:

@@ -138,6 +138,7 @@ set acknowledge_n [pin_net [register u_reset/acknowledge] QN]
 set state [list [register u_config/state\[0\]] [register u_config/state\[1\]] [register u_config/state\[2\]]]
 set state_high [add_cell state_high INVx1 [list $state_q(2)] $state]
 set write_state [add_cell write_state AND5x1 [list $state_high $state_q(1) $state_q(0) [reset_net low [center $state]] $acknowledge_n] $state]
+set write_state [add_cell write_state_send BUFx4 [list $write_state] $state]
 
 # Drive the late next-state decode from the state registers to the counters, with a buffer at
 # each end of the long wire. The cells from here to the counters' inputs are of the low Vts, since
@@ -172,9 +173,9 @@ reconnect_d $answer $read_bit
 
 # Saturate and clear each counter. Bits 1 to 15 take (sum OR full) AND NOT clear. Bit 0 takes
 # the cycle's count on a clear, which is the sum's bit 0 XOR the old bit 0, so that a clear keeps
-# the event of its cycle. DROPPED_BITS counts up to two a cycle: its bits 1:0 take the count from
-# the link receiver's register on a clear, and it is full when bits 15:1 are all ones and the sum
-# did not wrap past 0xFFFE.
+# the event of its cycle. DROPPED_BITS adds a 2-bit count: its bits 1:0 take that count from the
+# link receiver's register on a clear, and it is full when its bits 15:2 are all ones and the
+# sum's bit 2 has fallen, which is a carry out for every value of the count.
 foreach {counter index} $counters {
   set flops {}
   for {set bit 0} {$bit < 16} {incr bit} {
@@ -198,7 +199,7 @@ foreach {counter index} $counters {
 
   # Full when the old count reads all ones
   if {$counter eq "dropped_bits"} {
-    set low 1
+    set low 2
   } else {
     set low 0
   }
@@ -207,16 +208,16 @@ foreach {counter index} $counters {
     set inputs {}
     for {set bit $first} {$bit < min($first + 4, 16)} {incr bit} { lappend inputs $count_n($bit) }
     set group_flops [lrange $flops $first [expr {min($first + 3, 15)}]]
-    lappend groups [add_cell ${counter}_zero_[llength $groups] [expr {[llength $inputs] == 4 ? "OR4x1" : "OR3x1"}] $inputs $group_flops]
+    set type [lindex {- - OR2x2 OR3x1 OR4x1} [llength $inputs]]
+    lappend groups [add_cell ${counter}_zero_[llength $groups] $type $inputs $group_flops]
   }
   set full_low [add_cell ${counter}_full_low NOR3x1 [list [lindex $groups 0] [lindex $groups 1] $reset] $flops]
-  set full_high [add_cell ${counter}_full_high NOR2x1 [list [lindex $groups 2] [lindex $groups 3]] $flops]
   if {$counter eq "dropped_bits"} {
-    set no_wrap [add_cell ${counter}_no_wrap NAND2x1 [list $count_n(0) $sum(1)] [lrange $flops 0 1]]
-    set full [add_cell ${counter}_full AND3x1 [list $full_low $full_high $no_wrap] $flops]
+    set full_high [add_cell ${counter}_full_high NOR3x1 [list [lindex $groups 2] [lindex $groups 3] $sum(2)] $flops]
   } else {
-    set full [add_cell ${counter}_full AND2x2 [list $full_low $full_high] $flops]
+    set full_high [add_cell ${counter}_full_high NOR2x1 [list [lindex $groups 2] [lindex $groups 3]] $flops]
   }
+  set full [add_cell ${counter}_full AND2x2 [list $full_low $full_high] $flops]
 
   # Next value of each bit
   if {$counter eq "dropped_bits"} {
