@@ -689,10 +689,10 @@ module tae_tb;
         note($sformatf("rst_dec_n asserted after %0d bytes of a write packet%s", bytes,
                        presented ? ", next byte presented" : ""));
         clocks.assert_dec();
+        detector.withdraw();
         @(posedge clk_dec);
         if (presented && detector.vb_ready_sampled === 1'b1)
           taken++;
-        detector.withdraw();
         clocks.release_dec_after(MIN_RESET_CYCLES - 1);
         clocks.dec_cycles(10);
 

@@ -36,6 +36,7 @@ module tae_tb_detector (
   int             holds_released;
   int unsigned    random_state;
   logic           vb_ready_sampled;
+  bit             withdrawing;
 
   initial begin
     random_state = stream_seed(3);
@@ -49,6 +50,7 @@ module tae_tb_detector (
     lost_transfers = 0;
     holds_queued = 0;
     holds_released = 0;
+    withdrawing = 1'b0;
     vb_valid = 1'b0;
     vb_data = '0;
     vb_type = '0;
@@ -108,6 +110,12 @@ module tae_tb_detector (
         log.push_back(entry);
     end
 
+    // Drop a withdrawn transfer that this edge did not take
+    if (withdrawing) begin
+      presenting = 1'b0;
+      withdrawing = 1'b0;
+    end
+
     // Configuration bytes go first, unless a bits transfer is let in between them
     if (enabled && !presenting) begin
       if (config_bytes.size() > 0
@@ -137,10 +145,11 @@ module tae_tb_detector (
     end
   end
 
-  // Withdraw a transfer that is presented but not taken
+  // Withdraw the presented transfer at the next clk_dec edge, unless that edge takes it. Call this
+  // before the edge. vb_valid then falls 0.1 ns after the edge, as every other vb change does, and
+  // never in the edge's own time step, where the block could see either level.
   task automatic withdraw();
-    presenting = 1'b0;
-    vb_valid = 1'b0;
+    withdrawing = 1'b1;
   endtask
 
   // Present one transfer at once, between edges
