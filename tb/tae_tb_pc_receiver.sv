@@ -37,6 +37,7 @@ module tae_tb_pc_receiver (
   logic [63:0] pc_data_sampled;
   logic [5:0]  pc_ctx_sampled;
   logic        pc_ready_sampled;
+  bit          ready_held;
 
   initial begin
     random_state = stream_seed(4);
@@ -56,14 +57,16 @@ module tae_tb_pc_receiver (
     held_epoch = 0;
     export_count = 0;
     exports_since_reset = 0;
+    ready_held = 1'b0;
     pc_ready = 1'b0;
     for (int i = 0; i < 64; i++)
       exported[i] = 1'b0;
   end
 
-  // Drive pc_ready directly while the receiver is stopped
+  // Set pc_ready for while the receiver is stopped. The level goes out 0.1 ns after the next clk_dec
+  // edge, as the receiver's own changes do, so that no edge sees pc_ready change in its time step.
   task automatic set_ready(bit value);
-    pc_ready = value;
+    ready_held = value;
   endtask
 
   // Check a read answer against the model
@@ -189,10 +192,11 @@ module tae_tb_pc_receiver (
       waiting_ctx = pc_ctx_sampled;
     end
 
-    if (enabled) begin
-      #0.1;
+    #0.1;
+    if (enabled)
       pc_ready = random_range(random_state, 0, 99) < ready_pct;
-    end
+    else
+      pc_ready = ready_held;
   end
 
 endmodule
