@@ -1299,9 +1299,12 @@ module tae_tb;
       pc_receiver.set_ready(1'b1);
       clocks.dec_cycles(6);
 
-      // Capture, then shift again
+      // Capture, then shift again. scan_en changes only while both fast clocks are low, because the
+      // controllers sample it on either clock.
+      clocks.wait_both_low();
       scan_en = 1'b0;
       clocks.dec_cycles(20);
+      clocks.wait_both_low();
       scan_en = 1'b1;
       clocks.dec_cycles(4);
       pc_receiver.set_ready(1'b0);
@@ -1374,7 +1377,8 @@ module tae_tb;
       start_index = answer_log.size();
       queue_reads_and_run(addresses);
 
-      // Pulse scan_clk at its own period, with pc_ready high
+      // Pulse scan_clk at its own period or a little slower, with pc_ready high and each scan_clk
+      // edge away from the fast clocks' edges
       enter_shift();
       eqw_monitor.enabled = 1'b0;
       pc_receiver.set_ready(1'b1);
@@ -1382,8 +1386,10 @@ module tae_tb;
       note($sformatf("shift with %0d scan_clk pulses", shift));
       repeat (shift) begin
         #(SCAN_PERIOD_NS / 2.0);
+        clocks.wait_both_low();
         scan_clk = 1'b1;
         #(SCAN_PERIOD_NS / 2.0);
+        clocks.wait_both_low();
         scan_clk = 1'b0;
       end
       clocks.dec_cycles(8);
