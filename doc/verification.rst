@@ -85,12 +85,51 @@ zero-delay netlist the flip-flops of an edge can update before or after a
 process woken by that edge, so a new check must read these copies and not
 the port at the edge.
 
+Input timing
+------------
+
+No input of the block changes in the time step of a rising edge of its own
+clock, so the edge that sees a change does not depend on the order in which
+the simulator runs processes. The drivers keep to these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - When they change
+   * - smp_data, smp_valid, smp_gate
+     - 0.1 ns after a clk_smp edge
+   * - vb_data, vb_type, vb_valid, pc_ready
+     - 0.1 ns after a clk_dec edge, or half a clk_dec cycle after it for a
+       transfer presented between edges
+   * - rst_smp_n, rst_dec_n
+     - at least 4 ps away from a rising edge of either clock
+   * - scan_en, test_mode, scan_clk, test_smp_pulses, test_dec_pulses
+     - while both fast clocks are low
+
+An input of one domain can still change in the time step of the other
+domain's edge. Only flip-flops of its own clock read it, so that is harmless.
+A new driver must keep to the same rules. Call ``detector.withdraw()`` before
+the edge at which the transfer is to go. ``pc_receiver.set_ready()`` takes
+effect 0.1 ns after the next clk_dec edge.
+
+The rules were broken in two runs up to release 1.0. In the reset_dec run
+``detector.withdraw()`` dropped vb_valid in the time step of a clk_dec edge.
+In the occ run pc_ready and scan_en were set directly after
+``clocks.dec_cycles()``, and scan_clk rose and fell on clk_dec edges, because
+its 5 ns half period is four clk_dec cycles. These were fixed at 5d39652,
+after which the sign-off bench check passed all twelve runs, and so did the
+four-state simulator. At the same commit the sign-off coverage check gave
+100% of 733 lines and of 289 branches, and the mutant check the figures
+below, as before. The record is in ``runs/bench-race.rst``.
+
 Mutants
 -------
 
 The sign-off mutant check catches 28 of 30 mutants over all modules and 18
-of 20 in control logic (sign-off mutant check at 95d4bf4). In each draw it
-proved one more mutant equivalent and set one aside. Four survive it.
+of 20 in control logic (sign-off mutant check at 95d4bf4, and again at
+5d39652). In each draw it proved one more mutant equivalent and set one
+aside. Four survive it.
 Mutant 93 changes only a clock inside the block, which the
 testbench may not probe, and an own test catches it. The other three change
 nothing at the ports as long as the inputs keep to the specification, as the
@@ -357,8 +396,3 @@ Known limits
   a random stream through all 16 chains from unknown and from all-ones
   states. All three run on the placed netlist in CI and on the final one in
   ``make signoff``.
-* Two inputs still change in the time step of a clk_dec edge:
-  ``detector.withdraw()`` in the reset_dec run drops vb_valid there, and the
-  occ run's ``pc_receiver.set_ready()`` calls follow ``clocks.dec_cycles()``
-  directly. Either outcome is legal, and no run failed on it, but the edge
-  that sees the change is not fixed.

@@ -130,6 +130,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,024 routed
      - `release`_
+   * - Testbench input timing, bench, coverage and mutants
+     - 5d39652
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-race`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -142,3 +152,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _clean-signoff: clean-signoff.rst
 .. _required-results: required-results.rst
 .. _release: release.rst
+.. _bench-race: bench-race.rst
