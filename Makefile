@@ -117,6 +117,10 @@ $(RESULTS)/9_cts.odb: $(STAMPS)/cts
 ECO_FLOW_BUILD := build/tae_1_1
 ECO_BASE_DB := build/tae/results/11_eco.odb
 ifeq ($(FLOW_BUILD),$(ECO_FLOW_BUILD))
+# The reference netlist builds its operators as the 1.0 synthesis did, so that the unchanged logic
+# has the structure of the 1.0 layout and the equivalence proof pairs it register by register
+export SYNTH_LIKE := build/tae/results/1_synth_choices.txt
+$(STAMPS)/synth: $(SYNTH_LIKE)
 $(STAMPS)/change: $(ECO_BASE_DB) eco/counters.tcl flow/common.tcl FORCE ; $(stamp)
 $(RESULTS)/10_route.odb: $(STAMPS)/change
 	$(call layout_stage,10_change,eco/counters.tcl,ECO_START=$(ECO_BASE_DB))
@@ -438,6 +442,14 @@ OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
 $(REPORTS)/layout.png: $(RESULTS)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# Picture of the release 1.1 ECO's cells on its final layout, for its record
+.PHONY: eco_picture
+eco_picture: $(ECO_FLOW_BUILD)/results/final.def eco/picture.tcl
+	@mkdir -p $(ECO_FLOW_BUILD)/reports
+	PICTURE_DEF=$(ECO_FLOW_BUILD)/results/final.def PICTURE_SVG=$(ECO_FLOW_BUILD)/reports/eco.svg \
+	  $(OPENROAD) -no_init -no_splash -exit eco/picture.tcl
+	convert $(ECO_FLOW_BUILD)/reports/eco.svg -colors 64 PNG8:runs/images/eco-1.1.png
 
 # Small copy of the routed picture for the README
 readme_picture: $(REPORTS)/layout.png

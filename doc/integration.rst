@@ -405,6 +405,24 @@ block's own, so the SoC must keep its share within what remains of the
 chip's budget. The current per bump is the block's power over the supply
 voltage, shared evenly. The share of each bump was not measured.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the configuration registers only. The six counters stop
+at 0xFFFF, a write to a counter clears it, and ``REVISION`` at 0x0E reads
+0x0001 (doc/interface.rst). Software can read ``REVISION`` to tell the
+releases apart, since 1.0 answers 0 there.
+
+The change was made as an ECO on the 1.0 routed database, so the outline,
+pins, pin order, clock trees and the placement of every 1.0 cell are those
+of 1.0. The LEF of 1.1 equals that of 1.0 byte for byte. The timing models
+of 1.1 differ from those of 1.0 by at most 0.05 ps in any arc, and each
+mode's constraints give the same budgets. Only the register named as each
+budget's reference moved, to another register of the same clock arrival.
+You can swap the views of 1.1 for those of 1.0 without changing the chip's
+floorplan, routing or clock balancing. The figures of these notes hold for
+both releases. runs/eco-1.1.rst gives the change and its sign-off.
+
 Not checked
 -----------
 

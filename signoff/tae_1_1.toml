@@ -71,9 +71,9 @@ sources.VSS = [["M9", 23.680, 2.080], ["M9", 23.680, 7.480], ["M9", 23.680, 12.8
 start = "build/tae_1_1/results/10_start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The change's own estimate (runs/eco-1.1.rst): 190 cells of its own, up to a tenth more from
-# post-route repair, no old cell removed or moved, and 190 new nets with about 225 old ones
-# whose pins change, a tenth more allowed
+# The change's own estimate (runs/eco-1.1.rst): 190 cells of its own and up to a tenth more from
+# post-route repair, no old cell removed or moved, and 190 new nets with 217 old ones whose pins
+# change, 407 in all, with a tenth more allowed
 [[goal]]
 figure = "cells_added"
 max = 209
@@ -88,4 +88,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 457
+max = 448
