@@ -412,6 +412,14 @@ $(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
 	done
 	@touch $@
 
+# Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
+# without events in their cycle. The testbench can't make a parity error, and exports come too
+# slowly to fill EXPORTS within its time, so this test stands beside it.
+ECO_COUNTERS = python3 tests/eco_counters.py --rtl $(ECO_SOURCES)/rtl/tae_config.sv
+.PHONY: eco_counters
+eco_counters: $(ECO_SOURCES)/applied
+	$(ECO_COUNTERS) --out $(ECO_BUILD)/eco_counters
+
 # Picture of the routed design
 OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
