@@ -415,10 +415,41 @@ $(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
 # Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
 # without events in their cycle. The testbench can't make a parity error, and exports come too
 # slowly to fill EXPORTS within its time, so this test stands beside it.
+ECO_BENCH = python3 tests/eco_bench.py --design eco/design.json --src $(ECO_SOURCES)
 ECO_COUNTERS = python3 tests/eco_counters.py --rtl $(ECO_SOURCES)/rtl/tae_config.sv
-.PHONY: eco_counters
+ECO_CASES := tests/cases/eco_cases.txt
+.PHONY: eco_counters eco_bench_bad
 eco_counters: $(ECO_SOURCES)/applied
 	$(ECO_COUNTERS) --out $(ECO_BUILD)/eco_counters
+
+# Show that each failing case in $(ECO_CASES) fails the check listed with it: the testbench's
+# config run in the simulator on an edited copy of the patched sources, or the own test. The
+# config run must pass on the unedited copy first.
+eco_bench_bad: $(ECO_SOURCES)/applied $(ECO_CASES)
+	@rm -rf $(ECO_BUILD)/bad && mkdir -p $(ECO_BUILD)/bad
+	@$(ECO_BENCH) --out $(ECO_BUILD)/bad/unedited > $(ECO_BUILD)/bad/unedited.log 2>&1 || \
+	  { tail -n 12 $(ECO_BUILD)/bad/unedited.log; echo "The config run fails on the patched sources"; exit 1; }
+	@echo "config run on the patched sources: PASS"
+	@wrong=0; total=0; \
+	while read -r name check pattern; do \
+	  [[ -z "$$name" || "$$name" == \#* ]] && continue; \
+	  total=$$((total + 1)); log=$(ECO_BUILD)/bad/$$name.log; \
+	  case $$check in \
+	    bench) run="$(ECO_BENCH)" ;; \
+	    counters) run="$(ECO_COUNTERS)" ;; \
+	    *) echo "$$name: unknown check $$check"; wrong=$$((wrong + 1)); continue ;; \
+	  esac; \
+	  if $$run --out $(ECO_BUILD)/bad/$$name --edit tests/cases/$$name.sed > $$log 2>&1; then \
+	    echo "$$name: the $$check check passed"; wrong=$$((wrong + 1)); \
+	  elif ! grep -qE "$$pattern" $$log; then \
+	    echo "$$name: the $$check check failed, but without \"$$pattern\""; tail -n 5 $$log; wrong=$$((wrong + 1)); \
+	  else \
+	    echo "$$name: the $$check check fails: $$(grep -m 1 -oE "$$pattern.*" $$log)"; \
+	  fi; \
+	done < $(ECO_CASES); \
+	[ $$total -gt 0 ] || { echo "$(ECO_CASES) lists no case"; exit 1; }; \
+	[ $$wrong = 0 ] || { echo "$$wrong of $$total failing cases were not caught as listed"; exit 1; }; \
+	echo "All $$total failing cases in $(ECO_CASES) fail their checks, as they should"
 
 # Picture of the routed design
 OPENROAD ?= openroad
