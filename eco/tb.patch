@@ -59,7 +59,7 @@
      expect_register(8'h07, 16'h0000, "unlisted address after a write");
      expect_register(8'h06, 16'h0000, "unlisted address after a write");
      note("writes read back");
-@@ -1585,6 +1591,274 @@
+@@ -1585,6 +1591,275 @@
      check_sector(index);
      flush_and_check_contexts();
      check_counters("at the end", -1, -1, 0, 0, 1'b1);
@@ -131,18 +131,19 @@
 +    bit [15:0] values[$];
 +    sector_plan_t plan;
 +
-+    // Give DROPPED_BITS and SKIPPED_WORDS counts as well
++    // Give DROPPED_BITS and SKIPPED_WORDS counts as well. The second sector has an odd number of
++    // words, so the last of the five entries past its end is dropped alone.
 +    plan = plain_sector(200);
 +    plan.bits_words = 160;
 +    void'(queue_sector(plan));
 +    void'(queue_gap(20));
-+    plan = plain_sector(200);
-+    plan.extra_words = 6;
++    plan = plain_sector(201);
++    plan.extra_words = 5;
 +    void'(queue_sector(plan));
 +    void'(queue_gap(100));
 +    wait_stream_done(40);
 +    flush_and_check_contexts();
-+    check_counters("before the clears", -1, -1, 6, 40, 1'b1);
++    check_counters("before the clears", -1, -1, 5, 40, 1'b1);
 +
 +    // The value bytes of a clear are ignored, so give each one different ones. Positions are
 +    // those of check_counters.
@@ -334,7 +335,7 @@
    endtask
  
    // Pin-to-coefficient-write latency with bits just in time
-@@ -1736,6 +2010,10 @@
+@@ -1736,6 +2011,10 @@
    // Watchdog
    initial begin : watchdog
      #40us;
