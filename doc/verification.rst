@@ -362,3 +362,249 @@ Known limits
   occ run's ``pc_receiver.set_ready()`` calls follow ``clocks.dec_cycles()``
   directly. Either outcome is legal, and no run failed on it, but the edge
   that sees the change is not fixed.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the status counters and adds ``REVISION``. It is made
+as an ECO, so the 1.0 RTL, model and testbench stay as they are and the
+changes are patches in ``eco/`` (``rtl.patch``, ``model.patch`` and
+``tb.patch``). ``make eco_sources`` copies the 1.0 sources to
+``build/eco/src`` and applies the three patches, and ``eco/design.json``
+names that copy. You sign off the release with
+``signoff/tae_1_1.toml``.
+
+The model patch stops every counter at 0xFFFF, clears a counter when a
+write to its address arrives, and answers 0x0001 at 0x0E. The model applies
+a write at the handshake of its last byte, several cycles before the block,
+so its counters agree with the block only while nothing counts. The
+testbench compares counters only then, as in release 1.0, and judges an
+answer that a clear can reach by its own expected value.
+
+Patched testbench
+~~~~~~~~~~~~~~~~~
+
+The twelve runs of release 1.0 run unchanged on the patched design, except
+where they checked the 1.0 behaviour. The config run expects 0x0001 at
+0x0E, and it writes ``REVISION`` where it wrote ``UPDATES`` to show that a
+write is ignored. ``check_counters`` compares ``UPDATES`` with the eqw
+writes, and ``EXPORTS`` with the exports received, since each was last
+cleared, and both stop at 0xFFFF.
+
+All new checks are in the config run, after its 1.0 part:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it checks
+   * - Read-only and unlisted writes
+     - Writes to ID, ``REVISION`` and 0x06, 0x07, 0x0F, 0x18, 0x8A and 0xFE
+       change no register and no counter.
+   * - Clears
+     - A sector of 201 words leaves five entries past its end, and the last
+       of them is dropped alone. With every counter but ``PARITY_ERRORS``
+       above 0, each counter is then cleared in turn with different value
+       bytes. All six are read after each clear, against the model.
+   * - Clear meeting an event
+     - ``DROPPED_BITS`` is cleared while it counts two a cycle, and
+       ``SKIPPED_WORDS`` while it counts one a cycle. A read follows the
+       clear at once and must answer 6 and 3.
+   * - ``UPDATES`` and ``PREDICTOR_UPDATES`` past 0xFFFF
+     - 17 sectors of 3,864 words with full adaptation give 65,671 tap
+       updates and 65,620 predictor updates. Both counters read 0xFFFF, and
+       every eqw write and export is still checked against the model.
+   * - ``SKIPPED_WORDS`` and ``DROPPED_BITS`` past 0xFFFF
+     - 17 sectors of 3,856 words without bits are skipped while the
+       detector sends the bits of an earlier sector, which are dropped in
+       pairs. After 12 sectors and 65,534 dropped entries the run reads
+       ``DROPPED_BITS`` at 0xFFFE. The next pair takes it to 0xFFFF, and 62
+       more entries and the remaining words leave both counters at 0xFFFF.
+   * - Clear first after a reset
+     - rst_dec_n alone leaves four counters at 0xFFFF, and a clear of
+       ``DROPPED_BITS`` as the first packet clears it alone. After rst_smp_n
+       alone and one sector, a clear of ``UPDATES`` as the first packet
+       clears it alone.
+
+A clear can't be placed in a given cycle from the ports, because the link
+crossing moves it by a cycle or two. The meeting step therefore makes the
+link queue stand still first. The bits of a two-word sector are sent early,
+so they fill the bit buffer and wait while the reader skips the sector
+before it, and the clear and the read follow the first bits transfer that
+finds no room. When the reader takes the two-word sector, that transfer
+enters and the six packet bytes leave one a cycle. The reader then drops the
+rest of that sector's entries two a cycle and skips the words of the next
+sector, so both counters count in the cycle of the clear and in the two
+cycles before the read samples the counter. A clear that loses the events
+of its cycle reads 4 and 2 instead.
+
+The config run grew from 5,183 to 143,946 clk_smp cycles, and all twelve
+runs from 80,898 to 219,661 cycles. The two stretches past 0xFFFF take
+131,000 of the new cycles, the least that 65,535 events at one or two a
+cycle allow. The watchdog gives the config run 200 us instead of 40 us.
+
+Own test
+~~~~~~~~
+
+``make eco_counters`` drives the patched ``tae_config`` alone
+(``tests/eco_counters_tb.sv``), in the four-state simulator from X, and
+compares every register read with the values that the specification gives.
+It covers all six counters, ``PARITY_ERRORS`` and ``EXPORTS`` among them,
+which the testbench can't take to 0xFFFF. It takes 66,622 cycles and 0.2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Section
+     - What it checks
+   * - reset_values
+     - Every counter 0 after reset, ID, ``REVISION`` and an unlisted address.
+   * - count_to_fffe
+     - 65,534 events on each counter, ``DROPPED_BITS`` in pairs, read at
+       0xFFFE.
+   * - stop_at_ffff
+     - One more cycle of events, then six more, leave every counter at
+       0xFFFF.
+   * - clear_meets_event
+     - A clear of each counter from 0xFFFF keeps the one event of its cycle,
+       or the pair of ``DROPPED_BITS``, and one with a single dropped entry.
+   * - clear_without_event
+     - A clear with no event of its own, while the other counters count.
+   * - clear_neighbours
+     - Events in the cycles before a clear are gone, and one in the cycle
+       after counts.
+   * - read_only_writes
+     - Writes to ID, ``REVISION`` and eight unlisted addresses clear nothing.
+   * - cut_packets
+     - A write cut by a header or by a link clear clears nothing.
+   * - clear_after_resets
+     - A clear as the first packet after a link clear and after a reset.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make eco_bench_bad`` applies each sed script that
+``tests/cases/eco_cases.txt`` lists to a copy of ``build/eco/src`` and runs
+the check listed with it. A bench case runs the testbench's config run
+(``tests/eco_bench.py``) in the four-state simulator, because that takes
+about 2 s, where a Verilator build of the edited copy takes minutes. The
+config run must first pass on the unedited copy, and every case must fail
+with the message listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Case
+     - Change in ``tae_config.sv``
+     - Check and result
+   * - eco_saturation_removed
+     - The counters wrap again.
+     - Testbench: ``UPDATES`` 135 after 65,671 updates.
+   * - eco_pair_wraps
+     - A counter stops only once it holds 0xFFFF.
+     - Testbench: ``DROPPED_BITS`` 62, from 0xFFFE past 0.
+   * - eco_clear_removed
+     - Counter writes are ignored.
+     - Testbench: ``UPDATES`` 1,653 after its clear.
+   * - eco_clear_loses_event
+     - A clear leaves 0.
+     - Testbench: 4 and 2 instead of 6 and 3.
+   * - eco_clear_keeps_one
+     - A clear that meets a pair keeps one.
+     - Testbench: 5 instead of 6.
+   * - eco_clear_yields
+     - A clear that meets an event is ignored.
+     - Testbench: 12 and 305 instead of 6 and 3.
+   * - eco_revision_changed
+     - ``REVISION`` reads 0x0002.
+     - Testbench: reset value at 0x0E.
+   * - eco_parity_wraps
+     - ``PARITY_ERRORS`` alone wraps.
+     - Own test: 0x0005 after six events at 0xFFFF. The testbench passes.
+   * - eco_exports_wraps
+     - ``EXPORTS`` alone wraps.
+     - Own test: 0x0005 after six events at 0xFFFF. The testbench passes.
+
+The own test fails on all nine cases and on the 1.0 ``tae_config``. The
+eco_clear_loses_event case was also run in a Verilator build of the
+testbench, which failed with the same two messages at the same times.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from these runs on the sources of this section:
+``signoff run signoff/tae_1_1.toml --only design,bench`` (design and
+bench), ``signoff run signoff/tae_1_1.toml --only bench,coverage,mutants``
+(coverage and mutants), ``signoff run signoff/tae.toml --only bench`` on
+the unchanged 1.0 sources, ``make eco_counters`` and ``make eco_bench_bad``. The release 1.0 mutant
+figures are those of the check at 95d4bf4 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Check
+     - Release 1.1
+     - Release 1.0
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - Verilator time of all runs (``rtl_simulation_s``)
+     - 4.1 to 4.4 s
+     - 1.3 to 1.6 s
+   * - Config run, cycles and Verilator time
+     - 143,946 and 2.9 s
+     - 5,183 and 0.1 s
+   * - Every other run
+     - 0.07 to 0.20 s
+     - the same
+   * - Coverage, lines and branches
+     - 738 of 738, 292 of 292
+     - not run here
+   * - Mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Own test
+     - 9 sections, 1,268 checks, 0 failed
+     - none
+   * - Failing cases
+     - 9 of 9 fail as listed
+     - none
+
+The first mutant check of release 1.1 left mutant 111, ``first_drop``
+stuck at 0 in ``leave_one`` of ``u_link_rx``, alive (17 of 20 in control).
+With it an entry dropped alone stays at the head and is counted in every
+cycle, and no run dropped an entry alone. The sector of 201 words in the
+clears step now does, and the second check caught the mutant in the config
+run. Survivors 5, 25 and 93 are those of release 1.0, and survivor 110 is
+the mutant that release 1.0 numbered 111 (``Request in the link hold``).
+The arguments and the own test above still apply to them. No mutant of
+either draw fell in the new counter logic of ``tae_config``, so the failing
+cases stand in for mutants there.
+
+Weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The testbench can't make a parity error, so ``PARITY_ERRORS`` stays 0 in
+  every run and its clear is seen only on a counter at 0. ``EXPORTS`` rose by
+  12,407 in the 65,900 cycles of full adaptation in the config run, so it
+  would need about 350,000 cycles to reach 0xFFFF. Both are
+  taken past 0xFFFF and cleared against events by the own test alone, and
+  ``eco_parity_wraps`` and ``eco_exports_wraps`` pass the testbench.
+* The testbench clears a counter in a cycle in which it counts for
+  ``DROPPED_BITS`` and ``SKIPPED_WORDS`` only. The same for ``UPDATES``,
+  ``PREDICTOR_UPDATES``, ``PARITY_ERRORS`` and ``EXPORTS`` is checked by
+  the own test. The meeting step also relies on the link queue standing
+  still, so a change of the link's timing can move its answers.
+* The model clears a counter at the handshake, so answers that a clear can
+  reach while counters move are judged by the testbench's own values, not
+  by the model.
+* The gate-level runs of the sign-off repeat all runs on two netlists from
+  four start states. The runs now hold 2.7 times as many clk_smp cycles as
+  in release 1.0, so those runs will take about 2.7 times as long, with the
+  config run the longest. This was not run here.
+* ``make eco_bench_bad`` runs the testbench in the four-state simulator,
+  and the sign-off runs it in Verilator. One case was checked in both.
