@@ -536,11 +536,12 @@ capture_slack:
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
 # Everything from the sources to GDS for 1.0 and, by its ECO, for 1.1, the project's own checks on
-# each final layout and netlist, and the whole sign-off of both (SIGNOFF_FLAGS=--record writes their
-# figures to runs/signoff.csv). Checks of what the ECO keeps frozen (floorplan, feed points, scan
-# enable arrival) and the failing cases of the 1.0 checks run on 1.0 alone. The two sign-off runs go
-# side by side, except when they record, since both write the same file. Every step runs even when
-# an earlier one fails, and the failures are listed at the end.
+# each final layout and netlist, and the whole sign-off of both. SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv, and ECO_SIGNOFF_FLAGS sets those of 1.1 apart. Checks of what the
+# ECO keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the 1.0
+# checks run on 1.0 alone. The two sign-off runs go side by side, except when both record, since
+# they write the same file. Every step runs even when an earlier one fails, and the failures are
+# listed at the end.
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
@@ -551,6 +552,7 @@ ECO_FLOW_STEPS = views readback check_final clock_budget_final netlist_clocks ne
 ECO_FINAL = $(ECO_FLOW_BUILD)/results/final.v
 ECO_STEP_VARS = GLS_NETLIST=$(ECO_FINAL) SCAN_NETLIST=$(ECO_FINAL) EQ_NETLIST=$(ECO_FINAL) SCAN_REPORT=$(REPORTS)/6_scan_chains.txt
 ECO_SIGNOFF_OUT ?= build/signoff/tae_1_1
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: eco_power_sources
@@ -575,8 +577,8 @@ signoff:
 	echo "== sign-off command, 1.0 and 1.1"; \
 	mkdir -p build/signoff; \
 	$(SIGNOFF) run signoff/tae.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/tae.log 2>&1 & first=$$!; \
-	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then wait $$first; fi; \
-	$(SIGNOFF) run signoff/tae_1_1.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/tae_1_1.log 2>&1 & second=$$!; \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* && "$(ECO_SIGNOFF_FLAGS)" == *--record* ]]; then wait $$first; fi; \
+	$(SIGNOFF) run signoff/tae_1_1.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS) > build/signoff/tae_1_1.log 2>&1 & second=$$!; \
 	wait $$first || { failed="$$failed sign-off"; }; \
 	wait $$second || { failed="$$failed 1.1-sign-off"; }; \
 	cat build/signoff/tae.log build/signoff/tae_1_1.log; \
