@@ -612,12 +612,24 @@ The first mutant check of release 1.1 left mutant 111, ``first_drop``
 stuck at 0 in ``leave_one`` of ``u_link_rx``, alive (17 of 20 in control).
 With it an entry dropped alone stays at the head and is counted in every
 cycle, and no run dropped an entry alone. The sector of 201 words in the
-clears step now does, and the second check caught the mutant in the config
-run. Survivors 5, 25 and 93 are those of release 1.0, and survivor 110 is
-the mutant that release 1.0 numbered 111 (``Request in the link hold``).
-The arguments and the own test above still apply to them. No mutant of
-either draw fell in the new counter logic of ``tae_config``, so the failing
-cases stand in for mutants there.
+clears step now does, and the next check caught the mutant in the config
+run.
+
+The RTL patch was then rewritten in the form of the gate-level change
+(runs/eco-1.1.rst), which moved the draw in ``tae_config``. The check on
+that patch (``signoff run signoff/tae_1_1.toml --only mutants`` at 41fab51)
+caught 28 of 30 and 18 of 20 in control. Survivors 5, 25 and 93 are those
+of release 1.0, and the arguments and the own test above still apply to
+them. Survivor 96 inverts ``address == ADDRESS_PARITY_ERRORS`` in the clear
+of ``PARITY_ERRORS``, so a write to any other address clears the counter
+and a write to its own does not. ``PARITY_ERRORS`` counts only words read
+back from the history SRAMs with a parity mismatch, which no input at the
+ports can cause with working SRAMs. The counter is therefore 0 in every
+run, and a clear of 0 leaves 0. No testbench can see this mutant at the
+ports. ``make eco_counters`` kills it: a clear of ``UPDATES`` reads
+``PARITY_ERRORS`` at 0x0000 where 0xFFFF is expected. The failing case
+``eco_parity_clear_address`` applies it and is one of the cases of ``make
+eco_bench_bad``. The sign-off check still counts it as a survivor.
 
 Weaknesses of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
