@@ -140,6 +140,36 @@ the global router's for a routed run, and DRC is the router's marker count.
      -
      -
      - `bench-race`_
+   * - Release 1.1 ECO, first placement of the change
+     - first version of eco/counters.tcl, before d417794
+     - change, post-route repair
+     - -220.2 before repair, +2.2 after (SS)
+     -
+     - +9.5 (FF)
+     -
+     - 0
+     - not measured
+     - `eco-1.1`_
+   * - Release 1.1 ECO, kept change
+     - patched RTL of 24ff0f7
+     - change, post-route repair (nothing to repair), finish, views
+     - +28.3 (SS)
+     - 0
+     - +9.5 (FF)
+     -
+     - 0
+     - 8,044 routed
+     - `eco-1.1`_
+   * - Clean-checkout sign-off of 1.0 and 1.1, 1.1 recorded
+     - 41fab51
+     - sign-off of both
+     - +32.5 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,024 (1.0) and 8,044 (1.1) routed
+     - `clean-signoff-1.1`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -153,3 +183,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _required-results: required-results.rst
 .. _release: release.rst
 .. _bench-race: bench-race.rst
+.. _eco-1.1: eco-1.1.rst
+.. _clean-signoff-1.1: clean-signoff-1.1.rst

@@ -15,3 +15,19 @@ tae,setup_slack_ns,0.032508
 tae,synth_cells,48386
 tae,timed_endpoints,50966
 tae,wire_length_um,344384
+tae_1_1,bench_cycles,6846
+tae_1_1,bench_update_rate_pct,100
+tae_1_1,bench_vb_to_eqw_cycles,17
+tae_1_1,cell_area_um2,8044.38
+tae_1_1,core_area_um2,21042.4
+tae_1_1,die_area_um2,21711.8
+tae_1_1,excepted_endpoints,2888
+tae_1_1,exceptions,22
+tae_1_1,hold_slack_ns,0.009478
+tae_1_1,max_delays_ns,0.941176
+tae_1_1,period_ns,0.941176
+tae_1_1,power_mw,74.0648
+tae_1_1,setup_slack_ns,0.032514
+tae_1_1,synth_cells,48693
+tae_1_1,timed_endpoints,50966
+tae_1_1,wire_length_um,345739
