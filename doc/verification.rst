@@ -569,12 +569,10 @@ testbench, which failed with the same two messages at the same times.
 Results of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from these runs on the sources of this section:
-``signoff run signoff/tae_1_1.toml --only design,bench`` (design and
-bench), ``signoff run signoff/tae_1_1.toml --only bench,coverage,mutants``
-(coverage and mutants), ``signoff run signoff/tae.toml --only bench`` on
-the unchanged 1.0 sources, ``make eco_counters`` and ``make eco_bench_bad``. The release 1.0 mutant
-figures are those of the check at 95d4bf4 above.
+The figures below come from the clean-checkout ``make signoff`` of 41fab51
+(runs/clean-signoff-1.1.rst), which ran the whole sign-off of both releases,
+``make eco_counters`` and ``make eco_bench_bad``, except where a row names
+another run.
 
 .. list-table::
    :header-rows: 1
@@ -596,16 +594,19 @@ figures are those of the check at 95d4bf4 above.
      - 0.07 to 0.20 s
      - the same
    * - Coverage, lines and branches
-     - 738 of 738, 292 of 292
-     - not run here
+     - 742 of 742, 293 of 293
+     - 100% of both
    * - Mutants, all and control
+     - 28 of 30, 17 of 20 (18 of 20 in the mutant run at 41fab51)
      - 28 of 30, 18 of 20
-     - 28 of 30, 18 of 20
+   * - Gate-level runs, two netlists from four starts
+     - 24 of 24, 2,471 s
+     - 24 of 24, 2,107 s
    * - Own test
      - 9 sections, 1,268 checks, 0 failed
      - none
    * - Failing cases
-     - 9 of 9 fail as listed
+     - 10 of 10 fail as listed (at 92f6437)
      - none
 
 The first mutant check of release 1.1 left mutant 111, ``first_drop``
@@ -650,7 +651,11 @@ Weaknesses of release 1.1
   by the model.
 * The gate-level runs of the sign-off repeat all runs on two netlists from
   four start states. The runs now hold 2.7 times as many clk_smp cycles as
-  in release 1.0, so those runs will take about 2.7 times as long, with the
-  config run the longest. This was not run here.
+  in release 1.0, and the gate-level check took 2,471 s against 2,107 s for
+  1.0 in the same clean-checkout run.
+* Mutant 92 of 1.1 (``flush_start`` of the export unit held at 0 in one
+  condition) was proved equivalent by the mutant check in the mutant run at
+  41fab51 and left undecided in the loaded clean-checkout run, where it
+  counts as a survivor.
 * ``make eco_bench_bad`` runs the testbench in the four-state simulator,
   and the sign-off runs it in Verilator. One case was checked in both.
