@@ -145,6 +145,24 @@ hold at FF in 1.0, and have +39.3 ps and +54.6 ps in 1.1, in func and
 capture. The numbers come from a timing session on each final database with
 the flow's extraction rules.
 
+Sign-off
+--------
+
+The whole sign-off of ``signoff/tae_1_1.toml`` passed in the clean-checkout
+run of 41fab51 (runs/clean-signoff-1.1.rst). The lines that judge the ECO:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 348 s
+   PASS  equiv        6 of 6 items passed, 338 s
+   PASS  rtl          7 of 7 items passed, 1550 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS tae_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures were cells_added 190, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 414, against goals of at most 209, 0, 0 and
+448.
+
 Views
 -----
 
