@@ -419,6 +419,8 @@ of 1.0. The LEF of 1.1 equals that of 1.0 byte for byte. The timing models
 of 1.1 differ from those of 1.0 by at most 0.05 ps in any arc, and each
 mode's constraints give the same budgets. Only the register named as each
 budget's reference moved, to another register of the same clock arrival.
+``make eco_layout`` followed by ``make views FLOW_BUILD=build/tae_1_1
+DESIGN_JSON=eco/design.json`` writes them into ``build/tae_1_1/results/views``.
 You can swap the views of 1.1 for those of 1.0 without changing the chip's
 floorplan, routing or clock balancing. The figures of these notes hold for
 both releases. runs/eco-1.1.rst gives the change and its sign-off.
