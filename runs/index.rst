@@ -170,6 +170,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,024 (1.0) and 8,044 (1.1) routed
      - `clean-signoff-1.1`_
+   * - Release run of the sign-off command, 1.1
+     - layout of 41fab51
+     - sign-off, release
+     - +32.5 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,044 routed
+     - `release-1.1`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -185,3 +195,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _bench-race: bench-race.rst
 .. _eco-1.1: eco-1.1.rst
 .. _clean-signoff-1.1: clean-signoff-1.1.rst
+.. _release-1.1: release-1.1.rst
