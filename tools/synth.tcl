@@ -35,7 +35,8 @@ if {$::env(CLOCK_GATE_CELL) ne ""} {
   set_clock_gating -cells $::env(CLOCK_GATE_CELL) -except {u_occ_smp/* u_occ_dec/* u_reset/*}
 }
 
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
+# The grade's mode constraints source the shared files under constraints/
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] -read_dir constraints $::env(SYNTH_SDC)
 
 # Build the operators as an earlier run did, where one is named, so that the two netlists prove
 # against each other register by register
