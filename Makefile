@@ -35,14 +35,30 @@ export FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* *AO*_ASAP7_75t_SL *OA*_ASAP7_75t_SL
 export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_SL
 
-# Constraints by mode
-export FUNC_SDC := constraints/func.sdc
-export SHIFT_SDC := constraints/shift.sdc
-export CAPTURE_SDC := constraints/capture.sdc
-export SYNTH_SDC := $(FUNC_SDC)
-SDC_FILES := $(wildcard constraints/*.sdc)
-
 FLOW_BUILD ?= build/tae
+
+# The 1.125 GHz grade: the release 1.1 sources, laid out anew against its own clocks
+GRADE_FLOW_BUILD := build/tae_1125mhz
+GRADE_DESIGN_JSON := grade/design.json
+
+# Constraints by mode, with the periods that the scan enable's arrival is judged at
+ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
+SDC_DIR := grade/constraints
+ARRIVAL_PERIODS := clk_smp 888.889 clk_dec 1250.0
+# Synthesis at high effort, which at 888.889 ps builds less area than medium did at 941.176 ps,
+# so that the grade's cells fit the release 1.0 core at its utilization
+SYNTH_EFFORT := high
+# The release 1.0 core, in um, in place of one sized for the utilization
+export FLOORPLAN_CORE_UM := 102.546 205.2
+else
+SDC_DIR := constraints
+ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
+endif
+export FUNC_SDC := $(SDC_DIR)/func.sdc
+export SHIFT_SDC := $(SDC_DIR)/shift.sdc
+export CAPTURE_SDC := $(SDC_DIR)/capture.sdc
+export SYNTH_SDC := $(FUNC_SDC)
+SDC_FILES := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
 export RESULTS := $(FLOW_BUILD)/results
 export REPORTS := $(FLOW_BUILD)/reports
 export LOGS := $(FLOW_BUILD)/logs
@@ -81,6 +97,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	@$(call stop_on,$(SYNTH_STOP),$(LOGS)/1_synth.log)
 
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/floorplan: private stamp_settings += $(FLOORPLAN_CORE_UM)
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout_stage,2_floorplan,flow/floorplan.tcl)
 
@@ -248,7 +265,7 @@ clock_budget_final: $(RESULTS)/final.odb flow/clock_budget.tcl
 # Show that the budget check fails against a budget that the tree cannot meet
 clock_budget_bad: $(RESULTS)/final.odb flow/clock_budget.tcl
 	@mkdir -p $(LOGS)
-	@if BUDGET_LIMITS="clk_smp {200.0 20.0} clk_dec {200.0 20.0}" MODE=func MODE_SDC=constraints/func.sdc \
+	@if BUDGET_LIMITS="clk_smp {200.0 20.0} clk_dec {200.0 20.0}" MODE=func MODE_SDC=$(FUNC_SDC) \
 	     BUDGET_STAGE=final BUDGET_PREFIX=bad BUDGET_CORNER=slow \
 	     $(PNR) -log $(LOGS)/clock_budget_bad.log flow/clock_budget.tcl > /dev/null 2>&1; then \
 	  echo "The budget check passed a budget of 200 / 20 ps"; exit 1; \
@@ -259,7 +276,7 @@ clock_budget_bad: $(RESULTS)/final.odb flow/clock_budget.tcl
 define clock_budget
 	@status=0; suffix=$$([ $(3) = slow ] || echo _$(3)); \
 	for mode in func shift capture; do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc BUDGET_STAGE=$(2) BUDGET_PREFIX=$(1) BUDGET_CORNER=$(3) \
+	  MODE=$$mode MODE_SDC=$(SDC_DIR)/$$mode.sdc BUDGET_STAGE=$(2) BUDGET_PREFIX=$(1) BUDGET_CORNER=$(3) \
 	    $(PNR) -log $(LOGS)/$(1)_clock_budget_$$mode$$suffix.log flow/clock_budget.tcl > /dev/null || status=1; \
 	  cat $(REPORTS)/$(1)_clock_budget_$$mode$$suffix.txt; \
 	done; \
@@ -269,11 +286,11 @@ endef
 
 # Measure scan_en's arrival at every scan enable against the controllers' wait before the first pulse
 scan_en_arrival: $(RESULTS)/9_cts.odb flow/scan_en_arrival.tcl
-	ARRIVAL_STAGE=9_cts WAIT_CYCLES=4 $(PNR) -log $(LOGS)/scan_en_arrival.log flow/scan_en_arrival.tcl
+	ARRIVAL_STAGE=9_cts WAIT_CYCLES=4 ARRIVAL_PERIODS="$(ARRIVAL_PERIODS)" $(PNR) -log $(LOGS)/scan_en_arrival.log flow/scan_en_arrival.tcl
 
 # Show that the arrival check fails against a controller that does not wait
 scan_en_arrival_bad: $(RESULTS)/9_cts.odb flow/scan_en_arrival.tcl
-	@if ARRIVAL_STAGE=9_cts WAIT_CYCLES=0 $(PNR) -log $(LOGS)/scan_en_arrival_bad.log flow/scan_en_arrival.tcl > /dev/null 2>&1; then \
+	@if ARRIVAL_STAGE=9_cts WAIT_CYCLES=0 ARRIVAL_PERIODS="$(ARRIVAL_PERIODS)" $(PNR) -log $(LOGS)/scan_en_arrival_bad.log flow/scan_en_arrival.tcl > /dev/null 2>&1; then \
 	  echo "The arrival check passed against a wait of no cycles"; exit 1; \
 	fi
 	@grep -h "^FAIL" $(REPORTS)/scan_en_arrival.txt
@@ -292,11 +309,29 @@ final_slack: $(RESULTS)/final.odb flow/mode_slack.tcl flow/corners.tcl
 
 define stage_slack
 	@for mode in func shift capture; do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc SLACK_STAGE=$(1) \
+	  MODE=$$mode MODE_SDC=$(SDC_DIR)/$$mode.sdc SLACK_STAGE=$(1) \
 	    $(PNR) -log $(LOGS)/$(1)_slack_$$mode.log flow/mode_slack.tcl > /dev/null; \
 	  cat $(REPORTS)/$(1)_slack_$$mode.txt; \
 	done
 endef
+
+# Failing endpoints by class in every mode: setup at the slow corner, hold at the fast one. The
+# stage is read from CLASS_RESULTS, by default this build's own results.
+CLASS_STAGE ?= final
+CLASS_PREFIX ?= $(CLASS_STAGE)
+CLASS_RESULTS ?= $(RESULTS)
+.PHONY: endpoint_classes grade_start
+endpoint_classes:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@for mode in func shift capture; do \
+	  RESULTS=$(CLASS_RESULTS) MODE=$$mode MODE_SDC=$(SDC_DIR)/$$mode.sdc CLASS_STAGE=$(CLASS_STAGE) CLASS_PREFIX=$(CLASS_PREFIX) \
+	    $(PNR) -log $(LOGS)/$(CLASS_PREFIX)_classes_$$mode.log flow/endpoint_classes.tcl > /dev/null; \
+	  cat $(REPORTS)/$(CLASS_PREFIX)_classes_$$mode.txt; \
+	done
+
+# The grade's starting point: the release 1.1 final layout timed against the grade's constraints
+grade_start: $(ECO_FLOW_BUILD)/results/final.odb
+	$(GRADE_MAKE) endpoint_classes CLASS_RESULTS=$(ECO_FLOW_BUILD)/results CLASS_STAGE=final CLASS_PREFIX=start
 
 # Hold the floorplan and the placed design to their targets
 check_layout: $(RESULTS)/7_place.odb
@@ -436,6 +471,19 @@ eco_reference: eco_sources
 eco_layout: eco_reference
 	$(MAKE) --no-print-directory eco
 	$(ECO_MAKE) finish
+
+# The 1.125 GHz grade: the patched release 1.1 sources, synthesized and laid out anew against the
+# grade's constraints in the 1.0 outline, with the same pins
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW_BUILD) DESIGN_JSON=$(GRADE_DESIGN_JSON)
+.PHONY: grade_synth grade_place grade_layout
+grade_synth: eco_sources
+	$(GRADE_MAKE) synth
+
+grade_place: eco_sources
+	$(GRADE_MAKE) place
+
+grade_layout: eco_sources
+	$(GRADE_MAKE) finish
 
 # Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
 # without events in their cycle. The testbench can't make a parity error, and exports come too

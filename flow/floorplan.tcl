@@ -79,12 +79,19 @@ if {[llength $history] != 4 || [llength $predictor] != 4} {
 
 # Size a core twice as tall as it is wide, on the site grid. The taps' share of it is known only
 # once they are placed, so size again with the share that the last pass measured.
+# A grade that keeps its release's outline gives the core's width and height in um instead, and
+# the utilization is then measured, not set.
 set regfile_width [microns [[[lindex $predictor 0] getMaster] getWidth]]
+set fixed_core [expr {[info exists ::env(FLOORPLAN_CORE_UM)] ? $::env(FLOORPLAN_CORE_UM) : ""}]
 set tap_share 0.01
 for {set pass 1} {1} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-  set core_width [expr {$site_width * round(sqrt($core_area / 2.0) / $site_width)}]
-  set core_height [expr {$row_height * round(2.0 * $core_width / $row_height)}]
+  if {$fixed_core ne ""} {
+    lassign $fixed_core core_width core_height
+  } else {
+    set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+    set core_width [expr {$site_width * round(sqrt($core_area / 2.0) / $site_width)}]
+    set core_height [expr {$row_height * round(2.0 * $core_width / $row_height)}]
+  }
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
   puts [format "Pass %d: core %.3f x %.3f um for %.0f um2 of cells after the scan swap (%d flip-flops) and %.0f um2 of macros" \
@@ -120,7 +127,7 @@ for {set pass 1} {1} {incr pass} {
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   set measured [expr {100.0 * ($cell_area + $macro_area + [llength $taps] * $tap_area) / $core_area}]
   puts [format "Utilization after the scan swap %.2f%% with %d taps" $measured [llength $taps]]
-  if {abs($measured - 100.0 * $utilization) <= 0.1} break
+  if {$fixed_core ne "" || abs($measured - 100.0 * $utilization) <= 0.1} break
   if {$pass == 3} {
     error [format "utilization %.2f%% is off the %.0f%% target" $measured [expr {100.0 * $utilization}]]
   }

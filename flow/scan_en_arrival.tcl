@@ -3,8 +3,11 @@
 source flow/common.tcl
 open_stage $::env(ARRIVAL_STAGE) 0
 
+# The fast clocks' periods in ps, as the mode constraints give them
+set periods $::env(ARRIVAL_PERIODS)
+
 # Time scan_en from its pin, driven as the limits drive every input
-create_clock -name clk_smp -period 941.176 [get_ports clk_smp]
+create_clock -name clk_smp -period [dict get $periods clk_smp] [get_ports clk_smp]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports scan_en]
 set_input_delay 0.0 -clock clk_smp [get_ports scan_en]
 set_timing_derate -late 1.05
@@ -29,7 +32,7 @@ if {$count == 0} { error "no scan enable pin is reached from scan_en" }
 set wait_cycles $::env(WAIT_CYCLES)
 set report [open $reports/scan_en_arrival.txt w]
 set status PASS
-foreach {clock period} {clk_smp 941.176 clk_dec 1250.0} {
+foreach {clock period} $periods {
   set wait [expr {$wait_cycles * $period}]
   if {$latest >= $wait} { set status FAIL }
   set line [format "%s scan_en latest %.1f ps at %s over %d enables, wait %d %s cycles %.1f ps" \
