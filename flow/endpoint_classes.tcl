@@ -27,7 +27,13 @@ set classes {
   sram               *                         macro
   window_equalizer   u_window/*                u_equalizer/*
   taps_multipliers   u_lms/*                   u_equalizer/*
-  predictor_context  u_predictor/*             u_predictor/*
+  predictor_forward  u_predictor/*             u_predictor/wb_state*
+  predictor_products u_predictor/*             u_predictor/product_*
+  predictor_other    u_predictor/*             u_predictor/*
+  lms                u_lms/*                   u_lms/*
+  error_terms        u_error/*                 *
+  error_terms        *                         u_error/*
+  counters           *                         u_config/*
   controls_gates     *                         {*/ENA *u_occ_* *u_reset/* *u_gate_*}
   controls_gates     {*u_occ_* *u_reset/*}      *
 }
@@ -62,11 +68,14 @@ foreach {delay corner} {max slow min fast} {
   set counts [dict create]
   set worst [dict create]
   set example [dict create]
+  set registers [dict create]
   foreach path $paths {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set class [classify $start $end]
     dict incr counts $class
+    regsub {(\[[0-9]+\])*\$.*$} [get_full_name $end] {} register
+    dict set registers $class $register 1
     set slack [get_property $path slack]
     if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
       dict set worst $class $slack
@@ -81,6 +90,8 @@ foreach {delay corner} {max slow min fast} {
     set line [format "%-8s %-5s %-5s   %-34s %6d  worst %7.1f ps  %s" $mode $check $corner $class \
       [dict get $counts $class] [dict get $worst $class] [dict get $example $class]]
     puts $line
+    puts $report $line
+    set line [format "%-8s %-5s %-5s     registers: %s" $mode $check $corner [join [lsort [dict keys [dict get $registers $class]]] " "]]
     puts $report $line
   }
 }

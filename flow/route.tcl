@@ -10,6 +10,33 @@ set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Keep the layer above each signal pin clear over the pin and two of its tracks around it, where
+# PIN_KEEPOUT asks. The block then joins its pins from the layer below, and the chip's router finds
+# the layer above open in the abstract, which keeps the block's metal around the pins. A pin can't be
+# joined on its own layer, since a wire that leaves it makes a shape that is not a rectangle.
+set keepouts {}
+if {[info exists ::env(PIN_KEEPOUT)] && $::env(PIN_KEEPOUT)} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set grow [expr {2 * [$layer getPitch]}]
+        set x0 [expr {max([$die xMin], [$box xMin] - $grow)}]
+        set y0 [expr {max([$die yMin], [$box yMin] - $grow)}]
+        set x1 [expr {min([$die xMax], [$box xMax] + $grow)}]
+        set y1 [expr {min([$die yMax], [$box yMax] + $grow)}]
+        set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+        lappend keepouts [odb::dbObstruction_create $block $above $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  puts "[llength $keepouts] keep-outs above the signal pins"
+}
+
 # Route globally and stop on overflow
 global_route -congestion_report_file $reports/10_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -53,5 +80,10 @@ foreach category [[ord::get_db_block] getMarkerCategories] {
 }
 puts "router violations $markers"
 puts "antenna violations [check_antennas -report_file $reports/10_antenna.rpt]"
+
+# Take the pin keep-outs away again
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 save_stage 10_route
