@@ -45,14 +45,19 @@ GRADE_DESIGN_JSON := grade/design.json
 ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
 SDC_DIR := grade/constraints
 ARRIVAL_PERIODS := clk_smp 888.889 clk_dec 1250.0
+SIGNOFF_CONFIG := signoff/tae_1125mhz.toml
 # Synthesis at high effort, which at 888.889 ps builds less area than medium did at 941.176 ps,
 # so that the grade's cells fit the release 1.0 core at its utilization
 SYNTH_EFFORT := high
 # The release 1.0 core, in um, in place of one sized for the utilization
 export FLOORPLAN_CORE_UM := 102.546 205.2
+# Keep the layer above each pin clear while routing, since the first routed layout covered three pins
+# from both layers beside theirs and the read-back found no access point on them
+export PIN_KEEPOUT := 1
 else
 SDC_DIR := constraints
 ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
+SIGNOFF_CONFIG := signoff/tae.toml
 endif
 export FUNC_SDC := $(SDC_DIR)/func.sdc
 export SHIFT_SDC := $(SDC_DIR)/shift.sdc
@@ -142,6 +147,7 @@ $(STAMPS)/change: $(ECO_BASE_DB) eco/counters.tcl flow/common.tcl FORCE ; $(stam
 $(RESULTS)/10_route.odb: $(STAMPS)/change
 	$(call layout_stage,10_change,eco/counters.tcl,ECO_START=$(ECO_BASE_DB))
 else
+$(STAMPS)/route: private stamp_settings += $(PIN_KEEPOUT)
 $(STAMPS)/route: $(RESULTS)/9_cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
 $(RESULTS)/10_route.odb: $(STAMPS)/route
 	$(call layout_stage,10_route,flow/route.tcl)
@@ -197,6 +203,23 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.sdc
 	$(call layout_stage,13_views_$*_slow_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=slow)
 $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.sdc
 	$(call layout_stage,13_views_$*_fast_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
+
+# Hold this build's abstract to release 1.1's, which the grade must be pin-compatible with: the same
+# pins with the same shapes on the same layers, and the same size
+LEF_REFERENCE ?= $(ECO_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
+.PHONY: lef_pins lef_pins_bad
+lef_pins: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	python3 tests/lef_pins.py --reference $(LEF_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef
+
+# Show that the comparison fails when the clk_smp pin is on another layer
+lef_pins_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	@mkdir -p $(LOGS)
+	@if python3 tests/lef_pins.py --reference $(LEF_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef \
+	     --edit tests/cases/lef_pin_layer.sed > $(LOGS)/lef_pins_bad.log 2>&1; then \
+	  echo "The pin comparison passed an abstract with a moved pin"; exit 1; \
+	fi
+	@grep -E "^FAIL pin clk_smp" $(LOGS)/lef_pins_bad.log | cut -c 1-120
+	@echo "The pin comparison fails on tests/cases/lef_pin_layer.sed, as it should"
 
 # Read the views back as the chip's flow will: each mode's constraints against the netlist, and
 # each model in a small wrapper against the block's own timing, at both corners
@@ -353,7 +376,7 @@ check_layout_bad: $(RESULTS)/7_place.odb
 # Netlist simulations of the placed design, or of the netlist that GLS_NETLIST names. The kit has
 # Verilog models for its RVT cells alone, so the LVT and SLVT cells take the RVT models under their
 # own names in a build copy. Their Liberty functions are the same in every Vt.
-GLS_DIR := build/gls
+GLS_DIR := $(FLOW_BUILD)/gls
 GLS_NETLIST ?= $(RESULTS)/7_place.v
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 GLS_CELLS := $(foreach vt,L SL,$(addprefix $(GLS_DIR)/cells/,$(subst _RVT_,_$(vt)_,$(notdir $(KIT_MODELS)))))
@@ -423,7 +446,7 @@ scan_shift_bad: $(GLS_CELLS)
 # Count the adapt branch's clock edges in the RTL through idle stretches and on restart. The
 # testbench may not look inside the block, so this test stands beside it.
 RTL_MODELS := $(wildcard tb/models/*.v) tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
-RTL_TEST_DIR := build/rtl_tests
+RTL_TEST_DIR := $(FLOW_BUILD)/rtl_tests
 .PHONY: clock_gating clock_gating_bad
 
 clock_gating:
@@ -538,6 +561,12 @@ eco_picture: $(ECO_FLOW_BUILD)/results/final.def eco/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit eco/picture.tcl
 	convert $(ECO_FLOW_BUILD)/reports/eco.svg -colors 64 PNG8:runs/images/eco-1.1.png
 
+# Picture of the grade's routed layout, for its record
+.PHONY: grade_picture
+grade_picture: $(GRADE_FLOW_BUILD)/results/final.odb flow/picture.tcl
+	$(GRADE_MAKE) picture
+	convert $(GRADE_FLOW_BUILD)/reports/layout.png -resize 500x -colors 64 PNG8:runs/images/grade-1.2.png
+
 # Small copy of the routed picture for the README
 readme_picture: $(REPORTS)/layout.png
 	convert $(REPORTS)/layout.png -resize 350x -colors 64 PNG8:doc/images/layout.png
@@ -545,7 +574,7 @@ readme_picture: $(REPORTS)/layout.png
 # Sign-off's checks of the sources, and its early check of the placed design
 SIGNOFF ?= signoff
 signoff_sources:
-	$(SIGNOFF) run signoff/tae.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(FLOW_BUILD)/signoff-sources
 
 # The same for the release 1.1 sources, with the ECO's patches applied
 .PHONY: eco_signoff_sources
@@ -553,18 +582,18 @@ eco_signoff_sources: eco_sources
 	$(SIGNOFF) run signoff/tae_1_1.toml --only design,bench -j $(THREADS) --out build/signoff-ci-1.1
 
 early: $(RESULTS)/7_place.odb
-	$(SIGNOFF) run signoff/tae.toml --early $(RESULTS)/7_place.def -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/7_place.def -j $(THREADS) --out $(FLOW_BUILD)/signoff-early
 
 # Compare the feed points in the sign-off configuration with those that the grid stage wrote
 .PHONY: power_sources power_sources_bad check_final capture_slack signoff
 power_sources: $(RESULTS)/3_pdn.odb
-	python3 tests/power_sources.py --config signoff/tae.toml --report $(REPORTS)/3_pdn_sources.toml
+	python3 tests/power_sources.py --config $(SIGNOFF_CONFIG) --report $(REPORTS)/3_pdn_sources.toml
 
 # Show that the comparison fails when one feed point has moved
 power_sources_bad: $(RESULTS)/3_pdn.odb
 	@mkdir -p $(LOGS)
 	@sed '0,/"M9", \([0-9.]*\),/s//"M9", 1\1,/' $(REPORTS)/3_pdn_sources.toml > $(LOGS)/moved_source.toml
-	@if python3 tests/power_sources.py --config signoff/tae.toml --report $(LOGS)/moved_source.toml > $(LOGS)/power_sources_bad.log; then \
+	@if python3 tests/power_sources.py --config $(SIGNOFF_CONFIG) --report $(LOGS)/moved_source.toml > $(LOGS)/power_sources_bad.log; then \
 	  echo "The feed point comparison passed a moved point"; exit 1; \
 	fi
 	@grep FAIL $(LOGS)/power_sources_bad.log | head -1
@@ -583,17 +612,18 @@ capture_slack:
 	fi
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
-# Everything from the sources to GDS for 1.0 and, by its ECO, for 1.1, the project's own checks on
-# each final layout and netlist, and the whole sign-off of both. SIGNOFF_FLAGS=--record writes the
-# figures to runs/signoff.csv, and ECO_SIGNOFF_FLAGS sets those of 1.1 apart. Checks of what the
-# ECO keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the 1.0
-# checks run on 1.0 alone. The two sign-off runs go side by side, except when both record, since
-# they write the same file. Every step runs even when an earlier one fails, and the failures are
-# listed at the end.
+# Everything from the sources to GDS for 1.0, by its ECO for 1.1 and from its own synthesis for the
+# 1.125 GHz grade (release 1.2), the project's own checks on each final layout and netlist, and the
+# whole sign-off of all three. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
+# ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS set those of 1.1 and 1.2 apart. Checks of what the ECO
+# keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the checks run
+# on 1.0 and on the grade, which is laid out anew. The three sign-off runs go side by side, except
+# that runs that record go one after another, since they write the same file. Every step runs even
+# when an earlier one fails, and the failures are listed at the end.
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating clock_gating_bad equivalence final_slack
+  clock_gating clock_gating_bad equivalence final_slack early
 ECO_OWN_STEPS = eco_layout eco_power_sources eco_counters eco_bench_bad
 ECO_FLOW_STEPS = views readback check_final clock_budget_final netlist_clocks netlist_unknowns scan_shift \
   clock_gating equivalence final_slack
@@ -601,11 +631,26 @@ ECO_FINAL = $(ECO_FLOW_BUILD)/results/final.v
 ECO_STEP_VARS = GLS_NETLIST=$(ECO_FINAL) SCAN_NETLIST=$(ECO_FINAL) EQ_NETLIST=$(ECO_FINAL) SCAN_REPORT=$(REPORTS)/6_scan_chains.txt
 ECO_SIGNOFF_OUT ?= build/signoff/tae_1_1
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_THREADS ?= 7
+GRADE_OWN_STEPS = grade_layout grade_start
+GRADE_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad power_sources power_sources_bad \
+  check_layout check_layout_bad check_final clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
+  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
+  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence final_slack
+GRADE_FINAL = $(GRADE_FLOW_BUILD)/results/final.v
+GRADE_STEP_VARS = GLS_NETLIST=$(GRADE_FINAL) SCAN_NETLIST=$(GRADE_FINAL) EQ_NETLIST=$(GRADE_FINAL)
+GRADE_SIGNOFF_OUT ?= build/signoff/tae_1125mhz
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_THREADS ?= 5
 
 .PHONY: eco_power_sources
 eco_power_sources: $(RESULTS)/3_pdn.odb
 	python3 tests/power_sources.py --config signoff/tae_1_1.toml --report $(REPORTS)/3_pdn_sources.toml
+
+# Run one sign-off in the background, or in the foreground when it records
+define signoff_run
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(3) > $(2).log 2>&1 & pid=$$!; \
+	  if [[ "$(3)" == *--record* ]]; then wait $$pid || failed="$$failed $(4)"; else pids="$$pids $$pid:$(4)"; fi
+endef
 
 signoff:
 	@failed=""; \
@@ -622,32 +667,51 @@ signoff:
 	  echo "== 1.1 $$step"; \
 	  $(ECO_MAKE) $$step $(ECO_STEP_VARS) || { echo "signoff: 1.1 $$step failed"; failed="$$failed 1.1-$$step"; }; \
 	done; \
-	echo "== sign-off command, 1.0 and 1.1"; \
-	mkdir -p build/signoff; \
-	$(SIGNOFF) run signoff/tae.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/tae.log 2>&1 & first=$$!; \
-	if [[ "$(SIGNOFF_FLAGS)" == *--record* && "$(ECO_SIGNOFF_FLAGS)" == *--record* ]]; then wait $$first; fi; \
-	$(SIGNOFF) run signoff/tae_1_1.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS) > build/signoff/tae_1_1.log 2>&1 & second=$$!; \
-	wait $$first || { failed="$$failed sign-off"; }; \
-	wait $$second || { failed="$$failed 1.1-sign-off"; }; \
-	cat build/signoff/tae.log build/signoff/tae_1_1.log; \
-	echo "== capture_slack, 1.0 and 1.1"; \
-	$(MAKE) --no-print-directory capture_slack || { echo "signoff: capture_slack failed"; failed="$$failed capture_slack"; }; \
-	$(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || \
-	  { echo "signoff: 1.1 capture_slack failed"; failed="$$failed 1.1-capture_slack"; }; \
-	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS)) + 4 )); \
+	for step in $(GRADE_OWN_STEPS); do \
+	  echo "== 1.2 $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: 1.2 $$step failed"; failed="$$failed 1.2-$$step"; }; \
+	done; \
+	for step in $(GRADE_FLOW_STEPS); do \
+	  echo "== 1.2 $$step"; \
+	  $(GRADE_MAKE) $$step $(GRADE_STEP_VARS) || { echo "signoff: 1.2 $$step failed"; failed="$$failed 1.2-$$step"; }; \
+	done; \
+	echo "== sign-off command, 1.0, 1.1 and 1.2"; \
+	mkdir -p build/signoff; pids=""; \
+	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
+	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
+	$(call signoff_run,signoff/tae_1125mhz.toml,$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_FLAGS),1.2-sign-off); \
+	for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $${entry#*:}"; done; \
+	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log; \
+	echo "== capture_slack, 1.0, 1.1 and 1.2"; \
+	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2; do \
+	  $(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$${out%%:*} || \
+	    { echo "signoff: $${out#*:} capture_slack failed"; failed="$$failed $${out#*:}-capture_slack"; }; \
+	done; \
+	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS)) + 6 )); \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \
 	fi; \
 	echo "signoff: all $$steps steps passed"
 
-# Continuous integration: sources, the flow through placement, its targets, the netlist simulations,
-# equivalence and the early sign-off check
-CI_STEPS = signoff_sources eco_signoff_sources eco_counters eco_bench_bad place power_sources power_sources_bad check_layout check_layout_bad \
-  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
-  clock_gating clock_gating_bad equivalence early
-ci:
-	@for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+# Continuous integration. For the grade: its sources, its flow through placement, its floorplan,
+# feed point and scan targets, the netlist simulations, equivalence and the early sign-off check.
+# For 1.1: its sources and counter tests. For 1.0: its placement, floorplan and scan targets,
+# equivalence and the unit tests of the RTL. The sign-off's source checks of 1.0 (lock, design,
+# bench, coverage and mutants) and its early check leave CI for time. make signoff runs the first in
+# the whole sign-off and the second as a step of its own.
+GRADE_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
+  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad equivalence early
+ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
+BASE_CI_STEPS = place check_layout check_layout_bad scan_shift netlist_clocks netlist_unknowns equivalence \
+  clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad
+CI_STEPS = $(addprefix 1.2:,$(GRADE_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.0:,$(BASE_CI_STEPS))
+ci: eco_sources
+	@for entry in $(CI_STEPS); do \
+	  release=$${entry%%:*}; step=$${entry#*:}; \
+	  echo "== $$release $$step"; \
+	  if [ $$release = 1.2 ]; then run="$(GRADE_MAKE)"; else run="$(MAKE) --no-print-directory"; fi; \
+	  $$run $$step || { echo "ci: $$release $$step failed"; exit 1; }; \
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+include tests/mutant_tests.mk
