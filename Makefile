@@ -338,23 +338,26 @@ define stage_slack
 	done
 endef
 
-# Failing endpoints by class in every mode: setup at the slow corner, hold at the fast one. The
-# stage is read from CLASS_RESULTS, by default this build's own results.
+# Endpoints by class in every mode: setup under CLASS_MARGIN ps at the slow corner, and failing hold
+# at the fast one. The stage is read from CLASS_RESULTS, by default this build's own results.
 CLASS_STAGE ?= final
+CLASS_MARGIN ?= 0.0
 CLASS_PREFIX ?= $(CLASS_STAGE)
 CLASS_RESULTS ?= $(RESULTS)
 .PHONY: endpoint_classes grade_start
 endpoint_classes:
 	@mkdir -p $(REPORTS) $(LOGS)
 	@for mode in func shift capture; do \
-	  RESULTS=$(CLASS_RESULTS) MODE=$$mode MODE_SDC=$(SDC_DIR)/$$mode.sdc CLASS_STAGE=$(CLASS_STAGE) CLASS_PREFIX=$(CLASS_PREFIX) \
+	  RESULTS=$(CLASS_RESULTS) MODE=$$mode MODE_SDC=$(SDC_DIR)/$$mode.sdc CLASS_STAGE=$(CLASS_STAGE) CLASS_PREFIX=$(CLASS_PREFIX) CLASS_MARGIN=$(CLASS_MARGIN) \
 	    $(PNR) -log $(LOGS)/$(CLASS_PREFIX)_classes_$$mode.log flow/endpoint_classes.tcl > /dev/null; \
 	  cat $(REPORTS)/$(CLASS_PREFIX)_classes_$$mode.txt; \
 	done
 
-# The grade's starting point: the release 1.1 final layout timed against the grade's constraints
+# The grade's starting point, the release 1.1 final layout timed against the grade's constraints,
+# and the grade's own final layout, both by class with setup under 30 ps
 grade_start: $(ECO_FLOW_BUILD)/results/final.odb
-	$(GRADE_MAKE) endpoint_classes CLASS_RESULTS=$(ECO_FLOW_BUILD)/results CLASS_STAGE=final CLASS_PREFIX=start
+	$(GRADE_MAKE) endpoint_classes CLASS_RESULTS=$(ECO_FLOW_BUILD)/results CLASS_STAGE=final CLASS_PREFIX=start CLASS_MARGIN=30
+	$(GRADE_MAKE) endpoint_classes CLASS_STAGE=final CLASS_PREFIX=final CLASS_MARGIN=30
 
 # Hold the floorplan and the placed design to their targets
 check_layout: $(RESULTS)/7_place.odb

@@ -1,4 +1,4 @@
-# Failing endpoints by class, in one mode at both corners: setup at the slow corner, hold at the
+# Endpoints by class, in one mode at both corners: setup at the slow corner, hold at the
 # fast one. The stage's database is timed against MODE_SDC with propagated clocks, on extracted
 # wires once routed and on placement estimates before.
 
@@ -7,6 +7,7 @@ source flow/corners.tcl
 set mode $::env(MODE)
 set stage $::env(CLASS_STAGE)
 set prefix [expr {[info exists ::env(CLASS_PREFIX)] ? $::env(CLASS_PREFIX) : $stage}]
+set margin [expr {[info exists ::env(CLASS_MARGIN)] && $::env(CLASS_MARGIN) ne "" ? $::env(CLASS_MARGIN) : 0.0}]
 
 open_corners $stage
 set ::clock_tree_built 1
@@ -62,8 +63,8 @@ proc classify {start end} {
 }
 
 set report [open $reports/${prefix}_classes_$mode.txt w]
-foreach {delay corner} {max slow min fast} {
-  set paths [find_timing_paths -corner $corner -path_delay $delay -slack_max 0.0 \
+foreach {delay corner limit} [list max slow $margin min fast 0.0] {
+  set paths [find_timing_paths -corner $corner -path_delay $delay -slack_max $limit \
     -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
   set counts [dict create]
   set worst [dict create]
@@ -83,7 +84,7 @@ foreach {delay corner} {max slow min fast} {
     }
   }
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
-  set line [format "%-8s %-5s %-5s %6d failing endpoints" $mode $check $corner [llength $paths]]
+  set line [format "%-8s %-5s %-5s %6d endpoints under %.1f ps" $mode $check $corner [llength $paths] $limit]
   puts $line
   puts $report $line
   foreach class [lsort [dict keys $counts]] {
