@@ -15,6 +15,22 @@ tae,setup_slack_ns,0.032508
 tae,synth_cells,48386
 tae,timed_endpoints,50966
 tae,wire_length_um,344384
+tae_1125mhz,bench_cycles,6852
+tae_1125mhz,bench_update_rate_pct,100
+tae_1125mhz,bench_vb_to_eqw_cycles,17
+tae_1125mhz,cell_area_um2,8057.71
+tae_1125mhz,core_area_um2,21042.4
+tae_1125mhz,die_area_um2,21711.8
+tae_1125mhz,excepted_endpoints,2884
+tae_1125mhz,exceptions,22
+tae_1125mhz,hold_slack_ns,0.008946
+tae_1125mhz,max_delays_ns,0.888889
+tae_1125mhz,period_ns,0.888889
+tae_1125mhz,power_mw,79.8502
+tae_1125mhz,setup_slack_ns,0.028443
+tae_1125mhz,synth_cells,47879
+tae_1125mhz,timed_endpoints,50964
+tae_1125mhz,wire_length_um,349333
 tae_1_1,bench_cycles,6846
 tae_1_1,bench_update_rate_pct,100
 tae_1_1,bench_vb_to_eqw_cycles,17
