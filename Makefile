@@ -620,9 +620,9 @@ capture_slack:
 # whole sign-off of all three. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
 # ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS set those of 1.1 and 1.2 apart. Checks of what the ECO
 # keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the checks run
-# on 1.0 and on the grade, which is laid out anew. The three sign-off runs go side by side, except
-# that runs that record go one after another, since they write the same file. Every step runs even
-# when an earlier one fails, and the failures are listed at the end.
+# on 1.0 and on the grade, which is laid out anew. The three sign-off runs go one after another on
+# 14 jobs each, since a loaded mutant check can leave a proof undecided. Every step runs even when
+# an earlier one fails, and the failures are listed at the end.
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
@@ -643,16 +643,15 @@ GRADE_FINAL = $(GRADE_FLOW_BUILD)/results/final.v
 GRADE_STEP_VARS = GLS_NETLIST=$(GRADE_FINAL) SCAN_NETLIST=$(GRADE_FINAL) EQ_NETLIST=$(GRADE_FINAL)
 GRADE_SIGNOFF_OUT ?= build/signoff/tae_1125mhz
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 14
 
 .PHONY: eco_power_sources
 eco_power_sources: $(RESULTS)/3_pdn.odb
 	python3 tests/power_sources.py --config signoff/tae_1_1.toml --report $(REPORTS)/3_pdn_sources.toml
 
-# Run one sign-off in the background, or in the foreground when it records
+# Run one whole sign-off, and note its failure
 define signoff_run
-	$(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(3) > $(2).log 2>&1 & pid=$$!; \
-	  if [[ "$(3)" == *--record* ]]; then wait $$pid || failed="$$failed $(4)"; else pids="$$pids $$pid:$(4)"; fi
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(3) > $(2).log 2>&1 || failed="$$failed $(4)"
 endef
 
 signoff:
@@ -679,11 +678,10 @@ signoff:
 	  $(GRADE_MAKE) $$step $(GRADE_STEP_VARS) || { echo "signoff: 1.2 $$step failed"; failed="$$failed 1.2-$$step"; }; \
 	done; \
 	echo "== sign-off command, 1.0, 1.1 and 1.2"; \
-	mkdir -p build/signoff; pids=""; \
+	mkdir -p build/signoff; \
 	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
 	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
 	$(call signoff_run,signoff/tae_1125mhz.toml,$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_FLAGS),1.2-sign-off); \
-	for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $${entry#*:}"; done; \
 	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log; \
 	echo "== capture_slack, 1.0, 1.1 and 1.2"; \
 	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2; do \

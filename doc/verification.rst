@@ -659,3 +659,133 @@ Weaknesses of release 1.1
   counts as a survivor.
 * ``make eco_bench_bad`` runs the testbench in the four-state simulator,
   and the sign-off runs it in Verilator. One case was checked in both.
+
+Release 1.2, the 1.125 GHz grade
+--------------------------------
+
+The grade has the RTL of release 1.1 and is judged by the 1.1 testbench
+unchanged, with clk_smp at 888.889 ps (``+period_ns`` from
+``grade/design.json``) and clk_dec at 1.25 ns. No testbench fault showed
+at the new clock ratio: the sign-off's bench check passed all runs, and the
+workload run stored every sample with one update per clk_smp cycle
+(``bench_update_rate_pct`` 100, 6,852 cycles).
+
+Mutants of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check of the grade caught 28 of 30 mutants and 18 of 20
+in control logic, at 8 jobs (``signoff run signoff/tae_1125mhz.toml`` at
+2ceb1a5 and the runs after it). Mutant 92 was proved equivalent in these
+runs. It stayed undecided only in the loaded clean-checkout run of 1.1,
+when the check ran beside a second sign-off at 7 jobs each. The survivors
+are 5, 25, 93 and 96. The testbench is locked, so each has an own test that
+fails on it, and each failing case is applied by a sed script to a copy of
+the RTL under the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Own test
+     - Failing case
+   * - 5, ``u_occ_smp.shift_select`` stuck at 0 at pin A of
+       ``u_select_inv``
+     - ``make occ_select``: the clock controller alone, 12 capture rounds
+     - ``make occ_select_bad`` with ``tests/cases/occ_select_stuck.sed``
+   * - 25, ``u_reset.reopening`` stuck at 0
+     - ``make reset_reopen``: the reset controller alone, 18 clk_smp resets
+     - ``make reset_reopen_bad`` with ``tests/cases/reset_reopen_stuck.sed``
+   * - 93, ``taken_stages != '0`` stuck at 1 in ``adapt_enable``
+     - ``make clock_gating`` (see above)
+     - ``make clock_gating_bad`` with ``tests/cases/adapt_gate_open.sed``
+   * - 96, ``address == ADDRESS_PARITY_ERRORS`` inverted in the clear of
+       ``PARITY_ERRORS``
+     - ``make eco_counters`` (see release 1.1)
+     - ``eco_parity_clear_address`` of ``make eco_bench_bad``
+
+``make occ_select`` drives ``tae_occ`` from X with 16 functional edges and
+12 capture rounds. Four rounds keep to the test protocol (pulse counts 2,
+1, 0 and the reserved 3), and eight raise scan_en 3 to 8 fast edges after
+its fall, while the capture window is open. The test checks that the
+capture pulses fall on fast edges 7 and 8 after the fall, cut off where
+scan_en has risen, and it samples clk_out 1 ps after every input change.
+Under the shift select clk_out must equal scan_clk, and otherwise the gated
+fast clock. On the RTL all 2,108 samples agree, and the gate passes 7 fast
+pulses under the shift select that the multiplexer blocks. With mutant 5
+all 7 reach clk_out and 5 rounds fail.
+
+``make reset_reopen`` runs ``tae_reset_ctrl`` alone through both power-up
+resets and then 18 assertions of rst_smp_n, each exactly 32 clk_smp cycles
+long and started 1 to 30 cycles after the last release. For each it checks
+that smp_reset rises once, no sooner than the third clk_smp edge after the
+third clk_dec edge after the fall (steps 2 and 4 of the reset sequence in
+doc/spec.rst), and at least three clk_smp edges after a rise of ``closed``
+that follows this fall. It also checks that ``closing`` does not rise again
+before ``closed`` has been seen low, and that smp_reset falls on the third
+clk_smp edge after the release. The RTL passes all 18. With mutant 25
+smp_reset rises two edges too early after gaps of 1 to 3 cycles, on the
+answer to the reset before, and 5 assertions fail.
+
+Both tests were also run by hand on the sign-off's own mutated netlist
+(``mutated.v`` of the mutant check), through small wrappers that read its
+internal nets, with mutants 5 and 25 switched on by their plusargs. Every
+round gave the same counts as the sed cases. The wrappers name nets of one
+synthesis run and are not kept.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the recorded sign-off of the grade
+(runs/grade-1.2.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Check
+     - Release 1.2
+     - Release 1.1
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - Workload, update rate and cycles
+     - 100%, 6,852 at 888.889 ps
+     - 100%, 6,846 at 941.176 ps
+   * - Coverage, lines and branches
+     - 742 of 742, 293 of 293
+     - 742 of 742, 293 of 293
+   * - Mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Gate-level runs, two netlists from four starts
+     - 24 of 24
+     - 24 of 24
+   * - Own tests of the survivors
+     - 4 of 4 pass, 4 of 4 failing cases fail
+     - 2 of 4 (93 and 96)
+
+Weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The weaknesses of release 1.1 stand: ``PARITY_ERRORS`` and ``EXPORTS``
+  reach 0xFFFF only in the own counter test, and the testbench clears a
+  counter in a cycle in which it counts for ``DROPPED_BITS`` and
+  ``SKIPPED_WORDS`` only.
+* ``make reset_reopen`` shows that a clk_smp reset asserted again one
+  clk_smp cycle after its release resets the clk_smp registers on the 14th
+  clk_smp edge after the fall, and after 2 and 3 cycles on the 11th and
+  12th. doc/spec.rst gives at most 13 cycles without that exception, and
+  allows a longer sequence (14 ns) only for the queue pointers. The test
+  prints these figures but does not hold them to a bound. The RTL is that
+  of releases 1.0 and 1.1, and either the RTL or the specification's
+  figure must be settled in a later release.
+* The own tests of mutants 5 and 25 read internal names of the two units
+  (``clk_gated``, ``shift_select``, ``closing``, ``closed``,
+  ``closed_seen``), as ``make clock_gating`` does, so a rename breaks them.
+  ``make reset_reopen`` runs one clock ratio and resets rst_smp_n only. The
+  case in which ``closing`` rises at once because rst_dec_n is seen too is
+  not exercised there.
+* ``make occ_select`` raises scan_en inside the capture window, which the
+  test protocol forbids. It shows the multiplexer's behaviour, not a case
+  that can occur at the block's ports under the protocol, as the argument
+  for mutant 5 above shows.
