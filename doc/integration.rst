@@ -425,6 +425,85 @@ You can swap the views of 1.1 for those of 1.0 without changing the chip's
 floorplan, routing or clock balancing. The figures of these notes hold for
 both releases. runs/eco-1.1.rst gives the change and its sign-off.
 
+Release 1.2, the 1.125 GHz grade
+--------------------------------
+
+Release 1.2 is a faster grade of release 1.1 with the same function. It is
+signed off with clk_smp at 1.125 GHz (888.889 ps) and clk_dec at 1.25 ns,
+in functional, shift and capture modes at SS, TT and FF. It was synthesized
+and laid out anew from the 1.1 RTL, so its placement, clock trees and Vt
+mix are its own (runs/grade-1.2.rst).
+
+These stay as in release 1.1, so you can put the grade in the place of 1.1
+without changing the chip's floorplan or its routing to the block:
+
+* the outline (die 104.706 x 207.360 um) and every pin, with its layer,
+  shape and order; ``make lef_pins`` finds all 249 pins of the grade's
+  abstract equal to those of 1.1, and the sign-off's frozen check finds no
+  change of ports, pins, pin order or outline against the 1.1 layout;
+* the port budgets, which stay in absolute terms: 376 ps for ``smp_`` and
+  ``eqw_``, 625 ps for ``vb_``, 560 ps for ``pc_``, and 4 ns in shift;
+* the register map and every behaviour at the ports; ``REVISION`` still
+  reads 0x0001, so software can't tell the grade from 1.1 by it;
+* the test protocol, the 16 scan chains and their ports, and the clock
+  controllers' 4-cycle wait before the first capture pulse.
+
+These change, and the chip must take the grade's views for them:
+
+* clk_smp's period and its setup uncertainty (26.7 ps);
+* the timing models and constraints of each mode at SS and FF, which
+  ``make grade_layout`` followed by ``make views FLOW_BUILD=build/tae_1125mhz
+  DESIGN_JSON=grade/design.json`` writes into
+  ``build/tae_1125mhz/results/views``;
+* the clock insertion, and with it every clock-to-output and setup and
+  hold time at the ports, as the table shows;
+* the abstract's obstructions, which keep the block's own metal near the
+  pins, while the pins are those of 1.1; the layer above each pin is free
+  of block metal over the pin and two tracks around it;
+* power and drop, both estimates since the SRAM views are typical only:
+  79.85 mW on the workload at TT (74.06 mW in 1.1), with the SRAMs at
+  2.118 mW and the regfiles at 1.588 mW each, and a static drop of 1.40% on
+  VDD and 2.09% on VSS from the same feed points.
+
+.. list-table:: Port timing of the functional mode at SS, worst bit of each group, from the read-back (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - Release 1.1
+     - Grade
+   * - clk_smp
+     - insertion, earliest and latest
+     - 221.6 and 254.9
+     - 236.6 and 273.3
+   * - clk_dec
+     - insertion, earliest and latest
+     - 153.0 and 167.0
+     - 141.1 and 150.7
+   * - ``smp_data``
+     - setup and hold
+     - 39.5 and 113.7
+     - 51.5 and 125.4
+   * - ``eqw_data``, ``eqw_addr``
+     - clock-to-output, late
+     - 473.8 and 552.6
+     - 470.8 and 501.5
+   * - ``vb_data``
+     - setup and hold
+     - 98.4 and 23.5
+     - 80.2 and 23.3
+   * - ``pc_data``, ``pc_ctx``
+     - clock-to-output, late
+     - 420.8 and 443.1
+     - 490.9 and 534.8
+
+The figures are measured from the clock port and include the clock
+insertion, while the port budgets count from the mean clock arrival at the
+port registers. Every port path of the grade meets its budget in every mode
+and corner, as the sign-off shows. The figures are the block's own timing,
+and the models of each mode read back within the read-back's limits at SS
+and FF.
+
 Not checked
 -----------
 

@@ -180,6 +180,56 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,044 routed
      - `release-1.1`_
+   * - Grade starting point: 1.1 layout at 888.889 ps
+     - 1.1 layout rebuilt at 3615cf8
+     - timing only (``make grade_start``)
+     - -22.4 (SS, extracted)
+     - 157 failing endpoints
+     - no hold miss (FF)
+     -
+     -
+     - 8,044 routed
+     - `grade-start`_
+   * - Grade synthesis at medium effort (not kept)
+     - 1.1 sources, 888.889 ps
+     - scan swap
+     - +5 (estimate)
+     -
+     -
+     -
+     -
+     - 10,752.9 synthesized; 54.61% utilization
+     - `grade-1.2`_
+   * - Grade, first layout
+     - 7d6329b
+     - sign-off (29 passed, record not yet written)
+     - +27.1 (SS)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,994 routed; read-back failed on 3 pins
+     - `grade-1.2`_
+   * - Grade, both layers beside the pins kept out
+     - 3615cf8 in progress
+     - routing
+     - not judged
+     -
+     -
+     -
+     - 247
+     -
+     - `grade-1.2`_
+   * - Grade, layer above the pins kept out (kept)
+     - 3615cf8
+     - sign-off, recorded
+     - +28.4 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 8,058 routed
+     - `grade-1.2`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -196,3 +246,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _eco-1.1: eco-1.1.rst
 .. _clean-signoff-1.1: clean-signoff-1.1.rst
 .. _release-1.1: release-1.1.rst
+.. _grade-start: grade-start.rst
+.. _grade-1.2: grade-1.2.rst
