@@ -55,3 +55,23 @@ export GLS_SIM GLS_START_ONES GLS_START_ZEROS
 # and plusargs in the environment.
 RTL_SIM = poppy sim --timescale 1ns/1ps --threads 4 --top $$RTL_TOP -f $$RTL_FILES $$RTL_PLUSARGS
 export RTL_SIM
+
+# Show that the second proof fails on a copy of the netlist whose vb_ready flip-flop takes its own
+# output, with the reference and job of the last make equivalence. Only the verdict of a difference
+# passes here: an undecided proof or a crash fails this target too.
+EQ_BAD_DIR = $(shell readlink -f $(FLOW_BUILD))/eqcheck_bad
+EQ_BAD_CASE = tests/cases/ready_without_reset.sed
+.PHONY: equivalence_bad
+equivalence_bad: $(EQ_NETLIST)
+	@[ -f $(EQ_DIR)/layout/in/ref.v ] && [ -f $(EQ_DIR)/layout/job.yaml ] || { echo "make equivalence has not run in $(EQ_DIR)"; exit 1; }
+	@rm -rf $(EQ_BAD_DIR) && mkdir -p $(EQ_BAD_DIR)/layout/in
+	@cp $(EQ_DIR)/layout/in/ref.v $(EQ_BAD_DIR)/layout/in/ref.v
+	@cp $(EQ_DIR)/layout/job.yaml $(EQ_BAD_DIR)/layout/job.yaml
+	@sed -f $(EQ_BAD_CASE) $(EQ_NETLIST) > $(EQ_BAD_DIR)/layout/in/net.v
+	@if cmp -s $(EQ_NETLIST) $(EQ_BAD_DIR)/layout/in/net.v; then echo "$(EQ_BAD_CASE) changed nothing"; exit 1; fi
+	@cd $(EQ_BAD_DIR)/layout && status=0 && { $(EQCHECK) --config job.yaml > $(abspath $(LOGS))/eqcheck_bad.log 2>&1 || status=$$?; } && \
+	  if [ $$status = 0 ]; then echo "The proof passed a netlist with a deliberate fault"; exit 1; fi
+	@grep -h "diagnosis: suspect: u_link_rx/vb_ready" $(LOGS)/eqcheck_bad.log | sed 's/^.*\] //'
+	@grep -qE "Verdict: NOT-EQUIVALENT \(exit 1\)" $(LOGS)/eqcheck_bad.log || \
+	  { grep -h "Verdict" $(LOGS)/eqcheck_bad.log; echo "The proof failed without finding the difference"; exit 1; }
+	@echo "The proof fails on $(EQ_BAD_CASE), as it should"
