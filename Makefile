@@ -626,7 +626,7 @@ capture_slack:
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating clock_gating_bad equivalence final_slack early
+  clock_gating clock_gating_bad equivalence equivalence_bad final_slack early
 ECO_OWN_STEPS = eco_layout eco_power_sources eco_counters eco_bench_bad
 ECO_FLOW_STEPS = views readback check_final clock_budget_final netlist_clocks netlist_unknowns scan_shift \
   clock_gating equivalence final_slack
@@ -638,7 +638,7 @@ GRADE_OWN_STEPS = grade_layout grade_start
 GRADE_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad power_sources power_sources_bad \
   check_layout check_layout_bad check_final clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence final_slack
+  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad final_slack
 GRADE_FINAL = $(GRADE_FLOW_BUILD)/results/final.v
 GRADE_STEP_VARS = GLS_NETLIST=$(GRADE_FINAL) SCAN_NETLIST=$(GRADE_FINAL) EQ_NETLIST=$(GRADE_FINAL)
 GRADE_SIGNOFF_OUT ?= build/signoff/tae_1125mhz
@@ -701,7 +701,8 @@ signoff:
 # bench, coverage and mutants) and its early check leave CI for time. make signoff runs the first in
 # the whole sign-off and the second as a step of its own.
 GRADE_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
-  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad equivalence early
+  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad equivalence \
+  equivalence_bad early
 ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
 BASE_CI_STEPS = place check_layout check_layout_bad scan_shift netlist_clocks netlist_unknowns equivalence \
   clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad
