@@ -230,6 +230,26 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,058 routed
      - `grade-1.2`_
+   * - Clean-checkout sign-off of 1.0, 1.1 and 1.2
+     - b1cd847
+     - sign-off of all three
+     - +28.4 (SS, 1.2)
+     - 0
+     - +8.9 (FF, 1.2)
+     - 0
+     - 0
+     - 8,024 (1.0), 8,044 (1.1) and 8,058 (1.2) routed
+     - `clean-signoff-1.2`_
+   * - Release run of the sign-off command, 1.2
+     - layout of b1cd847
+     - sign-off, release
+     - +28.4 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 8,058 routed
+     - `release-1.2`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -248,3 +268,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _release-1.1: release-1.1.rst
 .. _grade-start: grade-start.rst
 .. _grade-1.2: grade-1.2.rst
+.. _clean-signoff-1.2: clean-signoff-1.2.rst
+.. _release-1.2: release-1.2.rst
