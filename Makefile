@@ -59,6 +59,7 @@ SDC_DIR := constraints
 ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
 SIGNOFF_CONFIG := signoff/tae.toml
 endif
+export SDC_DIR
 export FUNC_SDC := $(SDC_DIR)/func.sdc
 export SHIFT_SDC := $(SDC_DIR)/shift.sdc
 export CAPTURE_SDC := $(SDC_DIR)/capture.sdc

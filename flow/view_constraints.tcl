@@ -21,7 +21,7 @@ read_spef $views/$top.spef
 # Read the mode's constraints behind the built tree
 set mode $::env(VIEW_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Write them as plain commands

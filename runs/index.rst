@@ -250,6 +250,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,058 routed
      - `release-1.2`_
+   * - Hand-off constraints of 1.2 at the grade's clock
+     - layout of b1cd847
+     - views and read-back
+     - +22.4 (read-back, SS)
+     - 0
+     -
+     -
+     -
+     - 8,058 routed
+     - `grade-views-1.2`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -270,3 +280,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _grade-1.2: grade-1.2.rst
 .. _clean-signoff-1.2: clean-signoff-1.2.rst
 .. _release-1.2: release-1.2.rst
+.. _grade-views-1.2: grade-views-1.2.rst

@@ -25,7 +25,7 @@ set source $::env(READBACK_SDC)
 switch $source {
   own {
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc $::env(SDC_DIR)/$mode.sdc
     set_propagated_clock [all_clocks]
   }
   view {
