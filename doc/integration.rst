@@ -353,6 +353,53 @@ within 8 clk_dec cycles after the later release. After either reset the block
 drops words and bits until the next sector start, so adaptation resumes with
 the next sector. The interface document gives the full effect of each reset.
 
+Reset window
+~~~~~~~~~~~~
+
+After rst_smp_n falls, samples are still stored and eqw writes still occur
+until the clk_smp registers are reset. The table gives the latest clk_smp edge
+for this, counted from the fall, with edge 1 the first clk_smp edge after it.
+doc/spec.rst derives these edges, and ``make reset_reopen`` holds every
+assertion to them at every phase of the two clocks. They replace the 13
+cycles that doc/spec.rst gave before. The RTL did not change, and the reset
+controller is the same in all three releases, so the figures hold for any
+release built from the 1.1 RTL at the same clk_smp period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - clk_smp
+     - rst_smp_n asserted k cycles after its last release
+     - Latest of all, at k = 1
+     - Otherwise
+   * - 1.0 and 1.1
+     - 941.176 ps
+     - edge 16 - k
+     - edge 15, 14.1 ns
+     - edge 8, from k = 8
+   * - 1.2
+     - 888.889 ps
+     - edge 18 - k
+     - edge 17, 15.1 ns
+     - edge 9, from k = 9
+
+Both lie well within the minimum length of rst_smp_n. rst_dec_n asserted at
+the same time can only make these edges earlier.
+
+All three releases have one known issue here. Say rst_smp_n is asserted again
+k clk_smp cycles after its release, and rst_dec_n is asserted or falls at most
+4 - k clk_smp cycles after rst_smp_n (5 - k at 888.889 ps). The block then
+raises its clk_smp reset on clk_dec's answer to the assertion before. The
+clk_smp registers are reset early, from edge 5 when rst_dec_n fell first,
+leave reset for up to 4 cycles (5 at 888.889 ps) when that answer is
+withdrawn, and are reset again by the edge in the table. Samples presented
+in those cycles can be written to the history buffer, and the second reset
+drops them. At 888.889 ps, vb_ready and pc_valid can also fall up to 125 ps
+after the first reset of the clk_smp registers. To avoid the issue, keep
+rst_smp_n released for at least 6 ns whenever rst_dec_n may be asserted with
+it.
+
 Power
 -----
 

@@ -723,8 +723,33 @@ The ports keep working for a short time after a reset falls:
      - throughout
    * - rst_smp_n
      - for up to 3 clk_smp cycles plus 3 clk_dec edges
-     - until the clk_smp registers reset, at most 13 clk_smp cycles after the
-       fall
+     - until clk_smp edge M after the fall, on which the clk_smp registers are
+       reset. Samples presented before edge M are stored, and the last eqw
+       write can be on edge M.
+
+Edges are counted from the fall of rst_smp_n, and edge 1 is the first
+clk_smp edge after it. M is longer when rst_smp_n is asserted again soon
+after a release, because the block first waits for clk_dec to withdraw its
+answer to the assertion before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rst_smp_n asserted
+     - M at 941.176 ps
+     - M at 888.889 ps (1.125 GHz grade)
+   * - k clk_smp cycles after its last release
+     - 16 - k, from 15 at k = 1
+     - 18 - k, from 17 at k = 1
+   * - later than that, or for the first time
+     - 8 (k of 8 or more)
+     - 9 (k of 9 or more)
+
+rst_dec_n asserted at the same time can only make M earlier. Releases 1.0,
+1.1 and 1.2 have one exception, which doc/integration.rst describes. If
+rst_smp_n is asserted again very soon after its release while rst_dec_n is
+asserted, the clk_smp registers can leave reset again for a few cycles
+before edge M.
 
 Transfers taken in these windows are lost with the queues. Apart from the
 windows, vb_ready and pc_valid are low while either reset is asserted. They

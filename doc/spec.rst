@@ -102,15 +102,119 @@ After rst_dec_n falls, a vb or pc handshake can still complete on the next
 three clk_dec edges, and vb_ready and pc_valid are low from the fourth edge
 until the reset has ended. After rst_smp_n falls, handshakes can complete
 for up to 3 clk_smp cycles plus 3 clk_dec edges, and the clk_smp registers
-are reset at most 13 clk_smp cycles after the fall. Until then samples are
-still stored and eqw writes can still occur. Transfers taken in these
-windows are lost with the queues.
+are reset on the clk_smp edge that `Latest clk_smp reset`_ derives. Samples
+presented before that edge are still stored, and eqw writes can still occur
+up to that edge. Transfers taken in these windows are lost with the queues.
 
 Steps 1 to 4 clear the pointers of both ends within 10 ns of the reset's
 fall, or 14 ns when a reset is asserted again within 10 ns of its release.
 The minimum lengths (30.1 ns for rst_smp_n, 40 ns for rst_dec_n) leave more
 than half as margin. After both resets are released vb_ready rises within 8 clk_dec cycles
 when the queue has room.
+
+Latest clk_smp reset
+~~~~~~~~~~~~~~~~~~~~
+
+The clk_smp registers are reset one clk_smp edge after the controller raises
+the clk_smp reset, and the controller raises it once clk_smp has seen
+clk_dec's acknowledge of step 2. In the controller, clk_smp raises closing
+and clk_dec answers with closed. Edges below are counted from the fall of
+rst_smp_n, and edge 1 is the first clk_smp edge after it.
+
+Each crossing passes a two-stage synchronizer, and the register behind it
+acts on the third edge of the receiving clock after the change. At the worst
+phase that edge comes almost three cycles after the change. When clk_dec acts
+on a change of clk_smp edge E, the first clk_smp edge after it is therefore
+E + c at the latest, where c is the number of clk_smp edges that can fall
+within three clk_dec cycles. c is 4 at 941.176 ps and 5 at 888.889 ps, the
+clk_smp period of the 1.125 GHz grade.
+
+.. list-table:: rst_smp_n asserted with no release in the last c + 3 clk_smp cycles
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Latest clk_smp edge
+   * - clk_dec sees the fall and raises closed on its third edge after it
+     - followed by c + 1
+   * - clk_smp sees closed two edges later
+     - c + 2
+   * - the clk_smp reset rises
+     - c + 3
+   * - the clk_smp registers are reset
+     - c + 4
+
+rst_smp_n can be asserted again soon after a release. Say the fall follows
+clk_smp edge k after the release. closing falls on the third clk_smp edge
+after the release, and reopening is set with it. While reopening is set,
+closing may rise again only once clk_smp has seen closed low, so that the
+reset answers the new assertion and not the one before. clk_dec first
+withdraws its last answer and then gives the new one.
+
+.. list-table:: rst_smp_n asserted again k clk_smp cycles after its release
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Latest clk_smp edge
+   * - closing falls and reopening is set
+     - 3 - k
+   * - clk_dec sees this and drops closed on its third edge after it
+     - followed by c + 3 - k
+   * - clk_smp sees closed low two edges later
+     - c + 4 - k
+   * - reopening clears
+     - c + 5 - k
+   * - clk_dec sees this and raises closed on its third edge after it
+     - followed by 2c + 5 - k
+   * - clk_smp sees closed two edges later, and the clk_smp reset rises
+     - 2c + 7 - k
+   * - the clk_smp registers are reset
+     - 2c + 8 - k
+
+The registers are reset on the later of the two last edges, so the second
+table sets the figure for k up to c + 3, and the figure no longer changes
+from k = c + 4 on.
+
+rst_dec_n can be asserted as well. Say it falls after clk_smp edge j of the
+fall of rst_smp_n, with j = 0 if it is already asserted or falls before
+edge 1. Its synchronizer in clk_smp shows it by edge j + 2, and closing then
+rises on edge j + 3 whether reopening is set or not, because clk_dec closes
+the east ports for its own reset. clk_dec raises closed through closing on
+its third edge after that at the latest, so the registers are reset by edge
+j + c + 6, or earlier where rst_smp_n alone gives an earlier edge.
+
+.. list-table:: Latest clk_smp edge on which the clk_smp registers are reset
+   :header-rows: 1
+
+   * - rst_smp_n asserted
+     - Edge
+     - At 941.176 ps
+     - At 888.889 ps
+   * - with no release in the last c + 3 cycles
+     - c + 4
+     - 8
+     - 9
+   * - k cycles after its release, for k up to c + 3
+     - 2c + 8 - k
+     - 16 - k
+     - 18 - k
+   * - with rst_dec_n falling after edge j
+     - j + c + 6 at most
+     - j + 10
+     - j + 11
+
+The latest edge of all comes at k = 1, 14.1 ns after the fall at 941.176 ps
+and 15.1 ns at 888.889 ps, so the minimum reset length covers it at both
+periods.
+
+Releases 1.0, 1.1 and 1.2 miss the last row when k + j is at most c. closed
+then still holds the answer to the assertion before when closing rises on
+edge j + 3. The clk_smp reset rises on edge j + 4, falls for a few cycles
+when that answer is withdrawn, and rises again within the figure. The
+clk_smp registers leave reset for those cycles, and at 888.889 ps vb_ready
+and pc_valid can fall after the clk_smp registers are first reset
+(doc/verification.rst).
 
 Ports
 -----

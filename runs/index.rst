@@ -260,6 +260,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      -
      - 8,058 routed
      - `grade-views-1.2`_
+   * - clk_smp reset window of 1.0 to 1.2, reset controller alone
+     - RTL of ef2d8ea
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - `reset-window`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -281,3 +291,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _clean-signoff-1.2: clean-signoff-1.2.rst
 .. _release-1.2: release-1.2.rst
 .. _grade-views-1.2: grade-views-1.2.rst
+.. _reset-window: reset-window.rst
