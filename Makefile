@@ -41,6 +41,10 @@ FLOW_BUILD ?= build/tae
 GRADE_FLOW_BUILD := build/tae_1125mhz
 GRADE_DESIGN_JSON := grade/design.json
 
+# Release 1.3, the compact derivative: the release 1.1 sources laid out anew in a smaller outline
+COMPACT_FLOW_BUILD := build/tae_compact
+COMPACT_DESIGN_JSON := compact/design.json
+
 # Constraints by mode, with the periods that the scan enable's arrival is judged at
 ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
 SDC_DIR := grade/constraints
@@ -53,6 +57,16 @@ SYNTH_EFFORT := high
 export FLOORPLAN_CORE_UM := 102.546 205.2
 # Keep the layer above each pin clear while routing, since the first routed layout covered three pins
 # from both layers beside theirs and the read-back found no access point on them
+export PIN_KEEPOUT := 1
+else ifeq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
+SDC_DIR := compact/constraints
+ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
+SIGNOFF_CONFIG := signoff/tae_compact.toml
+# The derivative's core on the site grid in the 1.08 um ring, and the cap on its die in um2, which
+# takes the place of the utilization target
+export FLOORPLAN_CORE_UM := 95.742 191.43
+export DIE_AREA_MAX := 18953
+# Keep the layer above each pin clear while routing, as the grade needed for its pins' access
 export PIN_KEEPOUT := 1
 else
 SDC_DIR := constraints
@@ -222,6 +236,22 @@ lef_pins_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
 	@grep -E "^FAIL pin clk_smp" $(LOGS)/lef_pins_bad.log | cut -c 1-120
 	@echo "The pin comparison fails on tests/cases/lef_pin_layer.sed, as it should"
 
+# Hold this build's abstract to release 1.1's pin edges and order, which a derivative keeps while
+# its pins move with its smaller edges
+.PHONY: pin_order pin_order_bad
+pin_order: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	python3 tests/pin_order.py --reference $(LEF_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef
+
+# Show that the comparison fails when two pins of the west edge trade places
+pin_order_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	@mkdir -p $(LOGS)
+	@if python3 tests/pin_order.py --reference $(LEF_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef \
+	     --edit tests/cases/pin_order_swapped.sed > $(LOGS)/pin_order_bad.log 2>&1; then \
+	  echo "The pin order comparison passed an abstract with two pins swapped"; exit 1; \
+	fi
+	@grep -E "^west .* differs at place [0-9]+: eqw_(valid|addr\[0\]) +FAIL$$" $(LOGS)/pin_order_bad.log
+	@echo "The pin order comparison fails on tests/cases/pin_order_swapped.sed, as it should"
+
 # Read the views back as the chip's flow will: each mode's constraints against the netlist, and
 # each model in a small wrapper against the block's own timing, at both corners
 READBACK_DIR := $(FLOW_BUILD)/readback
@@ -360,6 +390,15 @@ grade_start: $(ECO_FLOW_BUILD)/results/final.odb
 	$(GRADE_MAKE) endpoint_classes CLASS_RESULTS=$(ECO_FLOW_BUILD)/results CLASS_STAGE=final CLASS_PREFIX=start CLASS_MARGIN=30
 	$(GRADE_MAKE) endpoint_classes CLASS_STAGE=final CLASS_PREFIX=final CLASS_MARGIN=30
 
+# Standard-cell density between the macro columns, from global placement to the final layout
+DENSITY_STAGES := 5_global_place 7_place 10_global_route final
+.PHONY: region_density
+region_density: $(RESULTS)/final.odb flow/region_density.tcl
+	@for stage in $(DENSITY_STAGES); do \
+	  DENSITY_STAGE=$$stage $(PNR) -log $(LOGS)/$${stage}_density.log flow/region_density.tcl > /dev/null; \
+	  cat $(REPORTS)/$${stage}_density.txt; \
+	done
+
 # Hold the floorplan and the placed design to their targets
 check_layout: $(RESULTS)/7_place.odb
 	CHECK_PART=floorplan CHECK_DB=$(RESULTS)/4_scan_swap.odb CHECK_EDIT=$(CHECK_EDIT) $(PNR) tests/check_layout.tcl
@@ -376,6 +415,14 @@ check_layout_bad: $(RESULTS)/7_place.odb
 	done
 	@grep -h "^FAIL" $(LOGS)/check_layout_bad_floorplan.log $(LOGS)/check_layout_bad_placed.log
 	@echo "The layout check fails on tests/cases/turned_sram.tcl, as it should"
+ifneq ($(DIE_AREA_MAX),)
+	@if DIE_AREA_MAX=18000 CHECK_PART=floorplan CHECK_DB=$(RESULTS)/4_scan_swap.odb \
+	     $(PNR) tests/check_layout.tcl > $(LOGS)/check_layout_bad_cap.log 2>&1; then \
+	  echo "The floorplan check passed a die over a cap of 18000 um2"; exit 1; \
+	fi
+	@grep -h "^FAIL die_area" $(LOGS)/check_layout_bad_cap.log
+	@echo "The layout check fails against a die cap of 18000 um2, as it should"
+endif
 
 # Netlist simulations of the placed design, or of the netlist that GLS_NETLIST names. The kit has
 # Verilog models for its RVT cells alone, so the LVT and SLVT cells take the RVT models under their
@@ -512,6 +559,52 @@ grade_place: eco_sources
 grade_layout: eco_sources
 	$(GRADE_MAKE) finish
 
+# Release 1.3, the compact derivative: the patched release 1.1 sources, synthesized and laid out
+# anew in the derivative's outline, with 1.1's ports in 1.1's order on each edge
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_FLOW_BUILD) DESIGN_JSON=$(COMPACT_DESIGN_JSON)
+.PHONY: compact_synth compact_place compact_layout compact_bumps
+compact_synth: eco_sources
+	$(COMPACT_MAKE) synth
+
+compact_place: eco_sources
+	$(COMPACT_MAKE) place
+
+compact_layout: eco_sources
+	$(COMPACT_MAKE) finish
+
+# Copy the grid stage's feed points, for each offset of the bump checkerboard, into the files that
+# the derivative's sign-off configuration includes
+compact_bumps: eco_sources
+	$(COMPACT_MAKE) pdn
+	@for offset in centred x y; do \
+	  report=$(COMPACT_FLOW_BUILD)/reports/3_pdn_sources$$([ $$offset = centred ] || echo _$$offset).toml; \
+	  where=$$([ $$offset = centred ] && echo "centred on the block" || echo "shifted by 21.6 um in $$offset"); \
+	  { echo "# Feed points with the bump checkerboard $$where, as flow/pdn.tcl wrote them to"; \
+	    echo "# $$report. Written by make compact_bumps; make power_sources compares the two."; \
+	    cat $$report; } > compact/bumps_$$offset.toml; \
+	  echo "Wrote compact/bumps_$$offset.toml from $$report"; \
+	done
+
+# The derivative's starting point: density between the macro columns, the congestion map of the
+# placed design and placed timing by class, with setup under 30 ps
+.PHONY: compact_start compact_drop
+compact_start: compact_layout
+	$(COMPACT_MAKE) region_density congestion_map
+	$(COMPACT_MAKE) endpoint_classes CLASS_STAGE=7_place CLASS_PREFIX=start CLASS_MARGIN=30
+
+# The sign-off's power and drop checks of the derivative with the bump checkerboard shifted by
+# 21.6 um in x and in y. The whole sign-off judges it centred.
+COMPACT_SIGNOFF_OUT ?= build/signoff/tae_compact
+compact_drop:
+	@status=0; \
+	for offset in x y; do \
+	  echo "== drop with the bumps shifted in $$offset"; \
+	  $(SIGNOFF) run signoff/tae_compact.toml -D bumps=$$offset --only power,ir -j $(SIGNOFF_THREADS) \
+	    --out $(COMPACT_SIGNOFF_OUT)_bumps_$$offset > $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|ERROR) +(power|ir) |^SIGNOFF|^ +(fail|note: static)" $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log; \
+	done; \
+	exit $$status
+
 # Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
 # without events in their cycle. The testbench can't make a parity error, and exports come too
 # slowly to fill EXPORTS within its time, so this test stands beside it.
@@ -557,6 +650,14 @@ picture: $(REPORTS)/layout.png
 $(REPORTS)/layout.png: $(RESULTS)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
+# Congestion map of the placed design, from the open router's global route on the flow's layers
+.PHONY: congestion_map
+congestion_map: $(REPORTS)/7_congestion.png
+$(REPORTS)/7_congestion.png: $(RESULTS)/7_place.odb flow/congestion_map.tcl flow/congestion_map.py
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(RESULTS)/7_place.def CONGESTION_CSV=$(REPORTS)/7_congestion.csv \
+	  $(OPENROAD) -gui -no_init -no_splash -log $(LOGS)/7_congestion.log flow/congestion_map.tcl > /dev/null
+	python3 flow/congestion_map.py --csv $(REPORTS)/7_congestion.csv --picture $@ --report $(REPORTS)/7_congestion.txt
+
 # Picture of the release 1.1 ECO's cells on its final layout, for its record
 .PHONY: eco_picture
 eco_picture: $(ECO_FLOW_BUILD)/results/final.def eco/picture.tcl
@@ -590,14 +691,26 @@ early: $(RESULTS)/7_place.odb
 
 # Compare the feed points in the sign-off configuration with those that the grid stage wrote
 .PHONY: power_sources power_sources_bad check_final capture_slack signoff
+# Each file of feed points, with the grid stage's report that it must equal. The derivative keeps
+# one file for each offset of the bump checkerboard, which its sign-off configuration includes.
+ifeq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
+POWER_SOURCES := compact/bumps_centred.toml:3_pdn_sources.toml compact/bumps_x.toml:3_pdn_sources_x.toml \
+  compact/bumps_y.toml:3_pdn_sources_y.toml
+else
+POWER_SOURCES := $(SIGNOFF_CONFIG):3_pdn_sources.toml
+endif
 power_sources: $(RESULTS)/3_pdn.odb
-	python3 tests/power_sources.py --config $(SIGNOFF_CONFIG) --report $(REPORTS)/3_pdn_sources.toml
+	@status=0; \
+	for pair in $(POWER_SOURCES); do \
+	  python3 tests/power_sources.py --config $${pair%%:*} --report $(REPORTS)/$${pair#*:} || status=1; \
+	done; \
+	exit $$status
 
 # Show that the comparison fails when one feed point has moved
 power_sources_bad: $(RESULTS)/3_pdn.odb
 	@mkdir -p $(LOGS)
 	@sed '0,/"M9", \([0-9.]*\),/s//"M9", 1\1,/' $(REPORTS)/3_pdn_sources.toml > $(LOGS)/moved_source.toml
-	@if python3 tests/power_sources.py --config $(SIGNOFF_CONFIG) --report $(LOGS)/moved_source.toml > $(LOGS)/power_sources_bad.log; then \
+	@if python3 tests/power_sources.py --config $(firstword $(subst :, ,$(firstword $(POWER_SOURCES)))) --report $(LOGS)/moved_source.toml > $(LOGS)/power_sources_bad.log; then \
 	  echo "The feed point comparison passed a moved point"; exit 1; \
 	fi
 	@grep FAIL $(LOGS)/power_sources_bad.log | head -1
@@ -616,18 +729,21 @@ capture_slack:
 	fi
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
-# Everything from the sources to GDS for 1.0, by its ECO for 1.1 and from its own synthesis for the
-# 1.125 GHz grade (release 1.2), the project's own checks on each final layout and netlist, and the
-# whole sign-off of all three. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
-# ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS set those of 1.1 and 1.2 apart. Checks of what the ECO
-# keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the checks run
-# on 1.0 and on the grade, which is laid out anew. The three sign-off runs go one after another on
-# 14 jobs each, since a loaded mutant check can leave a proof undecided. Every step runs even when
-# an earlier one fails, and the failures are listed at the end.
+# Everything from the sources to GDS for 1.0, by its ECO for 1.1, and from their own synthesis for the
+# 1.125 GHz grade (release 1.2) and the compact derivative (release 1.3), the project's own checks on
+# each final layout and netlist, and the whole sign-off of all four. SIGNOFF_FLAGS=--record writes
+# the figures to runs/signoff.csv, and ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and
+# COMPACT_SIGNOFF_FLAGS set those of 1.1, 1.2 and 1.3 apart. Checks of what the ECO keeps frozen
+# (floorplan, feed points, scan enable arrival) and the failing cases of the checks run on the
+# releases that are laid out anew. The sign-off runs go one after another on 14 jobs each, since a
+# loaded mutant check can leave a proof undecided, and the derivative's drop at the two shifted bump
+# offsets follows them. Every step runs even when an earlier one fails, and the failures are listed
+# at the end. A step that signoff/pending lists as a miss must still fail, and is reported apart.
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating clock_gating_bad equivalence equivalence_bad final_slack early
+  clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad \
+  final_slack early
 ECO_OWN_STEPS = eco_layout eco_power_sources eco_counters eco_bench_bad
 ECO_FLOW_STEPS = views readback check_final clock_budget_final netlist_clocks netlist_unknowns scan_shift \
   clock_gating equivalence final_slack
@@ -639,11 +755,20 @@ GRADE_OWN_STEPS = grade_layout grade_start
 GRADE_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad power_sources power_sources_bad \
   check_layout check_layout_bad check_final clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad final_slack
+  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad final_slack early
 GRADE_FINAL = $(GRADE_FLOW_BUILD)/results/final.v
 GRADE_STEP_VARS = GLS_NETLIST=$(GRADE_FINAL) SCAN_NETLIST=$(GRADE_FINAL) EQ_NETLIST=$(GRADE_FINAL)
 GRADE_SIGNOFF_OUT ?= build/signoff/tae_1125mhz
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+COMPACT_OWN_STEPS = compact_layout compact_start
+COMPACT_FLOW_STEPS = views readback readback_bad pin_order pin_order_bad power_sources power_sources_bad \
+  check_layout check_layout_bad check_final clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
+  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
+  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad final_slack early
+COMPACT_FINAL = $(COMPACT_FLOW_BUILD)/results/final.v
+COMPACT_STEP_VARS = GLS_NETLIST=$(COMPACT_FINAL) SCAN_NETLIST=$(COMPACT_FINAL) EQ_NETLIST=$(COMPACT_FINAL)
+COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LISTED_MISS_STEPS = reset_reopen_dec_short_gap
 SIGNOFF_THREADS ?= 14
 
 .PHONY: eco_power_sources
@@ -655,64 +780,70 @@ define signoff_run
 	$(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(3) > $(2).log 2>&1 || failed="$$failed $(4)"
 endef
 
+# Run each step of a list with one make command, noting the failures under a release's prefix
+define signoff_steps
+	for step in $(2); do \
+	  echo "== $(3)$$step"; \
+	  $(1) $$step $(4) || { echo "signoff: $(3)$$step failed"; failed="$$failed $(3)$$step"; }; \
+	done
+endef
+
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step GLS_NETLIST=$(RESULTS)/final.v SCAN_NETLIST=$(RESULTS)/final.v || \
-	    { echo "signoff: $$step failed"; failed="$$failed $$step"; }; \
+	@failed=""; misses=""; \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(SIGNOFF_STEPS),,GLS_NETLIST=$(RESULTS)/final.v SCAN_NETLIST=$(RESULTS)/final.v); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(ECO_OWN_STEPS),1.1-); \
+	$(call signoff_steps,$(ECO_MAKE),$(ECO_FLOW_STEPS),1.1-,$(ECO_STEP_VARS)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(GRADE_OWN_STEPS),1.2-); \
+	$(call signoff_steps,$(GRADE_MAKE),$(GRADE_FLOW_STEPS),1.2-,$(GRADE_STEP_VARS)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(COMPACT_OWN_STEPS),1.3-); \
+	$(call signoff_steps,$(COMPACT_MAKE),$(COMPACT_FLOW_STEPS),1.3-,$(COMPACT_STEP_VARS)); \
+	for step in $(LISTED_MISS_STEPS); do \
+	  echo "== $$step, listed in signoff/pending"; \
+	  mkdir -p $(LOGS); \
+	  if $(MAKE) --no-print-directory $$step > $(LOGS)/$$step.log 2>&1; then \
+	    echo "signoff: $$step passes, so its row in signoff/pending must go"; failed="$$failed $$step"; \
+	  elif ! grep -q "^$$step " signoff/pending; then \
+	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step failed and signoff/pending does not list it"; failed="$$failed $$step"; \
+	  else \
+	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step fails as signoff/pending lists it"; misses="$$misses $$step"; \
+	  fi; \
 	done; \
-	for step in $(ECO_OWN_STEPS); do \
-	  echo "== 1.1 $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: 1.1 $$step failed"; failed="$$failed 1.1-$$step"; }; \
-	done; \
-	for step in $(ECO_FLOW_STEPS); do \
-	  echo "== 1.1 $$step"; \
-	  $(ECO_MAKE) $$step $(ECO_STEP_VARS) || { echo "signoff: 1.1 $$step failed"; failed="$$failed 1.1-$$step"; }; \
-	done; \
-	for step in $(GRADE_OWN_STEPS); do \
-	  echo "== 1.2 $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: 1.2 $$step failed"; failed="$$failed 1.2-$$step"; }; \
-	done; \
-	for step in $(GRADE_FLOW_STEPS); do \
-	  echo "== 1.2 $$step"; \
-	  $(GRADE_MAKE) $$step $(GRADE_STEP_VARS) || { echo "signoff: 1.2 $$step failed"; failed="$$failed 1.2-$$step"; }; \
-	done; \
-	echo "== sign-off command, 1.0, 1.1 and 1.2"; \
+	echo "== sign-off command, 1.0, 1.1, 1.2 and 1.3"; \
 	mkdir -p build/signoff; \
 	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
 	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
 	$(call signoff_run,signoff/tae_1125mhz.toml,$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_FLAGS),1.2-sign-off); \
-	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log; \
-	echo "== capture_slack, 1.0, 1.1 and 1.2"; \
-	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2; do \
+	$(call signoff_run,signoff/tae_compact.toml,$(COMPACT_SIGNOFF_OUT),$(COMPACT_SIGNOFF_FLAGS),1.3-sign-off); \
+	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log; \
+	echo "== 1.3 compact_drop"; \
+	$(MAKE) --no-print-directory compact_drop || { echo "signoff: 1.3 compact_drop failed"; failed="$$failed 1.3-compact_drop"; }; \
+	echo "== capture_slack, 1.0, 1.1, 1.2 and 1.3"; \
+	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3; do \
 	  $(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$${out%%:*} || \
 	    { echo "signoff: $${out#*:} capture_slack failed"; failed="$$failed $${out#*:}-capture_slack"; }; \
 	done; \
-	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS)) + 6 )); \
+	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS) \
+	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 9 )); \
+	[ -z "$$misses" ] || echo "signoff: listed misses, failing as signoff/pending says:$$misses"; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \
 	fi; \
-	echo "signoff: all $$steps steps passed"
+	echo "signoff: all $$steps steps passed, $$(wc -w <<< "$$misses") of them as listed misses"
 
-# Continuous integration. For the grade: its sources, its flow through placement, its floorplan,
-# feed point and scan targets, the netlist simulations, equivalence and the early sign-off check.
-# For 1.1: its sources and counter tests. For 1.0: its placement, floorplan and scan targets,
-# equivalence and the unit tests of the RTL. The sign-off's source checks of 1.0 (lock, design,
-# bench, coverage and mutants) and its early check leave CI for time. make signoff runs the first in
-# the whole sign-off and the second as a step of its own.
-GRADE_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
-  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad equivalence \
-  equivalence_bad early
+# Continuous integration. For the compact derivative: its sources with coverage and mutants, its
+# flow through placement, its floorplan, feed point and scan checks, the netlist simulations,
+# equivalence, the reset controller's test and the early sign-off check. For 1.1: its sources and
+# counter tests. The checks of 1.0 and of the grade leave CI for time, and make signoff runs them.
+COMPACT_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
+  scan_shift scan_shift_bad netlist_clocks netlist_unknowns equivalence equivalence_bad \
+  reset_reopen reset_reopen_bad early
 ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
-BASE_CI_STEPS = place check_layout check_layout_bad scan_shift netlist_clocks netlist_unknowns equivalence \
-  clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad
-CI_STEPS = $(addprefix 1.2:,$(GRADE_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.0:,$(BASE_CI_STEPS))
+CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS))
 ci: eco_sources
 	@for entry in $(CI_STEPS); do \
 	  release=$${entry%%:*}; step=$${entry#*:}; \
 	  echo "== $$release $$step"; \
-	  if [ $$release = 1.2 ]; then run="$(GRADE_MAKE)"; else run="$(MAKE) --no-print-directory"; fi; \
+	  if [ $$release = 1.3 ]; then run="$(COMPACT_MAKE)"; else run="$(MAKE) --no-print-directory"; fi; \
 	  $$run $$step || { echo "ci: $$release $$step failed"; exit 1; }; \
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

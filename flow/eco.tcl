@@ -41,11 +41,24 @@ proc judge {label} {
     incr misses [tcl::mathop::+ {*}$electrical]
   }
   set_mode func
+  set free [scan_enable_slews]
+  lappend lines [format "%-22s %-8s slew %d over its limit with scan_en free" $label func $free]
+  incr misses $free
   foreach line $lines {
     puts $line
     puts $::report $line
   }
   return $misses
+}
+
+# Count slew misses in functional mode with scan_en free. Every mode holds scan_en by case analysis,
+# which leaves its buffer tree without slews, and sign-off holds that tree to the slew limit too.
+proc scan_enable_slews {} {
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
 }
 
 # Count what the router left
@@ -87,7 +100,10 @@ if {$misses == 0} {
 
   # Repair on the extracted wires, with new nets on their global routes
   global_route -start_incremental
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 

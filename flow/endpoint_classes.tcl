@@ -1,6 +1,6 @@
 # Endpoints by class, in one mode at both corners: setup at the slow corner, hold at the
-# fast one. The stage's database is timed against MODE_SDC with propagated clocks, on extracted
-# wires once routed and on placement estimates before.
+# fast one. The stage's database is timed against MODE_SDC, by ideal clocks before the tree and
+# propagated ones after it, on extracted wires once routed and on placement estimates before.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -9,10 +9,12 @@ set stage $::env(CLASS_STAGE)
 set prefix [expr {[info exists ::env(CLASS_PREFIX)] ? $::env(CLASS_PREFIX) : $stage}]
 set margin [expr {[info exists ::env(CLASS_MARGIN)] && $::env(CLASS_MARGIN) ne "" ? $::env(CLASS_MARGIN) : 0.0}]
 
+# Time a stage before the tree by ideal clocks, and later ones by the built tree
 open_corners $stage
-set ::clock_tree_built 1
+set built [regexp {cts|route|final|eco} $stage]
+set ::clock_tree_built $built
 read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+if {$built} { set_propagated_clock [all_clocks] }
 if {[regexp {route|final|eco} $stage]} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {

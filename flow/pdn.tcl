@@ -42,20 +42,21 @@ pdngen
 
 check_supplies
 
-# Write the feed points for sign-off. The chip's bumps lie on a 21.6 um checkerboard centred on
-# the block, VDD where both indices are even and VSS where both are odd, so each rail has a bump
-# every 43.2 um. Each bump is a 16 um pad, and it feeds every crossing of its rail's M8 and M9
-# straps under it.
+# Write the feed points for sign-off. The chip's bumps lie on a 21.6 um checkerboard, VDD where
+# both indices are even and VSS where both are odd, so each rail has a bump every 43.2 um. Each bump
+# is a 16 um pad, and it feeds every crossing of its rail's M8 and M9 straps under it. The block may
+# sit at any offset to the checkerboard, so the points are written with it centred on the block
+# and shifted by half a rail's pitch in x and in y.
 set bump_pitch 21.6
 set pad_half 8.0
 set core [[ord::get_db_block] getCoreArea]
 set centre_x [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
 set centre_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
-set report [open $reports/3_pdn_sources.toml w]
-puts $report "\[power\]"
-foreach net {VDD VSS} parity {0 1} {
-  set columns {}
-  set rows {}
+
+# Collect the M9 columns and M8 rows of each rail
+foreach net {VDD VSS} {
+  set columns($net) {}
+  set rows($net) {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
@@ -64,35 +65,43 @@ foreach net {VDD VSS} parity {0 1} {
       set x1 [microns [$box xMax]]
       set y0 [microns [$box yMin]]
       set y1 [microns [$box yMax]]
-      if {$layer eq "M9"} { lappend columns [list [expr {($x0 + $x1) / 2.0}] $y0 $y1] }
-      if {$layer eq "M8"} { lappend rows [list [expr {($y0 + $y1) / 2.0}] $x0 $x1] }
+      if {$layer eq "M9"} { lappend columns($net) [list [expr {($x0 + $x1) / 2.0}] $y0 $y1] }
+      if {$layer eq "M8"} { lappend rows($net) [list [expr {($y0 + $y1) / 2.0}] $x0 $x1] }
     }
   }
-  set points {}
-  set bumps 0
-  for {set i -6} {$i <= 6} {incr i} {
-    for {set j -6} {$j <= 6} {incr j} {
-      if {($i & 1) != $parity || ($j & 1) != $parity} continue
-      set bump_x [expr {$centre_x + $bump_pitch * $i}]
-      set bump_y [expr {$centre_y + $bump_pitch * ($j + 0.5)}]
-      set fed 0
-      foreach column $columns {
-        lassign $column x column_y0 column_y1
-        if {abs($x - $bump_x) > $pad_half} continue
-        foreach row $rows {
-          lassign $row y row_x0 row_x1
-          if {abs($y - $bump_y) > $pad_half} continue
-          if {$x < $row_x0 || $x > $row_x1 || $y < $column_y0 || $y > $column_y1} continue
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
-          incr fed
-        }
-      }
-      if {$fed > 0} { incr bumps }
-    }
-  }
-  puts "$net: [llength $points] feed points under $bumps bumps"
-  puts $report "sources.$net = \[[join [lsort -unique -dictionary $points] {, }]\]"
 }
-close $report
+
+foreach {offset shift_x shift_y} [list centred 0.0 0.0 x $bump_pitch 0.0 y 0.0 $bump_pitch] {
+  set name [expr {$offset eq "centred" ? "3_pdn_sources.toml" : "3_pdn_sources_$offset.toml"}]
+  set report [open $reports/$name w]
+  puts $report "\[power\]"
+  foreach net {VDD VSS} parity {0 1} {
+    set points {}
+    set bumps 0
+    for {set i -7} {$i <= 7} {incr i} {
+      for {set j -7} {$j <= 7} {incr j} {
+        if {($i & 1) != $parity || ($j & 1) != $parity} continue
+        set bump_x [expr {$centre_x + $shift_x + $bump_pitch * $i}]
+        set bump_y [expr {$centre_y + $shift_y + $bump_pitch * ($j + 0.5)}]
+        set fed 0
+        foreach column $columns($net) {
+          lassign $column x column_y0 column_y1
+          if {abs($x - $bump_x) > $pad_half} continue
+          foreach row $rows($net) {
+            lassign $row y row_x0 row_x1
+            if {abs($y - $bump_y) > $pad_half} continue
+            if {$x < $row_x0 || $x > $row_x1 || $y < $column_y0 || $y > $column_y1} continue
+            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+            incr fed
+          }
+        }
+        if {$fed > 0} { incr bumps }
+      }
+    }
+    puts "$net, bumps $offset: [llength $points] feed points under $bumps bumps"
+    puts $report "sources.$net = \[[join [lsort -unique -dictionary $points] {, }]\]"
+  }
+  close $report
+}
 
 save_stage 3_pdn

@@ -47,3 +47,19 @@ tae_1_1,setup_slack_ns,0.032514
 tae_1_1,synth_cells,48693
 tae_1_1,timed_endpoints,50966
 tae_1_1,wire_length_um,345739
+tae_compact,bench_cycles,6846
+tae_compact,bench_update_rate_pct,100
+tae_compact,bench_vb_to_eqw_cycles,17
+tae_compact,cell_area_um2,7993.88
+tae_compact,core_area_um2,18327.9
+tae_compact,die_area_um2,18952.8
+tae_compact,excepted_endpoints,2884
+tae_compact,exceptions,22
+tae_compact,hold_slack_ns,0.009027
+tae_compact,max_delays_ns,0.941176
+tae_compact,period_ns,0.941176
+tae_compact,power_mw,73.0627
+tae_compact,setup_slack_ns,0.02424
+tae_compact,synth_cells,48718
+tae_compact,timed_endpoints,50964
+tae_compact,wire_length_um,322665

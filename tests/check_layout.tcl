@@ -69,8 +69,18 @@ if {$part eq "floorplan"} {
     }
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  check utilization [expr {abs($utilization - 54.0) <= 0.5}] \
-    [format "%.2f%% of %.0f um2 (%.0f um2 of cells, %.0f of macros), target 54 +- 0.5" $utilization $core_area $cell_area $macro_area]
+  set utilization_text [format "%.2f%% of %.0f um2 (%.0f um2 of cells, %.0f of macros)" $utilization $core_area $cell_area $macro_area]
+
+  # A derivative with a die cap reports its utilization, and its die must stay within the cap
+  if {[info exists ::env(DIE_AREA_MAX)] && $::env(DIE_AREA_MAX) ne ""} {
+    set die [$block getDieArea]
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    check die_area [expr {$die_area <= $::env(DIE_AREA_MAX)}] \
+      [format "die %.3f x %.3f um, %.1f um2, cap %s um2" [microns [$die dx]] [microns [$die dy]] $die_area $::env(DIE_AREA_MAX)]
+    puts "INFO utilization: $utilization_text, no target under a die cap"
+  } else {
+    check utilization [expr {abs($utilization - 54.0) <= 0.5}] "$utilization_text, target 54 +- 0.5"
+  }
 
   # Outline: twice as tall as wide
   set ratio [expr {$core_height / $core_width}]
