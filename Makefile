@@ -482,7 +482,8 @@ scan_shift: $(GLS_CELLS)
 	python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
 	  --out $(GLS_DIR)/scan_shift --edit "$(GLS_EDIT)"
 
-# Show that the shift check fails when one flip-flop of chain 0 has its scan enable tied low
+# Show that the shift check fails when one flip-flop has its scan enable tied low. Which chain holds
+# it depends on the layout's stitching.
 scan_shift_bad: $(GLS_CELLS)
 	@mkdir -p $(GLS_DIR)/scan_shift_bad
 	@if python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
@@ -490,7 +491,7 @@ scan_shift_bad: $(GLS_CELLS)
 	     > $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log 2>&1; then \
 	  echo "The shift check passed a netlist with a deliberate fault"; exit 1; \
 	fi
-	@grep -E "^chain 0 .* wrong .* FAIL$$" $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log
+	@grep -E "^chain [0-9]+ .* wrong .* FAIL$$" $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log
 	@grep -E ": 15 chains passed, 1 failed$$" $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log
 	@echo "The shift check fails on tests/cases/scan_enable_tied_low.sed, as it should"
 
@@ -599,9 +600,10 @@ compact_drop:
 	@status=0; \
 	for offset in x y; do \
 	  echo "== drop with the bumps shifted in $$offset"; \
-	  $(SIGNOFF) run signoff/tae_compact.toml -D bumps=$$offset --only power,ir -j $(SIGNOFF_THREADS) \
+	  $(SIGNOFF) run signoff/tae_compact.toml -D bumps=$$offset --only power,ir -v -j $(SIGNOFF_THREADS) \
 	    --out $(COMPACT_SIGNOFF_OUT)_bumps_$$offset > $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|ERROR) +(power|ir) |^SIGNOFF|^ +(fail|note: static)" $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log; \
+	  grep -E "^(PASS|FAIL|ERROR) +(power|ir) |^SIGNOFF|^ +(pass|fail) +drop/|^ +note: static" $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log; \
+	  grep -qE "^PASS +ir " $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log || status=1; \
 	done; \
 	exit $$status
 
@@ -671,6 +673,13 @@ eco_picture: $(ECO_FLOW_BUILD)/results/final.def eco/picture.tcl
 grade_picture: $(GRADE_FLOW_BUILD)/results/final.odb flow/picture.tcl
 	$(GRADE_MAKE) picture
 	convert $(GRADE_FLOW_BUILD)/reports/layout.png -resize 500x -colors 64 PNG8:runs/images/grade-1.2.png
+
+# Pictures of the derivative's routed layout and of its placed congestion map, for its records
+.PHONY: compact_picture
+compact_picture: $(COMPACT_FLOW_BUILD)/results/final.odb flow/picture.tcl
+	$(COMPACT_MAKE) picture congestion_map
+	convert $(COMPACT_FLOW_BUILD)/reports/layout.png -resize 500x -colors 64 PNG8:runs/images/compact-1.3.png
+	convert $(COMPACT_FLOW_BUILD)/reports/7_congestion.png -resize 250x -colors 64 PNG8:runs/images/compact-congestion.png
 
 # Small copy of the routed picture for the README
 readme_picture: $(REPORTS)/layout.png

@@ -362,7 +362,7 @@ for this, counted from the fall, with edge 1 the first clk_smp edge after it.
 doc/spec.rst derives these edges, and ``make reset_reopen`` holds every
 assertion to them at every phase of the two clocks. They replace the 13
 cycles that doc/spec.rst gave before. The RTL did not change, and the reset
-controller is the same in all three releases, so the figures hold for any
+controller is the same in every release, so the figures hold for any
 release built from the 1.1 RTL at the same clk_smp period.
 
 .. list-table::
@@ -373,7 +373,7 @@ release built from the 1.1 RTL at the same clk_smp period.
      - rst_smp_n asserted k cycles after its last release
      - Latest of all, at k = 1
      - Otherwise
-   * - 1.0 and 1.1
+   * - 1.0, 1.1 and 1.3
      - 941.176 ps
      - edge 16 - k
      - edge 15, 14.1 ns
@@ -387,7 +387,7 @@ release built from the 1.1 RTL at the same clk_smp period.
 Both lie well within the minimum length of rst_smp_n. rst_dec_n asserted at
 the same time can only make these edges earlier.
 
-All three releases have one known issue here. Say rst_smp_n is asserted again
+Every release has one known issue here. Say rst_smp_n is asserted again
 k clk_smp cycles after its release, and rst_dec_n is asserted or falls at most
 4 - k clk_smp cycles after rst_smp_n (5 - k at 888.889 ps). The block then
 raises its clk_smp reset on clk_dec's answer to the assertion before. The
@@ -550,6 +550,182 @@ port registers. Every port path of the grade meets its budget in every mode
 and corner, as the sign-off shows. The figures are the block's own timing,
 and the models of each mode read back within the read-back's limits at SS
 and FF.
+
+Release 1.3, the compact derivative
+-----------------------------------
+
+Release 1.3 has the function, clocks, modes and port budgets of release 1.1
+in a smaller die, for a chip that carries both copies of the block in less
+area. It was synthesized and laid out anew from the 1.1 RTL in a core of
+95.742 x 191.430 um, in the same 1.08 um ring, and is signed off in
+functional, shift and capture modes at SS, TT and FF
+(runs/compact-1.3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Release 1.1
+     - Release 1.3
+   * - Die
+     - 104.706 x 207.360 um, 21,711.8 um2
+     - 97.902 x 193.590 um, 18,952.8 um2
+   * - Core
+     - 102.546 x 205.200 um
+     - 95.742 x 191.430 um
+   * - Utilization after the scan swap
+     - 54.00%
+     - 62.19%
+
+These stay as in release 1.1:
+
+* every port, its layer (M6 on the west and east edges, M5 on the south),
+  its edge and its order along the edge; ``make pin_order`` finds all 247
+  signal pins on their 1.1 edges in their 1.1 order, and the sign-off's
+  frozen check finds no change of ports or pin order against the 1.1
+  layout;
+* the port budgets, clk_smp at 941.176 ps and clk_dec at 1.25 ns, the
+  register map, ``REVISION`` (0x0001) and every behaviour at the ports;
+* the test protocol, the 16 scan chains and their ports, and the clock
+  controllers' 4-cycle wait;
+* the grid's layers and pitches, with VDD and VSS as pins on M8 and M9.
+
+These change, and the chip must take the derivative's views for them:
+
+* the outline, and with it every pin's place: each edge's pins keep their
+  groups and order, and move with the shorter edges;
+* the timing models and constraints of each mode at SS and FF, which
+  ``make compact_layout`` followed by ``make views
+  FLOW_BUILD=build/tae_compact DESIGN_JSON=compact/design.json`` writes into
+  ``build/tae_compact/results/views``;
+* the clock insertion, and with it every port's timing, as the table shows;
+* the feed points under the chip's bumps, and the drop, given below.
+
+.. list-table:: Pin places of release 1.3, along each edge from the lower left corner of the die (um)
+   :header-rows: 1
+
+   * - Edge and layer
+     - Pins, in order
+     - From
+     - To
+     - Mean pitch
+   * - west, M6
+     - ``eqw_data``, ``eqw_addr``, ``eqw_valid``
+     - 3.73
+     - 91.15
+     - 1.267
+   * - west, M6
+     - ``rst_smp_n``, ``clk_smp``
+     - 94.29
+     - 99.28
+     - 4.99
+   * - west, M6
+     - ``smp_data``, ``smp_valid``, ``smp_gate``
+     - 102.67
+     - 189.65
+     - 1.775
+   * - east, M6
+     - ``pc_data``, ``pc_ctx``, ``pc_valid``
+     - 3.73
+     - 91.15
+     - 1.249
+   * - east, M6
+     - ``rst_dec_n``, ``clk_dec``
+     - 94.29
+     - 99.28
+     - 4.99
+   * - east, M6
+     - ``vb_data``, ``vb_type``, ``vb_valid``, ``vb_ready``, ``pc_ready``
+     - 105.23
+     - 187.09
+     - 6.821
+   * - south, M5
+     - ``test_smp_pulses``, 16 ``scan_in`` and ``scan_out`` pairs,
+       ``scan_en``, ``scan_clk``, ``test_mode``, 16 more pairs,
+       ``test_dec_pulses``
+     - 4.09
+     - 93.80
+     - 2.361
+
+.. list-table:: Port timing of the functional mode at SS, worst bit of each group, from the read-back (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - Release 1.1
+     - Release 1.3
+   * - clk_smp
+     - insertion, earliest and latest
+     - 221.6 and 254.9
+     - 206.4 and 249.9
+   * - clk_dec
+     - insertion, earliest and latest
+     - 153.0 and 167.0
+     - 124.0 and 139.2
+   * - ``smp_data``
+     - setup and hold
+     - 39.5 and 113.7
+     - 45.6 and 116.1
+   * - ``eqw_data``, ``eqw_addr``
+     - clock-to-output, late
+     - 473.8 and 552.6
+     - 453.9 and 470.0
+   * - ``vb_data``
+     - setup and hold
+     - 98.4 and 23.5
+     - 76.4 and 58.8
+   * - ``pc_data``, ``pc_ctx``
+     - clock-to-output, late
+     - 420.8 and 443.1
+     - 432.8 and 485.1
+
+The figures count from the clock port, as in the 1.2 table above. Every port
+path meets its budget in every mode and corner, and the models of each mode
+read back at SS and FF (``make readback``, 6 of 6).
+
+Placing the derivative on the bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two copies side by side do not both sit centred on the chip's bump
+checkerboard, so the derivative's drop was judged with the checkerboard
+centred on the block and shifted by half a rail's pitch, 21.6 um, in x and
+in y. Each case feeds the M8 and M9 crossings under 16 um bumps, one bump of
+each rail every 43.2 um, as for release 1.1. These are estimates, since the
+SRAM views are typical only, at 73.06 mW on the workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump checkerboard
+     - VDD bumps and feed points
+     - VSS bumps and feed points
+     - Drop, VDD
+     - Drop, VSS
+   * - centred on the block
+     - 15, 104
+     - 10, 84
+     - 1.55%
+     - 2.19%
+   * - shifted 21.6 um in x
+     - 10, 78
+     - 15, 112
+     - 2.10%
+     - 1.90%
+   * - shifted 21.6 um in y
+     - 15, 104
+     - 10, 78
+     - 1.52%
+     - 2.18%
+
+The worst is 2.19% on VSS with the checkerboard centred, and 2.10% on VDD with it shifted in x, both within the 3% limit. You can therefore place the derivative at any
+of these offsets to a 43.2 um checkerboard of 16 um bumps, and abut two
+copies, provided that every bump over the block feeds the M8 and M9 straps
+under it. The feed point files for the three cases are
+``compact/bumps_centred.toml``, ``compact/bumps_x.toml`` and
+``compact/bumps_y.toml``. Offsets between these three, and the shift of
+21.6 um in both x and y, which puts each rail where the other had its bumps,
+were not judged. As for 1.1, the drop of the chip's grid up to the block's
+pins adds to these figures.
 
 Not checked
 -----------

@@ -745,8 +745,8 @@ answer to the assertion before:
      - 8 (k of 8 or more)
      - 9 (k of 9 or more)
 
-rst_dec_n asserted at the same time can only make M earlier. Releases 1.0,
-1.1 and 1.2 have one exception, which doc/integration.rst describes. If
+rst_dec_n asserted at the same time can only make M earlier. Releases 1.0
+to 1.3 have one exception, which doc/integration.rst describes. If
 rst_smp_n is asserted again very soon after its release while rst_dec_n is
 asserted, the clk_smp registers can leave reset again for a few cycles
 before edge M.

@@ -208,7 +208,7 @@ The latest edge of all comes at k = 1, 14.1 ns after the fall at 941.176 ps
 and 15.1 ns at 888.889 ps, so the minimum reset length covers it at both
 periods.
 
-Releases 1.0, 1.1 and 1.2 miss the last row when k + j is at most c. closed
+Releases 1.0 to 1.3 miss the last row when k + j is at most c. closed
 then still holds the answer to the assertion before when closing rises on
 edge j + 3. The clk_smp reset rises on edge j + 4, falls for a few cycles
 when that answer is withdrawn, and rises again within the figure. The

@@ -809,7 +809,7 @@ Weaknesses of release 1.2
   edges and ``make reset_reopen`` holds every assertion to them
   (runs/reset-window.rst). The 14th edge listed here before was the rise of
   smp_reset.
-* With rst_dec_n asserted, the RTL of all three releases raises smp_reset on
+* With rst_dec_n asserted, the RTL of every release raises smp_reset on
   a stale answer. If rst_smp_n is asserted again k clk_smp cycles after its
   release, and rst_dec_n is asserted or falls at most 4 - k cycles after it
   (5 - k at 888.889 ps), ``closing`` rises at once while ``closed_seen``

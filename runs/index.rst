@@ -270,6 +270,26 @@ the global router's for a routed run, and DRC is the router's marker count.
      -
      -
      - `reset-window`_
+   * - Starting point of the compact derivative, 1.1 sources in its core
+     - cc2f483
+     - placement, global and detailed route
+     - +8.4 (placed, ideal clocks)
+     - 0
+     -
+     - 3 tracks (global route)
+     - 0
+     - 62.19% after the scan swap
+     - `compact-start`_
+   * - Compact derivative (release 1.3), first and repaired sign-off
+     - cc2f483
+     - sign-off
+     - +24.2 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 7,994 routed
+     - `compact-1.3`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -292,3 +312,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _release-1.2: release-1.2.rst
 .. _grade-views-1.2: grade-views-1.2.rst
 .. _reset-window: reset-window.rst
+.. _compact-start: compact-start.rst
+.. _compact-1.3: compact-1.3.rst
