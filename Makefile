@@ -841,11 +841,11 @@ signoff:
 
 # Continuous integration. For the compact derivative: its sources with coverage and mutants, its
 # flow through placement, its floorplan, feed point and scan checks, the netlist simulations,
-# equivalence, the reset controller's test and the early sign-off check. For 1.1: its sources and
+# equivalence, the unit tests of the RTL and the early sign-off check. For 1.1: its sources and
 # counter tests. The checks of 1.0 and of the grade leave CI for time, and make signoff runs them.
 COMPACT_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
-  scan_shift scan_shift_bad netlist_clocks netlist_unknowns equivalence equivalence_bad \
-  reset_reopen reset_reopen_bad early
+  scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
+  equivalence equivalence_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad early
 ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
 CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS))
 ci: eco_sources

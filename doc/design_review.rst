@@ -268,3 +268,66 @@ model alike. Each is fixed in the specification.
        the link delivers them.
      - +test=pairing with the late-bit pause and stale entries at a sector
        start, and +test=stale, pass in the testbench
+
+Compact derivative
+------------------
+
+The plan of release 1.3, a derivative of release 1.1 in a smaller outline,
+was read the same way. Its budgets were recomputed for the derivative's
+core, and five cases were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DC1
+     - The 1.0 cells and macros in the 95.742 x 191.430 um core come to
+       62%, while the plan kept every 1.1 limit, so the 54% check fails on
+       every landing of the derivative. At 54% the same cells need exactly
+       the 1.0 core.
+     - high
+     - Fixed. The derivative replaces the utilization target with a cap of
+       18,953 um2 on the die in a 2:1 outline and reports its utilization.
+       Releases 1.0 to 1.2 keep 54%.
+     - ``make check_layout`` with ``DIE_AREA_MAX`` (62.19%, die 18,952.8
+       um2) and without it on 1.0 to 1.2; the sign-off goal on the die
+   * - DC2
+     - The drop was judged with the bump checkerboard centred on the block
+       only. Abutted, a second copy sits off that pattern, gets 10 VDD bumps
+       instead of 15, and leaves the east regfiles about 20 um from the
+       nearest VDD bump.
+     - high
+     - Fixed. The drop is judged with the checkerboard centred and shifted by
+       21.6 um in x and in y, the worst is quoted, and the integration notes
+       give the placement rule.
+     - sign-off ``ir`` at each offset (``make compact_drop``): worst 2.19%
+       on VSS centred and 2.10% on VDD shifted in x
+   * - DC3
+     - The drop estimate scaled 1.0's figure with area. Centred on the
+       smaller block, fewer bumps reach the outer strap columns and rows, so
+       the feed points fall and the estimate had no basis.
+     - medium
+     - Fixed. The drop is judged on the derivative's own grid, with the feed
+       points that its grid stage writes for each offset.
+     - ``make power_sources`` on the three feed point files;
+       runs/compact-start.rst
+   * - DC4
+     - The pin pitch was given per edge, but the eqw and pc pins are packed
+       into the southern halves of their edges, at about 1.27 and 1.25 um.
+     - low
+     - Fixed. The plan gives each pin group's pitch. All fit the pin layers.
+     - ``make pin_order`` and runs/compact-start.rst (1.267 and 1.249 um mean)
+   * - DC5
+     - The columns do not shrink, so the free middle loses 17.6% of its area,
+       and its density after repair, not before, sets congestion. Setup was
+       claimed from 1.0 without a trial.
+     - medium
+     - Fixed. The plan quotes density after repair and rests setup on a
+       placed and globally routed trial of the derivative.
+     - runs/compact-start.rst: 62.4% after repair, 3 tracks of overflow,
+       +8.4 ps placed; ``make region_density``, ``make congestion_map``

@@ -1004,6 +1004,39 @@ lie on a 21.6 um checkerboard centred on the block, so each rail has a
 diagonals. A bump feeds every crossing of its rail's M8 and M9 straps under
 its pad. Over the block this gives 15 VDD and 10 VSS bumps.
 
+The compact derivative (release 1.3) keeps this arrangement, the macro
+orientations, the pin sides and the grid, in a smaller outline. Its die must
+not exceed 18,953 um2 in a 2:1 rectangle, which takes the place of the 54%
+utilization for the derivative alone. That cap holds the 1.0 cells and
+macros (7,618 um2 with taps, 3,745 um2 of macros) at 62% in a core of
+95.742 x 191.430 um on the site grid, inside the same 1.08 um ring, for a
+die of 97.902 x 193.590 um. The columns keep their size, so the core's
+shorter sides come out of the middle.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - Budget
+     - Release 1.0
+     - Derivative
+   * - history column with halos, four SRAMs and the 10 um clock gap
+     - 181.7 of 205.2 um
+     - 181.7 of 191.4 um
+   * - regfile column with halos
+     - 125.7 of 205.2 um
+     - 125.7 of 191.4 um
+   * - middle between the columns and their channels
+     - 65.3 um wide
+     - 58.5 um wide, 17.6% less area
+   * - eqw and pc pin groups, southern half of their edges
+     - 1.37 and 1.35 um pitch
+     - 1.27 and 1.25 um pitch
+
+Since the block may sit at any offset to the bump checkerboard, the
+derivative's drop is judged with the checkerboard centred and shifted by
+21.6 um, half a rail's pitch, in x and in y. The worst of the three must
+stay within 3% per rail.
+
 Each fast clock's tree, from its pin through the controller and the root
 gates to every flip-flop and macro clock pin, must stay within 350 ps of
 insertion delay and 80 ps of skew in every mode. Every cell on a clock path
