@@ -126,8 +126,10 @@ The grid keeps its layers and pitches. With the smaller block fewer bumps
 reach it: 15 VDD and 10 VSS bumps feed 104 and 84 points with the
 checkerboard centred, 10 and 15 bumps feed 78 and 112 points with it shifted
 by 21.6 um in x, and 15 and 10 bumps feed 104 and 78 points with it shifted
-in y. The sign-off's drop check, on the routed layout, gave these at 73.06
-mW (estimates, since the SRAM views are typical only):
+in y. The sign-off's drop check gave these at 73.06 mW (estimates, since
+the SRAM views are typical only). They were taken on the routed layout after
+the post-route repair of runs/compact-1.3.rst, whose five buffers leave the
+grid and the feed points as they were on the first routed layout.
 
 .. list-table::
    :header-rows: 1

@@ -290,6 +290,26 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 7,994 routed
      - `compact-1.3`_
+   * - Clean-checkout sign-off of 1.0 to 1.3
+     - e287a76
+     - sign-off of all four, 1.3 as its release run
+     - +24.2 (SS, 1.3)
+     - 0
+     - +9.0 (FF, 1.3)
+     - 0
+     - 0
+     - 7,994 (1.3) routed
+     - `clean-signoff-1.3`_
+   * - Release run of the sign-off command, 1.3
+     - layout of e287a76
+     - sign-off, release
+     - +24.2 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 7,994 routed
+     - `release-1.3`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -314,3 +334,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _reset-window: reset-window.rst
 .. _compact-start: compact-start.rst
 .. _compact-1.3: compact-1.3.rst
+.. _clean-signoff-1.3: clean-signoff-1.3.rst
+.. _release-1.3: release-1.3.rst
