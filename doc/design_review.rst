@@ -7,7 +7,10 @@ step, recomputed its budgets and reported the faults that they could show.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the testbench run, flow run or
 project script that covers it. Every testbench run named here passes on
-6366ecd, in Verilator and in the four-state simulator.
+6366ecd, in Verilator and in the four-state simulator. Rows DC1 to DC5 review
+the plan of release 1.3 and rows DE1 to DE5 that of release 1.4. Rows DP1 to
+DP3 come from a reading of the release 1.4 RTL patch against the
+specification, before its layout, by a reader who had no part in the change.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +334,140 @@ core, and five cases were shown.
        placed and globally routed trial of the derivative.
      - runs/compact-start.rst: 62.4% after repair, 3 tracks of overflow,
        +8.4 ps placed; ``make region_density``, ``make congestion_map``
+   * - DE1
+     - Release 1.4 plan. From all-X state with both resets asserted, a fix
+       built only from reopening, closed and closed_seen stays unknown:
+       ``reopening <= (closing & !smp_own) | (reopening & closed_seen)``
+       holds X while closed_seen is X, and withdrawing closed while
+       reopening is seen makes closed X as well. The clk_smp registers are
+       never reset, and eqw_valid and pc_valid are X after the release.
+     - high
+     - Fixed. The controller counts the clk_smp cycles with smp_own held in
+       a 12-bit thermometer code, which is known after 12 cycles from any
+       start, and the count ends reopening. Every crossing stays a
+       synchronized one-bit signal.
+     - ``make rtl_unknowns`` (both periods, rst_dec_n at time zero and
+       after edge 20) and ``make netlist_unknowns`` on the 1.4 netlist at
+       both periods; tests/cases/reset_count_removed.sed fails the first
+   * - DE2
+     - The locked release 1.1 testbench checks REVISION for 0x0001 after
+       reset and after a write, so the 1.4 bench fails.
+     - high
+     - Fixed. eco/reset/tb.patch, applied after the 1.1 patch and written
+       apart from the RTL change, expects 0x0002 and adds a reassert run.
+       tb/ and eco/tb.patch are unchanged.
+     - sign-off ``bench`` of signoff/tae_1_4.toml; without the patch it
+       fails with ``register 0x0e reads 0x0002, expected 0x0001``;
+       ``make reset_bench_bad``
+   * - DE3
+     - The frozen start named the filled 1.3 DEF, so every new cell would
+       take the place of fillers, which the placement keep counts as
+       removed cells, and repair would legalize resized cells by moving
+       neighbours.
+     - high
+     - Fixed. The change and its frozen start are the 1.3 database after
+       post-route repair and before fill. Every old cell is locked while the
+       new ones are legalized, and fill runs again afterwards.
+     - sign-off ``frozen`` of signoff/tae_1_4.toml: no start cell moved or
+       removed
+   * - DE4
+     - The unit test bounded a round with rst_dec_n asserted by j + c + 6.
+       With stale answers blocked, a reassertion one cycle after the
+       release waits for the fresh answer and resets on edge 2c + 7, 15 at
+       941.176 ps and 17 at 888.889 ps, against a bound of 10 or 11.
+     - high
+     - Fixed. doc/spec.rst derives the windows per release, 1.4 with its
+       own rows (2c + 8 - k), and the test takes the release's bounds.
+     - ``make reset_reopen`` and ``make reset_reopen_dec_short_gap`` with
+       the 1.4 bounds, and the same targets on 1.0 to 1.3, where the short
+       gap case still fails as listed
+   * - DE5
+     - Spare flip-flops without scan pins could never join a chain, and
+       scan flip-flops as spares would fail the check that every scan
+       flip-flop is in a chain.
+     - medium
+     - Fixed. The spares use SDFHx1, the chains' flip-flop, with D, SI, SE
+       and clock tied low. They carry the ``spare_`` prefix, which the scan
+       and layout checks leave out and count, and stay out of chains and
+       trees.
+     - ``make check_final`` on the 1.4 layout (1,100 spare cells, 200
+       flip-flops) and ``make check_final_bad``; ``make scan_shift``
+   * - DP1
+     - Release 1.4 RTL. Both resets are asserted together and rst_dec_n is
+       released with rst_smp_n or after it. both_seen[11] is still set on
+       the clk_smp edge where smp_own first shows the release, so it blocks
+       the set term and reopening is never set. rst_smp_n is then asserted
+       again 1 to 5 clk_smp cycles later (1 to 6 at 888.889 ps). closing
+       rises at once, and smp_reset can rise on edge 4 on the closed left
+       from the joint reset. At 888.889 ps with clk_dec from 0.8139 ns,
+       changes at 95% of the cycle and a gap of 4 cycles after a joint
+       release, the clk_smp registers are reset on edge 5, closed's answer
+       crosses on edge 8 and the east ports close 153 ps after the
+       registers are reset. Release 1.3 waits for the answer whenever
+       rst_dec_n is released before the new fall.
+     - high
+     - Fixed in eco/reset/rtl.patch before layout. The count now ends a
+       reopening but never blocks its start, as in ``reopening <= (closing
+       & !smp_own) | (reopening & closed_seen & !own_held[11])``. On a
+       scratch copy with this line every round below passes with no rise
+       before closed's answer, and the link holds, clears and dec_reset
+       equal those of 1.3 at every edge.
+     - The unit test in a scratch copy with joint rounds added (both resets
+       for 48 clk_smp cycles, rst_dec_n released 3 cycles before to 20
+       after rst_smp_n, rst_smp_n again after 1 to 8 cycles), 130 phases.
+       With rst_dec_n released before the new fall, smp_reset rises before
+       closed's answer in 2,091 of 5,355 assertions at 941.176 ps and 1,261
+       of 2,835 at 888.889 ps (none in 1.3), and in 25 the ports close 14
+       to 153 ps after the registers are reset. With rst_dec_n still
+       asserted at the new fall it rises early in 3,628 of 5,355 and 2,016
+       of 2,835, with no drop. The stock rounds miss the case because
+       dec_held lets rst_dec_n fall only 8 cycles before the release. With
+       12 to 20 cycles, 1,475 to 1,498 of 5,070 dec_held assertions (gaps
+       1 to 6) rise early. ``make reset_reopen`` for 1.4 now has leads
+       with rst_dec_n falling 20 and 44 cycles before the release, which
+       fail the draft in 2,117 assertions and pass the fixed patch
+       (runs/reset-fix-1.4.rst).
+   * - DP2
+     - Release 1.4 RTL, power-up from an all-X controller in the four-state
+       simulator. rst_smp_n is asserted from time zero for 32 cycles, and
+       rst_dec_n falls after clk_smp edge 14 (13 at some phases at 888.889
+       ps) and is held for its own minimum length. The count reaches 12 too
+       late, the loop of reopening, closed and closed_seen stays unknown,
+       and smp_reset is unknown for the whole assertion and falls to 0 at
+       the release. The clk_smp registers never take their reset in
+       simulation. Release 1.3 raised smp_reset for any fall of rst_dec_n
+       up to edge 24. With rst_smp_n alone at power-up both releases stay
+       unknown. The hardware is not affected, since every order settles
+       from random two-valued starts.
+     - low
+     - Fixed in eco/reset/rtl.patch before layout: the count takes the
+       cycles of smp_own alone (own_held). On a scratch copy with this and
+       the DP1 line, smp_reset rises on edge 20 to 22 in every order,
+       rst_smp_n alone included. With one more flip-flop on the crossings
+       of reopening and closed, no assertion of the unit test rises before
+       closed's answer.
+     - A power-up testbench of the controller alone (scratch), at both
+       periods and three clk_dec phases, with rst_dec_n falling after edge
+       0 to 40. Both resets from time zero raise smp_reset on edge 21
+       (edge 9 in 1.3). 2,400 random two-valued starts in Verilator reset
+       the clk_smp registers before the release in every order. ``make
+       rtl_unknowns`` for 1.4 runs the block from X with rst_dec_n at time
+       zero and falling after edge 20, at both periods, and fails on the
+       draft's count (tests/cases/reset_count_both.sed).
+   * - DP3
+     - The deliberate faults of ``make reset_reopen_bad`` no longer fit the
+       1.4 controller. ``reset_reopen_late_answer.sed`` matches only the
+       declaration, so its copy adds an unused flip-flop and runs as the
+       unedited RTL, and 34,999 of 35,100 assertions pass in both (the 101
+       failures are the dec rounds' old bounds). Once those bounds move, the
+       case passes and the target reports a test that passed faulty RTL.
+       ``reset_reopen_stuck.sed`` misses the new reopening line, so
+       smp_reset never rises after gaps of 1 to 4 cycles and the expected
+       gap_2 line is not printed.
+     - low
+     - Fixed. Release 1.4 has its own cases,
+       tests/cases/reset_reopen_stuck_1_4.sed and
+       reset_reopen_late_answer_1_4.sed, and also fails with the 1.3
+       controller (reset_reopen_unfixed.sed).
+     - ``make reset_reopen_bad`` for 1.4: 13,937, 18,982 and 8,944 of
+       88,140 assertions fail

@@ -705,9 +705,9 @@ its end of the link queues, the other domain sees this through its
 synchronizer and closes the east ports, and each side clears its queue
 pointers only once it sees the other side stopped. For rst_smp_n the clk_smp
 registers are reset only after clk_dec has closed the east ports, so no
-transfer is taken for logic that is in reset. The pointers of both ends are
-clear within 10 ns of the reset's fall, or 14 ns when the reset is asserted
-again within 10 ns of its release.
+transfer is taken for logic that is in reset. In every release the pointers
+of both ends are clear within 11.3 ns of the reset's fall, or within 16.3 ns
+when either reset was released less than 10 ns before the fall.
 
 The ports keep working for a short time after a reset falls:
 
@@ -730,26 +730,47 @@ The ports keep working for a short time after a reset falls:
 Edges are counted from the fall of rst_smp_n, and edge 1 is the first
 clk_smp edge after it. M is longer when rst_smp_n is asserted again soon
 after a release, because the block first waits for clk_dec to withdraw its
-answer to the assertion before:
+answer to the assertion before. rst_dec_n asserted at the same time affects
+M differently in releases 1.0 to 1.3 and in release 1.4:
 
 .. list-table::
    :header-rows: 1
 
    * - rst_smp_n asserted
+     - Releases
      - M at 941.176 ps
      - M at 888.889 ps (1.125 GHz grade)
    * - k clk_smp cycles after its last release
+     - all
      - 16 - k, from 15 at k = 1
      - 18 - k, from 17 at k = 1
    * - later than that, or for the first time
+     - all
      - 8 (k of 8 or more)
      - 9 (k of 9 or more)
+   * - k cycles after its last release, with rst_dec_n asserted or falling
+       j clk_smp cycles after rst_smp_n
+     - 1.0 to 1.3
+     - the smaller of the above and 10 + j
+     - the smaller of the above and 11 + j
+   * - the same
+     - 1.4
+     - as without rst_dec_n
+     - as without rst_dec_n
 
-rst_dec_n asserted at the same time can only make M earlier. Releases 1.0
-to 1.3 have one exception, which doc/integration.rst describes. If
-rst_smp_n is asserted again very soon after its release while rst_dec_n is
-asserted, the clk_smp registers can leave reset again for a few cycles
-before edge M.
+Releases 1.0 to 1.3 have one exception, which doc/integration.rst
+describes. If rst_smp_n is asserted again very soon after its release while
+rst_dec_n is asserted, the clk_smp registers can leave reset again for a few
+cycles before edge M. In release 1.4 the clk_smp registers stay in reset
+from their first reset edge until the release.
+
+The minimum length of rst_smp_n, 30.1 ns at 941.176 ps and 28.4 ns at
+888.889 ps, covers every figure of this section in every release. The
+longest M is 15 edges (14.1 ns) at 941.176 ps and 17 edges (15.1 ns) at
+888.889 ps, and the pointers are clear within 16.3 ns. In release 1.4 the
+clk_smp registers are also reset at power-up, with rst_smp_n asserted from
+time 0, by edge 22 (20.7 ns) at 941.176 ps and edge 23 (20.4 ns) at
+888.889 ps.
 
 Transfers taken in these windows are lost with the queues. Apart from the
 windows, vb_ready and pc_valid are low while either reset is asserted. They

@@ -106,11 +106,12 @@ are reset on the clk_smp edge that `Latest clk_smp reset`_ derives. Samples
 presented before that edge are still stored, and eqw writes can still occur
 up to that edge. Transfers taken in these windows are lost with the queues.
 
-Steps 1 to 4 clear the pointers of both ends within 10 ns of the reset's
-fall, or 14 ns when a reset is asserted again within 10 ns of its release.
-The minimum lengths (30.1 ns for rst_smp_n, 40 ns for rst_dec_n) leave more
-than half as margin. After both resets are released vb_ready rises within 8 clk_dec cycles
-when the queue has room.
+Steps 1 to 4 clear the pointers of both ends within 11.3 ns of the reset's
+fall, or within 16.3 ns when either reset was released less than 10 ns
+before the fall. These figures hold for every release and at both clk_smp
+periods, and the minimum lengths (30.1 ns for rst_smp_n, 28.4 ns at
+888.889 ps, and 40 ns for rst_dec_n) cover them. After both resets are
+released vb_ready rises within 8 clk_dec cycles when the queue has room.
 
 Latest clk_smp reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -180,11 +181,12 @@ rst_dec_n can be asserted as well. Say it falls after clk_smp edge j of the
 fall of rst_smp_n, with j = 0 if it is already asserted or falls before
 edge 1. Its synchronizer in clk_smp shows it by edge j + 2, and closing then
 rises on edge j + 3 whether reopening is set or not, because clk_dec closes
-the east ports for its own reset. clk_dec raises closed through closing on
-its third edge after that at the latest, so the registers are reset by edge
-j + c + 6, or earlier where rst_smp_n alone gives an earlier edge.
+the east ports for its own reset. In releases 1.0 to 1.3 clk_dec raises
+closed through closing on its third edge after that at the latest, so the
+registers are reset by edge j + c + 6, or earlier where rst_smp_n alone
+gives an earlier edge.
 
-.. list-table:: Latest clk_smp edge on which the clk_smp registers are reset
+.. list-table:: Releases 1.0 to 1.3, latest clk_smp edge on which the clk_smp registers are reset
    :header-rows: 1
 
    * - rst_smp_n asserted
@@ -214,7 +216,87 @@ edge j + 3. The clk_smp reset rises on edge j + 4, falls for a few cycles
 when that answer is withdrawn, and rises again within the figure. The
 clk_smp registers leave reset for those cycles, and at 888.889 ps vb_ready
 and pc_valid can fall after the clk_smp registers are first reset
-(doc/verification.rst).
+(doc/verification.rst). Release 1.4 removes this miss, as the next section
+shows.
+
+Latest clk_smp reset in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes the controller in three places:
+
+* clk_dec withdraws closed while it sees reopening, also when closing has
+  risen again for rst_dec_n.
+* The clk_smp reset rises only while reopening is clear, and it then stays
+  high until smp_own falls.
+* reopening also clears 12 clk_smp cycles into an assertion of rst_smp_n,
+  counted while smp_own is high. The count never blocks the setting of
+  reopening at a release.
+
+reopening clears only once clk_smp has seen closed low, so a closed_seen
+that is high while reopening is clear is clk_dec's answer to the present
+assertion. For rst_smp_n alone the steps and figures are those of the two
+tables above. With rst_dec_n, closing still rises on edge j + 3, but it can
+no longer reset the clk_smp registers early:
+
+.. list-table:: Release 1.4, rst_smp_n asserted again k clk_smp cycles after its release, rst_dec_n asserted or falling after edge j
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Latest clk_smp edge
+   * - closing falls and reopening is set
+     - 3 - k
+   * - clk_dec sees reopening and drops closed on its third edge after it,
+       whether closing has risen again or not
+     - followed by c + 3 - k
+   * - clk_smp sees closed low two edges later
+     - c + 4 - k
+   * - reopening clears
+     - c + 5 - k
+   * - clk_dec sees this and raises closed on its third edge after it,
+       through smp_in_dec
+     - followed by 2c + 5 - k
+   * - clk_smp sees closed two edges later, and the clk_smp reset rises
+     - 2c + 7 - k
+   * - the clk_smp registers are reset
+     - 2c + 8 - k
+
+rst_dec_n therefore neither advances nor delays the reset, and the edge is
+the same for every j. The count clears reopening on edge 15 at the
+earliest (smp_own on edge 2, then 12 edges of the count). That is later
+than edge c + 4, where reopening clears for k = 1, so the count never
+shortens a withdrawal.
+
+In a four-state simulation of the power-up, reopening, closed and
+closed_seen start unknown, and their loop keeps them so. With rst_smp_n
+asserted from time 0 the count clears reopening on edge 15, and the steps
+above then reset the clk_smp registers by edge c + 18.
+
+.. list-table:: Release 1.4, latest clk_smp edge on which the clk_smp registers are reset
+   :header-rows: 1
+
+   * - rst_smp_n asserted
+     - Edge
+     - At 941.176 ps
+     - At 888.889 ps
+   * - with no release in the last c + 3 cycles
+     - c + 4
+     - 8
+     - 9
+   * - k cycles after its release, for k up to c + 3, with or without
+       rst_dec_n
+     - 2c + 8 - k
+     - 16 - k
+     - 18 - k
+   * - from time 0 at power-up
+     - c + 18
+     - 22
+     - 23
+
+The latest edge after a release is again that of k = 1, 14.1 ns after the
+fall at 941.176 ps and 15.1 ns at 888.889 ps, and the power-up edge comes
+within 20.7 ns and 20.4 ns. The minimum length of rst_smp_n, 30.1 ns and
+28.4 ns, covers all of them.
 
 Ports
 -----

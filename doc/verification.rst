@@ -809,8 +809,8 @@ Weaknesses of release 1.2
   edges and ``make reset_reopen`` holds every assertion to them
   (runs/reset-window.rst). The 14th edge listed here before was the rise of
   smp_reset.
-* With rst_dec_n asserted, the RTL of every release raises smp_reset on
-  a stale answer. If rst_smp_n is asserted again k clk_smp cycles after its
+* With rst_dec_n asserted, the RTL of releases 1.0 to 1.3 raises smp_reset
+  on a stale answer. If rst_smp_n is asserted again k clk_smp cycles after its
   release, and rst_dec_n is asserted or falls at most 4 - k cycles after it
   (5 - k at 888.889 ps), ``closing`` rises at once while ``closed_seen``
   still holds the answer to the reset before. smp_reset rises on the third
@@ -831,12 +831,15 @@ Weaknesses of release 1.2
   assertion where clk_dec never saw ``closing`` fall. The second part
   therefore also needs clk_dec to withdraw ``closed`` while it sees
   ``reopening``, and a way for that state to settle in the power-up resets.
+  signoff/pending keeps this miss for releases 1.0 to 1.3. Release 1.4
+  removes it (`Release 1.4, the reset controller fix`_).
 * Both ends of the link queues are cleared within the minimum length, but
   later than doc/spec.rst gives. In the unit test the pointer registers take
   the clear up to 11.24 ns after a single fall and 15.96 ns (14.64 ns at
-  888.889 ps) after a quick reassertion, where the specification gives 10 ns
-  and 14 ns. That sentence was left as it is, and the test holds only the
-  clear before the release.
+  888.889 ps) after a quick reassertion, where the specification gave 10 ns
+  and 14 ns. The test holds only the clear before the release. With release
+  1.4 the specification gives 11.3 ns and 16.3 ns for every release, from
+  the figures under `Results of release 1.4`_.
 * The own tests of mutants 5 and 25 read internal names of the two units
   (``clk_gated``, ``shift_select``, ``closing``, ``closed``,
   ``closed_seen``), as ``make clock_gating`` does, so a rename breaks them.
@@ -848,3 +851,140 @@ Weaknesses of release 1.2
   test protocol forbids. It shows the multiplexer's behaviour, not a case
   that can occur at the block's ports under the protocol, as the argument
   for mutant 5 above shows.
+
+Release 1.4, the reset controller fix
+-------------------------------------
+
+Release 1.4 changes ``tae_reset_ctrl`` alone, as an ECO on the 1.3 layout.
+``eco/reset/rtl.patch`` is applied after the 1.1 patch by ``make
+reset_sources``, and ``eco/reset/design.json`` names the patched copy in
+``build/eco_reset/src``. doc/spec.rst derives the new clk_smp reset window
+in its section Latest clk_smp reset in release 1.4. The miss that
+signoff/pending lists as ``reset_reopen_dec_short_gap`` is removed in 1.4,
+and it stays listed for releases 1.0 to 1.3, whose controller is unchanged.
+
+The reset tests judge the release that ``RESET_RELEASE`` names. It is empty
+for 1.0 to 1.3, and the 1.4 block of the Makefile sets it to 1.4. With it
+empty, the tests of 1.0 to 1.3 run exactly as before. For 1.4, ``make reset_reopen``
+changes in these ways:
+
+* Every round takes the bounds of release 1.4, so rst_dec_n neither
+  advances nor delays the reset. A round whose rst_dec_n was released before
+  its fall is judged as rst_smp_n alone, window included.
+* The answer check applies to every round. smp_reset may not rise before
+  the third clk_smp edge after the third clk_dec edge after the fall, nor
+  before closed's first rise after the fall has crossed. Only the check on
+  ``closing`` stays with the rounds of rst_smp_n alone, since rst_dec_n
+  raises ``closing`` at once.
+* The rounds with rst_dec_n come at gaps of 1 to 10, 12, 20 and 30 cycles.
+  Besides the leads of 1.0 to 1.3, rst_dec_n also falls 20 and 44 clk_smp
+  cycles before the release of the assertion before, so that it is
+  asserted for more than the 12 cycles of the count when rst_smp_n is
+  released. With 20 it is still asserted at the next fall, and with 44 it
+  is released within two cycles of rst_smp_n at both periods.
+
+``make rtl_unknowns`` runs the netlist unknown-output testbench on the
+whole block's RTL in the four-state simulator, from X, at 941.176 ps and
+888.889 ps. rst_smp_n is asserted at time 0, and rst_dec_n either at time 0
+as well or after clk_smp edge 20, both for their minimum length. After the
+release it checks every control output through a sector of traffic, as
+``make netlist_unknowns`` does on a netlist. ``tests/netlist_unknowns.py``
+takes ``--smp-period`` and ``--dec-fall-edge`` for a netlist too.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from runs of the working tree over the 1.4 and 1.3 RTL
+(runs/reset-fix-1.4.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Test
+     - Release 1.4
+     - Release 1.3
+   * - ``make reset_reopen``
+     - 88,140 of 88,140 assertions in 6.8 s
+     - 35,100 of 35,100 in 3.7 s, as before
+   * - ``make reset_reopen_dec_short_gap``
+     - 23,790 of 23,790
+     - 16,826 of 23,790, the listed miss
+   * - ``make reset_reopen_bad``
+     - 3 of 3 cases fail
+     - 2 of 2 cases fail, as before
+   * - ``make rtl_unknowns``
+     - no unknown output in 4 runs
+     - no unknown output in 4 runs
+   * - ``make rtl_unknowns_bad``
+     - 2 of 2 cases fail at both periods
+     - 1 of 1 case fails at both periods
+
+In 1.4 no round passes its bound, and the rounds with rst_dec_n reach the
+derived edge 2c + 8 - k at every gap k up to c + 4. Each assertion has one
+rise of smp_reset, no drop, and the fall on the third clk_smp edge after the
+release. The east ports close at least
+2.68 ns before the clk_smp registers are reset. Both ends of the link
+queues are cleared within 11.24 ns of a single fall, 15.96 ns after a quick
+reassertion of rst_smp_n alone, and 16.22 ns when rst_dec_n was released
+shortly before (16.24 ns in a trial with leads of 42 and 46 cycles). The 1.3 RTL gives the
+same clear times with the rounds of 1.4.
+
+.. list-table:: Failing cases of release 1.4
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Change
+     - Result
+   * - ``reset_reopen_unfixed``
+     - the controller of releases 1.0 to 1.3
+     - 8,944 of 88,140 assertions fail. After a gap of 1 with rst_dec_n
+       asserted, smp_reset rises on edge 4, before closed's answer, and
+       rises again on edge 9.
+   * - ``reset_reopen_stuck_1_4``
+     - every reader of ``reopening`` sees 0, as mutant 25 of 1.0 to 1.3
+     - 13,937 fail. After a gap of 2, smp_reset rises on edge 4, before the
+       earliest answer on edge 6.
+   * - ``reset_reopen_late_answer_1_4``
+     - ``reopening`` crosses to clk_dec through a third flip-flop
+     - 18,982 fail. After a gap of 1 the registers are reset on edge 17
+       (bound 15) and 19 at 888.889 ps (bound 17).
+   * - ``reset_count_removed``
+     - the count no longer clears ``reopening``
+     - With both resets from time 0, eqw_valid is unknown from 167.4 ns
+       (161.6 ns at 888.889 ps).
+   * - ``reset_count_both``
+     - the count runs only while both resets are seen
+     - With rst_dec_n after edge 20, eqw_valid is unknown from 186.2 ns
+       (178.5 ns at 888.889 ps).
+
+For 1.0 to 1.3, ``make rtl_unknowns_bad`` applies
+``reset_closing_unforced``, which keeps rst_dec_n from raising ``closing``,
+and eqw_valid is unknown from 167.4 ns and 161.6 ns. An earlier draft of the
+1.4 patch counted cycles with both resets seen and let the count block the
+setting of ``reopening``. It fails 2,117 assertions of the 1.4 rounds, all
+in those with rst_dec_n falling 20 or 44 cycles before the release, and
+``make rtl_unknowns`` with rst_dec_n after edge 20.
+
+The zero-delay netlist test passes on the 1.3 final netlist at both periods
+and on the synthesized 1.4 netlist at both periods, with rst_dec_n from time
+0 and after edge 20. A scratch testbench of the controller alone, not kept,
+started the 1.4 RTL from X with both resets at time 0 at all 130 clock
+phases. The clk_smp registers were reset on edge 21 or 22 at 941.176 ps and
+21 to 23 at 888.889 ps, against c + 18 derived.
+
+Weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The final netlist of 1.4 was not simulated, since it was not built when
+  these runs were made. Nor were the sign-off and ``make ci``.
+* The reset tests read internal names of the controller (``closing``,
+  ``closed``, ``closed_seen``), and the sed cases match its lines
+  exactly. A change of those lines stops a case from applying, and the test
+  then fails on the unchanged copy.
+* Clear times are measured from the fall of rst_smp_n. No round measures
+  the clear after rst_dec_n alone.
+* Synchronizer metastability is not modelled, and other clock ratios were
+  not run.
+

@@ -310,6 +310,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 7,994 routed
      - `release-1.3`_
+   * - Reset controller fix of 1.4, its unit and unknown-output tests
+     - c25f07d with eco/reset/rtl.patch of the working tree
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - `reset-fix-1.4`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -336,3 +346,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _compact-1.3: compact-1.3.rst
 .. _clean-signoff-1.3: clean-signoff-1.3.rst
 .. _release-1.3: release-1.3.rst
+.. _reset-fix-1.4: reset-fix-1.4.rst

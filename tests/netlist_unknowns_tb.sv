@@ -1,10 +1,9 @@
-// Netlist outputs after reset
+// Block outputs after reset
 
 module netlist_unknowns_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real SMP_PERIOD = 0.941176;
   localparam real DEC_PERIOD = 1.25;
   localparam real SMP_FIRST = 0.3;
   localparam real DEC_FIRST = 0.55;
@@ -13,6 +12,11 @@ module netlist_unknowns_tb;
   localparam int SECTOR_WORDS = 64;
   localparam int BITS_LATENCY = 100;
   localparam int RUN_CYCLES = 1400;
+
+  // clk_smp period in ns, read before its first edge needs it, and the clk_smp edge after which
+  // rst_dec_n falls, 0 for an assertion from time 0
+  real smp_period = 0.941176;
+  int  dec_fall_edge = 0;
 
   logic        clk_smp = 1'b0;
   logic        clk_dec = 1'b0;
@@ -67,8 +71,8 @@ module netlist_unknowns_tb;
     edge_time = SMP_FIRST;
     forever begin
       #(edge_time - $realtime) clk_smp = 1'b1;
-      #(edge_time + SMP_PERIOD / 2.0 - $realtime) clk_smp = 1'b0;
-      edge_time += SMP_PERIOD;
+      #(edge_time + smp_period / 2.0 - $realtime) clk_smp = 1'b0;
+      edge_time += smp_period;
     end
   end
 
@@ -201,15 +205,24 @@ module netlist_unknowns_tb;
   endtask
 
   initial begin
-    $display("Netlist outputs from the X start");
+    void'($value$plusargs("smp_period=%f", smp_period));
+    void'($value$plusargs("dec_fall_edge=%d", dec_fall_edge));
+    if (dec_fall_edge > 0)
+      rst_dec_n = 1'b1;
+    $display("Outputs from the X start, clk_smp %0.6f ns, rst_dec_n from clk_smp edge %0d", smp_period,
+             dec_fall_edge);
 
-    // Both resets from time 0 for their minimum length, then every control output is checked
+    // Both resets for their minimum length, rst_smp_n from time 0, then every control output is checked
     fork
       begin
         repeat (RESET_CYCLES) @(posedge clk_smp);
-        #(SMP_PERIOD / 3.0) rst_smp_n = 1'b1;
+        #(smp_period / 3.0) rst_smp_n = 1'b1;
       end
       begin
+        if (dec_fall_edge > 0) begin
+          repeat (dec_fall_edge) @(posedge clk_smp);
+          #(smp_period / 3.0) rst_dec_n = 1'b0;
+        end
         repeat (RESET_CYCLES) @(posedge clk_dec);
         #(DEC_PERIOD / 3.0) rst_dec_n = 1'b1;
       end
@@ -226,7 +239,7 @@ module netlist_unknowns_tb;
       send_sector();
     join_none
     repeat (RUN_CYCLES) @(posedge clk_smp);
-    #(SMP_PERIOD / 2.0);
+    #(smp_period / 2.0);
 
     $display("TRAFFIC sector words %0d bit transfers %0d of %0d eqw writes %0d pc words %0d", SECTOR_WORDS,
              bit_transfers_taken, SECTOR_WORDS / 2, eqw_writes, pc_words);
@@ -236,7 +249,7 @@ module netlist_unknowns_tb;
                  checked[which], unknown[which], unknown[which] > 0 ? first_unknown[which] : 0.0);
       else
         $display("OUTPUT %s never armed", names[which]);
-    $display("Netlist outputs done at %0.1f ns", $realtime);
+    $display("Outputs done at %0.1f ns", $realtime);
     $finish;
   end
 

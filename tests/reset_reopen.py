@@ -21,21 +21,30 @@ BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{TOP}.sv")
 # clk_smp of each grade, 941.176 and 888.889 ps, against the clk_dec of all releases. The exact
 # frequencies keep the edges of the two clocks from drifting into each other over a run.
 GRADES = (("1.0 and 1.1", 1 / 1.0625), ("1.2", 1 / 1.125))
+FIXED_GRADES = (("1.4", 1 / 1.0625), ("1.125 GHz grade", 1 / 1.125))
 DEC_PERIOD = 1.25
 SMP_FIRST = 0.3
 
 # Places of the reset changes in the clk_smp cycle after their edge, in percent
 DRIVE_PERCENTS = "5,33,95"
 
-# Round lists for the bench. A negative lead lets rst_dec_n fall after rst_smp_n.
+# Round lists for the bench. A negative lead lets rst_dec_n fall after rst_smp_n, and heldN lets it
+# fall N cycles before the release of the assertion before, where held alone is 8.
 ROUNDS = {
     "gaps": "1,2,3,4,5,6,7,8,9,10,11,12,13,14,16,20,30",
     "dec_gaps": "6,7,8,9,12,30",
     "leads": "held,8,2,0,-1,-3",
 }
 
+# Releases 1.0 to 1.3 share one controller. In 1.4 a quick reassertion with rst_dec_n waits for the
+# fresh answer as well, so its rounds with rst_dec_n start at a gap of one cycle. There rst_dec_n also
+# falls 20 cycles before the release, to be asserted through the next fall, and 44 cycles before it,
+# to be released within two cycles of rst_smp_n at both periods.
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
+FIXED_ROUNDS = dict(ROUNDS, dec_gaps="1,2,3,4,5,6,7,8,9,10,12,20,30", leads="held,held20,held44,8,2,0,-1,-3")
+
 FIELDS = ("place", "rise", "last_rise", "earliest", "answer", "closing_early", "rises", "drops", "low",
-          "release_fall", "handshake", "window", "dec_window", "order", "cleared")
+          "release_fall", "handshake", "window", "dec_window", "order", "cleared", "dec_asserted")
 SHOWN_PER_KIND = 1
 
 parser = argparse.ArgumentParser()
@@ -44,10 +53,15 @@ parser.add_argument("--models", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--edit", default="")
 parser.add_argument("--rounds", default="", help="file of round lists that replace the defaults")
+parser.add_argument("--release", default="1.3", choices=RELEASES, help="release whose bounds apply")
 args = parser.parse_args()
+fixed = args.release == "1.4"
+if fixed:
+    GRADES = FIXED_GRADES
+print(f"Bounds of release {args.release}" + ("" if fixed else ", the controller of releases 1.0 to 1.3"))
 
 # Read a round file, each line a list's name and its values separated by commas
-rounds = dict(ROUNDS)
+rounds = dict(FIXED_ROUNDS if fixed else ROUNDS)
 if args.rounds:
     if not os.path.isfile(args.rounds):
         fail(f"Missing round file {args.rounds}")
@@ -99,22 +113,27 @@ if shutil.which(command.split()[0]) is None:
 
 def figures(smp_period):
     """Latest clk_smp edge after a fall on which the clk_smp registers are reset, one edge after smp_reset
-    rises, as doc/spec.rst derives it. rst_dec_n, asserted or falling after clk_smp edge j of the fall,
-    can make it earlier."""
+    rises, as doc/spec.rst derives it. Up to release 1.3, rst_dec_n asserted or falling after clk_smp
+    edge j of the fall can make it earlier. In 1.4 the reset waits for the fresh answer with rst_dec_n
+    too."""
     crossing = math.ceil(3 * DEC_PERIOD / smp_period)
     single = crossing + 4
 
     def reopened(gap):
         return max(single, 2 * crossing + 8 - gap)
 
+    if fixed:
+        return {"single": single, "reopened": reopened, "dec": lambda gap, after: reopened(gap)}
     return {"single": single, "reopened": reopened,
             "dec": lambda gap, after: min(reopened(gap), after + crossing + 6)}
 
 
-def bound(name, figure):
+def bound(name, figure, dec_asserted=1):
+    """Bound of one round. A round whose rst_dec_n was released before its fall takes the bound of
+    rst_smp_n alone."""
     gap = re.search(r"gap_(\d+)$", name)
     after = re.match(r"dec_after_(\d+)_", name)
-    if name.startswith("dec_"):
+    if name.startswith("dec_") and dec_asserted:
         return figure["dec"](int(gap[1]), int(after[1]) if after else 0)
     return figure["reopened"](int(gap[1])) if gap else figure["single"]
 
@@ -140,6 +159,8 @@ def expected_rounds():
             counts["settled"] += len(places)
             if lead == "held":
                 counts[f"dec_held_gap_{gap}"] = len(places)
+            elif lead.startswith("held"):
+                counts[f"dec_held_{lead[4:]}_gap_{gap}"] = len(places)
             elif lead.startswith("-"):
                 counts[f"dec_after_{lead[1:]}_gap_{gap}"] = len(places)
             else:
@@ -178,7 +199,7 @@ def judge(name, values, figure):
 
     # Every assertion
     faults = []
-    limit = bound(name, figure)
+    limit = bound(name, figure, values["dec_asserted"])
     if last_rise + 1 > limit:
         faults.append(f"the clk_smp registers are reset on clk_smp edge {last_rise + 1} after the fall, "
                       f"above the bound of {limit}")
@@ -190,8 +211,8 @@ def judge(name, values, figure):
     if values["release_fall"] != 3:
         faults.append(f"smp_reset fell on clk_smp edge {values['release_fall']} after the release, expected 3")
 
-    # rst_smp_n alone waits for clk_dec's answer to this fall
-    if not name.startswith("dec_"):
+    # rst_smp_n alone waits for clk_dec's answer to this fall, and in 1.4 so does every round
+    if fixed or not name.startswith("dec_"):
         if rise < values["earliest"]:
             faults.append(f"smp_reset rose on clk_smp edge {rise} after the fall, before the earliest answer "
                           f"on edge {values['earliest']}")
@@ -200,8 +221,10 @@ def judge(name, values, figure):
         elif rise < values["answer"]:
             faults.append(f"smp_reset rose on clk_smp edge {rise} after the fall, before closed's answer "
                           f"crossed on edge {values['answer']}")
-        if values["closing_early"]:
-            faults.append(f"closing rose {values['closing_early']} times before closed was seen low")
+
+    # closing rises at once when rst_dec_n is seen, so only rst_smp_n alone holds it back
+    if not name.startswith("dec_") and values["closing_early"]:
+        faults.append(f"closing rose {values['closing_early']} times before closed was seen low")
 
     # East ports and queue pointers
     window = min(values["window"], values["dec_window"])
@@ -232,10 +255,11 @@ def read_output(output, figure, where):
         faults_here += [(name, f"{name}, {where}, changes at {values['place']}%: {fault}") for fault in faults]
         if values["last_rise"] > latest[0]:
             latest = (values["last_rise"], name)
-        row = summary.setdefault((figure["period"], name), {field: [] for field in FIELDS + ("failed",)})
+        row = summary.setdefault((figure["period"], name), {field: [] for field in FIELDS + ("failed", "bound")})
         for field in FIELDS:
             row[field].append(values[field])
         row["failed"].append(bool(faults))
+        row["bound"].append(bound(name, figure, values["dec_asserted"]))
     for name, count in expected_rounds().items():
         if seen.get(name, 0) != count:
             faults_here.append(("run", f"{where}: {name} reported {seen.get(name, 0)} times, expected {count}"))
@@ -294,7 +318,6 @@ def span(values):
 
 
 for grade, smp_period in GRADES:
-    figure = figures(smp_period)
     print()
     print(f"clk_smp {smp_period:.6f} ns ({grade})")
     print(f"{'Round':<20} {'Bound':>5} {'Reset':>7} {'Last':>7} {'Low':>3} {'Handshake':>9} {'Window':>6} "
@@ -304,7 +327,7 @@ for grade, smp_period in GRADES:
             continue
         orders = [order for order, handshake in zip(row["order"], row["handshake"]) if handshake > 0]
         failures = sum(row["failed"])
-        print(f"{name:<20} {bound(name, figure):>5} {span([rise + 1 for rise in row['rise']]):>7} "
+        print(f"{name:<20} {span(row['bound']):>5} {span([rise + 1 for rise in row['rise']]):>7} "
               f"{span([rise + 1 for rise in row['last_rise']]):>7} {max(row['low']):>3} {max(row['handshake']):>9} "
               f"{min(row['window']):>6} {min(orders) if orders else '-':>6} {max(row['cleared']) / 1000:>6.2f} "
               f"{len(row['rise']):>5}  {'ok' if not failures else f'{failures} FAIL'}")

@@ -27,8 +27,9 @@ module reset_reopen_tb;
   int gaps[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 16, 20, 30};
 
   // Rounds with rst_dec_n, each after a settled assertion of rst_smp_n. rst_dec_n falls
-  // HELD_CYCLES before that assertion's release (lead "held"), or the lead in clk_smp cycles
-  // before the fall of the round, after it where the lead is negative.
+  // HELD_CYCLES before that assertion's release (lead "held") or N cycles before it (lead
+  // "heldN", read as HELD + N), or the lead in clk_smp cycles before the fall of the round, after
+  // it where the lead is negative.
   localparam int HELD = 1000;
   localparam int HELD_CYCLES = 8;
   int dec_gaps[$] = '{6, 7, 8, 9, 12, 30};
@@ -159,6 +160,7 @@ module reset_reopen_tb;
   // Pulse rst_dec_n for its minimum length, falling after clk_smp edge n
   longint  dec_pulse_fall = 0;
   longint  dec_pulse_release = 0;
+  realtime dec_release_time = 0.0;
 
   task automatic pulse_rst_dec(longint edge_number);
     drive_smp_cycle(edge_number, 1'b0, 1'b0);
@@ -168,6 +170,7 @@ module reset_reopen_tb;
     keep_off_edges();
     rst_dec_n = 1'b1;
     dec_pulse_release = smp_edges;
+    dec_release_time = $realtime;
   endtask
 
   // Sample the outputs a quarter cycle after each edge. The value after clk_smp edge i is what
@@ -317,12 +320,12 @@ module reset_reopen_tb;
       cleared = (dec_time[dec_clear] > smp_time[smp_clear] ? dec_time[dec_clear] : smp_time[smp_clear])
                 - fall_time[number];
 
-    $display("ROUND %s place %0d rise %0d last_rise %0d earliest %0d answer %0d closing_early %0d rises %0d drops %0d low %0d release_fall %0d handshake %0d window %0d dec_window %0d order %0d cleared %0d",
+    $display("ROUND %s place %0d rise %0d last_rise %0d earliest %0d answer %0d closing_early %0d rises %0d drops %0d low %0d release_fall %0d handshake %0d window %0d dec_window %0d order %0d cleared %0d dec_asserted %0d",
              round_name[number], place_of[number], rise < 0 ? -1 : rise - fall, last_rise < 0 ? -1 : last_rise - fall,
              smp_before_dec[fall_d + ANSWER_DEC_EDGES] + ANSWER_SMP_EDGES - fall,
              answer < 0 ? -1 : answer - fall, closing_early[number], rises, drops, low,
              release_fall < 0 ? -1 : release_fall - release_smp[number], handshake, window, dec_window,
-             longint'(order * 1000.0), longint'(cleared * 1000.0));
+             longint'(order * 1000.0), longint'(cleared * 1000.0), dec_fall_dec.exists(number));
   endtask
 
   // Read a plusarg list such as +leads=held,2,-1
@@ -339,6 +342,8 @@ module reset_reopen_tb;
           item = text.substr(start, index - 1);
           if (item == "held")
             values.push_back(HELD);
+          else if (item.substr(0, 3) == "held")
+            values.push_back(HELD + item.substr(4, item.len() - 1).atoi());
           else if (item[0] == "-")
             values.push_back(-item.substr(1, item.len() - 1).atoi());
           else
@@ -351,6 +356,7 @@ module reset_reopen_tb;
   initial begin
     longint last;
     longint dec_fall;
+    int     held_cycles;
     string  name;
 
     void'($value$plusargs("smp_period=%f", smp_period));
@@ -392,8 +398,9 @@ module reset_reopen_tb;
       foreach (leads[lead]) begin
         foreach (dec_gaps[gap]) begin
           last = release_smp[assertions] > dec_pulse_release ? release_smp[assertions] : dec_pulse_release;
-          if (leads[lead] == HELD)
-            dec_fall = last + SETTLE_CYCLES + RESET_CYCLES - HELD_CYCLES;
+          held_cycles = leads[lead] == HELD ? HELD_CYCLES : leads[lead] - HELD;
+          if (leads[lead] >= HELD)
+            dec_fall = last + SETTLE_CYCLES + RESET_CYCLES - held_cycles;
           else
             dec_fall = last + SETTLE_CYCLES + RESET_CYCLES + dec_gaps[gap] - leads[lead];
           fork
@@ -402,12 +409,17 @@ module reset_reopen_tb;
           assert_smp("settled", last + SETTLE_CYCLES);
           if (leads[lead] == HELD)
             name = $sformatf("dec_held_gap_%0d", dec_gaps[gap]);
+          else if (leads[lead] > HELD)
+            name = $sformatf("dec_held_%0d_gap_%0d", held_cycles, dec_gaps[gap]);
           else if (leads[lead] < 0)
             name = $sformatf("dec_after_%0d_gap_%0d", -leads[lead], dec_gaps[gap]);
           else
             name = $sformatf("dec_lead_%0d_gap_%0d", leads[lead], dec_gaps[gap]);
           assert_smp(name, release_smp[assertions] + dec_gaps[gap]);
-          dec_fall_dec[assertions] = dec_pulse_fall;
+
+          // Hold the ports to the window of rst_dec_n only if it was not released before this fall
+          if (rst_dec_n === 1'b0 || dec_release_time > fall_time[assertions])
+            dec_fall_dec[assertions] = dec_pulse_fall;
           wait (rst_dec_n === 1'b1);
         end
       end

@@ -15,7 +15,7 @@
      RELEASE = 2'b10
    } phase_t;
  
-+  localparam int BOTH_CYCLES = 12;
++  localparam int OWN_CYCLES = 12;
 +
    logic   dec_own;
    logic   smp_in_dec;
@@ -24,7 +24,7 @@
    logic   reopening;
    logic   smp_reset_q;
    logic   dec_reset_q;
-+  logic [BOTH_CYCLES-1:0] both_seen;
++  logic [OWN_CYCLES-1:0] own_held;
  
    // Synchronize each raw reset into both clocks
    tae_reset_sync u_dec_own (
@@ -44,16 +44,16 @@
    end
  
    assign dec_reset      = dec_reset_q;
-@@ -145,16 +148,29 @@
+@@ -145,16 +148,30 @@
      acknowledge <= request_seen;
    end
  
-+  // Count the cycles with both resets seen
++  // Count the cycles with smp_own held
 +  always_ff @(posedge clk_smp) begin
-+    if (smp_own && dec_in_smp) begin
-+      both_seen <= {both_seen[BOTH_CYCLES-2:0], 1'b1};
++    if (smp_own) begin
++      own_held <= {own_held[OWN_CYCLES-2:0], 1'b1};
 +    end else begin
-+      both_seen <= '0;
++      own_held <= '0;
 +    end
 +  end
 +
@@ -64,14 +64,15 @@
    // once, since clk_dec closes the ports for its own reset within three of its edges; that
    // also settles the power-up.
 +  // smp_reset waits for reopening to end, since closed_seen is stale until then, and holds
-+  // until smp_own falls. reopening also ends BOTH_CYCLES cycles after both resets are seen.
-+  // Its loop through closed only clears once one of them is known, so from power-up the count
-+  // is what makes it known. The count outlasts the slowest withdrawal of closed.
++  // until smp_own falls. reopening also ends OWN_CYCLES cycles into an assertion. Its loop
++  // through closed only clears once one of them is known, so from power-up the count is what
++  // makes it known. The count outlasts the slowest withdrawal of closed, and never stops
++  // reopening from being set on the release that follows a long assertion.
    always_ff @(posedge clk_smp) begin
      closing     <= smp_own & (closing | !reopening | dec_in_smp);
 -    reopening   <= (closing & !smp_own) | (reopening & closed_seen);
 -    smp_reset_q <= smp_own & closing & closed_seen;
-+    reopening   <= !both_seen[BOTH_CYCLES-1] & ((closing & !smp_own) | (reopening & closed_seen));
++    reopening   <= (closing & !smp_own) | (reopening & closed_seen & !own_held[OWN_CYCLES-1]);
 +    smp_reset_q <= smp_own & (smp_reset_q | (closing & closed_seen & !reopening));
    end
  
