@@ -45,6 +45,10 @@ GRADE_DESIGN_JSON := grade/design.json
 COMPACT_FLOW_BUILD := build/tae_compact
 COMPACT_DESIGN_JSON := compact/design.json
 
+# Release 1.4, the reset controller fix: an ECO on the 1.3 layout with spare cells added
+RESET_FLOW_BUILD := build/tae_1_4
+RESET_DESIGN_JSON := eco/reset/design.json
+
 # Constraints by mode, with the periods that the scan enable's arrival is judged at
 ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
 SDC_DIR := grade/constraints
@@ -58,6 +62,20 @@ export FLOORPLAN_CORE_UM := 102.546 205.2
 # Keep the layer above each pin clear while routing, since the first routed layout covered three pins
 # from both layers beside theirs and the read-back found no access point on them
 export PIN_KEEPOUT := 1
+else ifeq ($(FLOW_BUILD),$(RESET_FLOW_BUILD))
+SDC_DIR := compact/constraints
+ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
+SIGNOFF_CONFIG := signoff/tae_1_4.toml
+export FLOORPLAN_CORE_UM := 95.742 191.43
+export DIE_AREA_MAX := 18953
+export PIN_KEEPOUT := 1
+RESET_RELEASE := 1.4
+# The ECO has no tree stage of its own, so the scan enable's arrival is measured on its final layout
+ARRIVAL_STAGE := final
+# Its abstract must equal release 1.3's
+LEF_REFERENCE := $(COMPACT_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
+# Its controller is judged at both clk_smp periods
+GLS_SMP_PERIODS := 0.941176 0.888889
 else ifeq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
 SDC_DIR := compact/constraints
 ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
@@ -153,6 +171,7 @@ $(RESULTS)/9_cts.odb: $(STAMPS)/cts
 # routing. The stages after it are those of 1.0.
 ECO_FLOW_BUILD := build/tae_1_1
 ECO_BASE_DB := build/tae/results/11_eco.odb
+RESET_BASE_DB := $(COMPACT_FLOW_BUILD)/results/11_eco.odb
 ifeq ($(FLOW_BUILD),$(ECO_FLOW_BUILD))
 # The reference netlist builds its operators as the 1.0 synthesis did, so that the unchanged logic
 # has the structure of the 1.0 layout and the equivalence proof pairs it register by register
@@ -161,6 +180,14 @@ $(STAMPS)/synth: $(SYNTH_LIKE)
 $(STAMPS)/change: $(ECO_BASE_DB) eco/counters.tcl flow/common.tcl FORCE ; $(stamp)
 $(RESULTS)/10_route.odb: $(STAMPS)/change
 	$(call layout_stage,10_change,eco/counters.tcl,ECO_START=$(ECO_BASE_DB))
+else ifeq ($(FLOW_BUILD),$(RESET_FLOW_BUILD))
+# Release 1.4 starts from the 1.3 database after post-route repair, before fill. Its reference
+# netlist builds its operators as the 1.3 synthesis did, and its change stands in for routing.
+export SYNTH_LIKE := $(COMPACT_FLOW_BUILD)/results/1_synth_choices.txt
+$(STAMPS)/synth: $(SYNTH_LIKE)
+$(STAMPS)/change: $(RESET_BASE_DB) $(COMPACT_FLOW_BUILD)/reports/6_scan_chains.txt eco/reset/change.tcl eco/reset/spares.tcl flow/common.tcl FORCE ; $(stamp)
+$(RESULTS)/10_route.odb: $(STAMPS)/change
+	$(call layout_stage,10_change,eco/reset/change.tcl,ECO_START=$(RESET_BASE_DB) RESET_BASE_REPORTS=$(COMPACT_FLOW_BUILD)/reports)
 else
 $(STAMPS)/route: private stamp_settings += $(PIN_KEEPOUT)
 $(STAMPS)/route: $(RESULTS)/9_cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
@@ -239,13 +266,14 @@ lef_pins_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
 # Hold this build's abstract to release 1.1's pin edges and order, which a derivative keeps while
 # its pins move with its smaller edges
 .PHONY: pin_order pin_order_bad
+PIN_ORDER_REFERENCE ?= $(ECO_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 pin_order: $(VIEW_DIR)/$(DESIGN_TOP).spef
-	python3 tests/pin_order.py --reference $(LEF_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef
+	python3 tests/pin_order.py --reference $(PIN_ORDER_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef
 
 # Show that the comparison fails when two pins of the west edge trade places
 pin_order_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
 	@mkdir -p $(LOGS)
-	@if python3 tests/pin_order.py --reference $(LEF_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef \
+	@if python3 tests/pin_order.py --reference $(PIN_ORDER_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef \
 	     --edit tests/cases/pin_order_swapped.sed > $(LOGS)/pin_order_bad.log 2>&1; then \
 	  echo "The pin order comparison passed an abstract with two pins swapped"; exit 1; \
 	fi
@@ -339,12 +367,13 @@ define clock_budget
 endef
 
 # Measure scan_en's arrival at every scan enable against the controllers' wait before the first pulse
-scan_en_arrival: $(RESULTS)/9_cts.odb flow/scan_en_arrival.tcl
-	ARRIVAL_STAGE=9_cts WAIT_CYCLES=4 ARRIVAL_PERIODS="$(ARRIVAL_PERIODS)" $(PNR) -log $(LOGS)/scan_en_arrival.log flow/scan_en_arrival.tcl
+ARRIVAL_STAGE ?= 9_cts
+scan_en_arrival: $(RESULTS)/$(ARRIVAL_STAGE).odb flow/scan_en_arrival.tcl
+	ARRIVAL_STAGE=$(ARRIVAL_STAGE) WAIT_CYCLES=4 ARRIVAL_PERIODS="$(ARRIVAL_PERIODS)" $(PNR) -log $(LOGS)/scan_en_arrival.log flow/scan_en_arrival.tcl
 
 # Show that the arrival check fails against a controller that does not wait
-scan_en_arrival_bad: $(RESULTS)/9_cts.odb flow/scan_en_arrival.tcl
-	@if ARRIVAL_STAGE=9_cts WAIT_CYCLES=0 ARRIVAL_PERIODS="$(ARRIVAL_PERIODS)" $(PNR) -log $(LOGS)/scan_en_arrival_bad.log flow/scan_en_arrival.tcl > /dev/null 2>&1; then \
+scan_en_arrival_bad: $(RESULTS)/$(ARRIVAL_STAGE).odb flow/scan_en_arrival.tcl
+	@if ARRIVAL_STAGE=$(ARRIVAL_STAGE) WAIT_CYCLES=0 ARRIVAL_PERIODS="$(ARRIVAL_PERIODS)" $(PNR) -log $(LOGS)/scan_en_arrival_bad.log flow/scan_en_arrival.tcl > /dev/null 2>&1; then \
 	  echo "The arrival check passed against a wait of no cycles"; exit 1; \
 	fi
 	@grep -h "^FAIL" $(REPORTS)/scan_en_arrival.txt
@@ -457,10 +486,15 @@ netlist_clocks_bad: $(GLS_NETLIST) $(GLS_CELLS)
 	@grep -E "^X +OCC clk_smp .* wrong$$" $(GLS_DIR)/netlist_clocks_bad.log
 	@echo "The clock check fails on tests/cases/occ_test_enable.sed, as it should"
 
-# Check the control outputs for unknowns after both resets and a sector of traffic
+# Check the control outputs for unknowns after both resets and a sector of traffic, at each clk_smp
+# period of GLS_SMP_PERIODS in ns
+GLS_SMP_PERIODS ?= 0.941176
 netlist_unknowns: $(GLS_NETLIST) $(GLS_CELLS)
-	python3 tests/netlist_unknowns.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) \
-	  --out $(GLS_DIR)/unknowns --edit "$(GLS_EDIT)"
+	@for period in $(GLS_SMP_PERIODS); do \
+	  echo "== clk_smp at $$period ns"; \
+	  python3 tests/netlist_unknowns.py --netlist $(GLS_NETLIST) --models $(GLS_MODELS) --smp-period $$period \
+	    --out $(GLS_DIR)/unknowns_$$period --edit "$(GLS_EDIT)" || exit 1; \
+	done
 
 # Show that the unknown-output check fails when the vb_ready flip-flop misses its reset
 netlist_unknowns_bad: $(GLS_NETLIST) $(GLS_CELLS)
@@ -537,6 +571,28 @@ $(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
 	done
 	@touch $@
 
+# Release 1.4, the reset controller fix made as an ECO on the 1.3 layout. Its sources are the
+# release 1.1 copy with the patches in eco/reset/ applied after those of 1.1.
+RESET_BUILD := build/eco_reset
+RESET_SOURCES := $(RESET_BUILD)/src
+RESET_PATCHES := $(wildcard eco/reset/rtl.patch eco/reset/model.patch eco/reset/tb.patch)
+.PHONY: reset_sources
+reset_sources: $(RESET_SOURCES)/applied
+
+$(RESET_BUILD)/stamps/sources: $(ECO_PATCHES) $(RESET_PATCHES) $(ECO_BASE) FORCE
+	@mkdir -p $(RESET_BUILD)/stamps
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESET_SOURCES)/applied: $(RESET_BUILD)/stamps/sources
+	@rm -rf $(RESET_SOURCES) && mkdir -p $(RESET_SOURCES)
+	@cp -r --parents $(ECO_BASE) $(RESET_SOURCES)/
+	@for patch in $(ECO_PATCHES) $(RESET_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(RESET_SOURCES) < $$patch; \
+	done
+	@touch $@
+
 # The release 1.1 reference netlist, synthesized from the patched copy, and its layout
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW_BUILD) DESIGN_JSON=eco/design.json
 .PHONY: eco_reference eco_layout
@@ -596,16 +652,34 @@ compact_start: compact_layout
 # The sign-off's power and drop checks of the derivative with the bump checkerboard shifted by
 # 21.6 um in x and in y. The whole sign-off judges it centred.
 COMPACT_SIGNOFF_OUT ?= build/signoff/tae_compact
+DROP_CONFIG ?= signoff/tae_compact.toml
+DROP_OUT ?= $(COMPACT_SIGNOFF_OUT)
 compact_drop:
 	@status=0; \
 	for offset in x y; do \
 	  echo "== drop with the bumps shifted in $$offset"; \
-	  $(SIGNOFF) run signoff/tae_compact.toml -D bumps=$$offset --only power,ir -v -j $(SIGNOFF_THREADS) \
-	    --out $(COMPACT_SIGNOFF_OUT)_bumps_$$offset > $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|ERROR) +(power|ir) |^SIGNOFF|^ +(pass|fail) +drop/|^ +note: static" $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log; \
-	  grep -qE "^PASS +ir " $(COMPACT_SIGNOFF_OUT)_bumps_$$offset.log || status=1; \
+	  $(SIGNOFF) run $(DROP_CONFIG) -D bumps=$$offset --only power,ir -v -j $(SIGNOFF_THREADS) \
+	    --out $(DROP_OUT)_bumps_$$offset > $(DROP_OUT)_bumps_$$offset.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|ERROR) +(power|ir) |^SIGNOFF|^ +(pass|fail) +drop/|^ +note: static" $(DROP_OUT)_bumps_$$offset.log; \
+	  grep -qE "^PASS +ir " $(DROP_OUT)_bumps_$$offset.log || status=1; \
 	done; \
 	exit $$status
+
+# The same for release 1.4, whose grid and feed points are 1.3's
+RESET_SIGNOFF_OUT ?= build/signoff/tae_1_4
+.PHONY: reset_drop
+reset_drop:
+	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_4.toml DROP_OUT=$(RESET_SIGNOFF_OUT)
+
+# Release 1.4: the reference netlist from the patched copy, and the change on the 1.3 layout
+RESET_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RESET_FLOW_BUILD) DESIGN_JSON=$(RESET_DESIGN_JSON)
+.PHONY: reset_reference reset_layout
+reset_reference: reset_sources
+	$(RESET_MAKE) synth
+
+reset_layout: reset_reference compact_layout
+	$(COMPACT_MAKE) eco
+	$(RESET_MAKE) finish
 
 # Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
 # without events in their cycle. The testbench can't make a parity error, and exports come too
@@ -646,6 +720,43 @@ eco_bench_bad: $(ECO_SOURCES)/applied $(ECO_CASES)
 	[ $$wrong = 0 ] || { echo "$$wrong of $$total failing cases were not caught as listed"; exit 1; }; \
 	echo "All $$total failing cases in $(ECO_CASES) fail their checks, as they should"
 
+# Release 1.4's testbench: the config run and the reassert run on the patched sources, then each
+# failing case in $(RESET_BENCH_CASES) on an edited copy, which must fail its run as listed. The
+# reassert run stands here beside sign-off's bench, which takes at most 12 runs.
+RESET_BENCH = python3 tests/eco_bench.py --design eco/reset/design.json --src $(RESET_SOURCES)
+RESET_BENCH_CASES := tests/cases/reset_tb_cases.txt
+.PHONY: reset_bench_bad
+reset_bench_bad: $(RESET_SOURCES)/applied $(RESET_BENCH_CASES)
+	@rm -rf $(RESET_BUILD)/bad && mkdir -p $(RESET_BUILD)/bad
+	@for run in config reassert; do \
+	  plusargs=$$([ $$run = config ] || echo "+test=$$run +seed=13"); \
+	  $(RESET_BENCH) --out $(RESET_BUILD)/bad/unedited_$$run $${plusargs:+--plusargs "$$plusargs"} \
+	    > $(RESET_BUILD)/bad/unedited_$$run.log 2>&1 || \
+	    { tail -n 12 $(RESET_BUILD)/bad/unedited_$$run.log; echo "The $$run run fails on the patched sources"; exit 1; }; \
+	  echo "$$run run on the patched sources: PASS"; \
+	done
+	@wrong=0; total=0; \
+	while read -r name run pattern; do \
+	  [[ -z "$$name" || "$$name" == \#* ]] && continue; \
+	  total=$$((total + 1)); log=$(RESET_BUILD)/bad/$$name.log; \
+	  case $$run in \
+	    config) plusargs="" ;; \
+	    reassert) plusargs="+test=reassert +seed=13" ;; \
+	    *) echo "$$name: unknown run $$run"; wrong=$$((wrong + 1)); continue ;; \
+	  esac; \
+	  if $(RESET_BENCH) --out $(RESET_BUILD)/bad/$$name --edit tests/cases/$$name.sed $${plusargs:+--plusargs "$$plusargs"} \
+	       > $$log 2>&1; then \
+	    echo "$$name: the $$run run passed"; wrong=$$((wrong + 1)); \
+	  elif ! grep -qE "$$pattern" $$log; then \
+	    echo "$$name: the $$run run failed, but without \"$$pattern\""; tail -n 5 $$log; wrong=$$((wrong + 1)); \
+	  else \
+	    echo "$$name: the $$run run fails: $$(grep -m 1 -oE "$$pattern.*" $$log | cut -c 1-100)"; \
+	  fi; \
+	done < $(RESET_BENCH_CASES); \
+	[ $$total -gt 0 ] || { echo "$(RESET_BENCH_CASES) lists no case"; exit 1; }; \
+	[ $$wrong = 0 ] || { echo "$$wrong of $$total failing cases were not caught as listed"; exit 1; }; \
+	echo "All $$total failing cases in $(RESET_BENCH_CASES) fail their runs, as they should"
+
 # Picture of the routed design
 OPENROAD ?= openroad
 picture: $(REPORTS)/layout.png
@@ -667,6 +778,14 @@ eco_picture: $(ECO_FLOW_BUILD)/results/final.def eco/picture.tcl
 	PICTURE_DEF=$(ECO_FLOW_BUILD)/results/final.def PICTURE_SVG=$(ECO_FLOW_BUILD)/reports/eco.svg \
 	  $(OPENROAD) -no_init -no_splash -exit eco/picture.tcl
 	convert $(ECO_FLOW_BUILD)/reports/eco.svg -colors 64 PNG8:runs/images/eco-1.1.png
+
+# Picture of release 1.4's fix and spare cells on its final layout, for its record
+.PHONY: reset_picture
+reset_picture: $(RESET_FLOW_BUILD)/results/final.def eco/reset/picture.tcl
+	@mkdir -p $(RESET_FLOW_BUILD)/reports
+	PICTURE_DEF=$(RESET_FLOW_BUILD)/results/final.def PICTURE_SVG=$(RESET_FLOW_BUILD)/reports/eco.svg \
+	  $(OPENROAD) -no_init -no_splash -exit eco/reset/picture.tcl
+	convert $(RESET_FLOW_BUILD)/reports/eco.svg -resize 400x -colors 64 PNG8:runs/images/eco-1.4.png
 
 # Picture of the grade's routed layout, for its record
 .PHONY: grade_picture
@@ -729,6 +848,17 @@ power_sources_bad: $(RESULTS)/3_pdn.odb
 check_final: $(RESULTS)/final.odb
 	CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb $(PNR) tests/check_layout.tcl
 
+# Show that the routed check fails when a spare cell's input leaves its tie cell
+.PHONY: check_final_bad
+check_final_bad: $(RESULTS)/final.odb
+	@mkdir -p $(LOGS)
+	@if CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb CHECK_EDIT=tests/cases/spare_untied.tcl \
+	     $(PNR) tests/check_layout.tcl > $(LOGS)/check_final_bad.log 2>&1; then \
+	  echo "The routed check passed a layout with an untied spare cell"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(LOGS)/check_final_bad.log
+	@echo "The routed check fails on tests/cases/spare_untied.tcl, as it should"
+
 # At-speed capture slack from sign-off's capture mode, and its failing case
 SIGNOFF_OUT ?= build/signoff/tae
 capture_slack:
@@ -738,11 +868,12 @@ capture_slack:
 	fi
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
-# Everything from the sources to GDS for 1.0, by its ECO for 1.1, and from their own synthesis for the
-# 1.125 GHz grade (release 1.2) and the compact derivative (release 1.3), the project's own checks on
-# each final layout and netlist, and the whole sign-off of all four. SIGNOFF_FLAGS=--record writes
-# the figures to runs/signoff.csv, and ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and
-# COMPACT_SIGNOFF_FLAGS set those of 1.1, 1.2 and 1.3 apart. Checks of what the ECO keeps frozen
+# Everything from the sources to GDS for 1.0, by its ECO for 1.1, from their own synthesis for the
+# 1.125 GHz grade (release 1.2) and the compact derivative (release 1.3), and by the reset ECO on
+# 1.3 for release 1.4, the project's own checks on each final layout and netlist, and the whole
+# sign-off of all five. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
+# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, COMPACT_SIGNOFF_FLAGS and RESET_SIGNOFF_FLAGS set those of
+# 1.1, 1.2, 1.3 and 1.4 apart. Checks of what the ECO keeps frozen
 # (floorplan, feed points, scan enable arrival) and the failing cases of the checks run on the
 # releases that are laid out anew. The sign-off runs go one after another on 14 jobs each, since a
 # loaded mutant check can leave a proof undecided, and the derivative's drop at the two shifted bump
@@ -777,6 +908,15 @@ COMPACT_FLOW_STEPS = views readback readback_bad pin_order pin_order_bad power_s
 COMPACT_FINAL = $(COMPACT_FLOW_BUILD)/results/final.v
 COMPACT_STEP_VARS = GLS_NETLIST=$(COMPACT_FINAL) SCAN_NETLIST=$(COMPACT_FINAL) EQ_NETLIST=$(COMPACT_FINAL)
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+RESET_OWN_STEPS = reset_layout reset_bench_bad
+RESET_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad \
+  check_final check_final_bad clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
+  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
+  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap \
+  rtl_unknowns rtl_unknowns_bad equivalence equivalence_bad final_slack
+RESET_FINAL = $(RESET_FLOW_BUILD)/results/final.v
+RESET_STEP_VARS = GLS_NETLIST=$(RESET_FINAL) SCAN_NETLIST=$(RESET_FINAL) EQ_NETLIST=$(RESET_FINAL)
+RESET_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LISTED_MISS_STEPS = reset_reopen_dec_short_gap
 SIGNOFF_THREADS ?= 14
 
@@ -806,6 +946,8 @@ signoff:
 	$(call signoff_steps,$(GRADE_MAKE),$(GRADE_FLOW_STEPS),1.2-,$(GRADE_STEP_VARS)); \
 	$(call signoff_steps,$(MAKE) --no-print-directory,$(COMPACT_OWN_STEPS),1.3-); \
 	$(call signoff_steps,$(COMPACT_MAKE),$(COMPACT_FLOW_STEPS),1.3-,$(COMPACT_STEP_VARS)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(RESET_OWN_STEPS),1.4-); \
+	$(call signoff_steps,$(RESET_MAKE),$(RESET_FLOW_STEPS),1.4-,$(RESET_STEP_VARS)); \
 	for step in $(LISTED_MISS_STEPS); do \
 	  echo "== $$step, listed in signoff/pending"; \
 	  mkdir -p $(LOGS); \
@@ -817,22 +959,25 @@ signoff:
 	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step fails as signoff/pending lists it"; misses="$$misses $$step"; \
 	  fi; \
 	done; \
-	echo "== sign-off command, 1.0, 1.1, 1.2 and 1.3"; \
+	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3 and 1.4"; \
 	mkdir -p build/signoff; \
 	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
 	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
 	$(call signoff_run,signoff/tae_1125mhz.toml,$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_FLAGS),1.2-sign-off); \
 	$(call signoff_run,signoff/tae_compact.toml,$(COMPACT_SIGNOFF_OUT),$(COMPACT_SIGNOFF_FLAGS),1.3-sign-off); \
-	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log; \
+	$(call signoff_run,signoff/tae_1_4.toml,$(RESET_SIGNOFF_OUT),$(RESET_SIGNOFF_FLAGS),1.4-sign-off); \
+	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log $(RESET_SIGNOFF_OUT).log; \
 	echo "== 1.3 compact_drop"; \
 	$(MAKE) --no-print-directory compact_drop || { echo "signoff: 1.3 compact_drop failed"; failed="$$failed 1.3-compact_drop"; }; \
-	echo "== capture_slack, 1.0, 1.1, 1.2 and 1.3"; \
-	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3; do \
+	echo "== 1.4 reset_drop"; \
+	$(MAKE) --no-print-directory reset_drop || { echo "signoff: 1.4 reset_drop failed"; failed="$$failed 1.4-reset_drop"; }; \
+	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3 and 1.4"; \
+	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3 $(RESET_SIGNOFF_OUT):1.4; do \
 	  $(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$${out%%:*} || \
 	    { echo "signoff: $${out#*:} capture_slack failed"; failed="$$failed $${out#*:}-capture_slack"; }; \
 	done; \
 	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS) \
-	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 9 )); \
+	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(RESET_OWN_STEPS) $(RESET_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 12 )); \
 	[ -z "$$misses" ] || echo "signoff: listed misses, failing as signoff/pending says:$$misses"; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \
@@ -842,17 +987,23 @@ signoff:
 # Continuous integration. For the compact derivative: its sources with coverage and mutants, its
 # flow through placement, its floorplan, feed point and scan checks, the netlist simulations,
 # equivalence, the unit tests of the RTL and the early sign-off check. For 1.1: its sources and
-# counter tests. The checks of 1.0 and of the grade leave CI for time, and make signoff runs them.
+# counter tests. For 1.4: its sources with coverage and mutants, and its reset tests with their
+# failing cases. The checks of 1.0 and of the grade leave CI for time, and make signoff runs them.
 COMPACT_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
   scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
   equivalence equivalence_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad early
 ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
-CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS))
-ci: eco_sources
+RESET_CI_STEPS = signoff_sources reset_bench_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap rtl_unknowns rtl_unknowns_bad
+CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.4:,$(RESET_CI_STEPS))
+ci: eco_sources reset_sources
 	@for entry in $(CI_STEPS); do \
 	  release=$${entry%%:*}; step=$${entry#*:}; \
 	  echo "== $$release $$step"; \
-	  if [ $$release = 1.3 ]; then run="$(COMPACT_MAKE)"; else run="$(MAKE) --no-print-directory"; fi; \
+	  case $$release in \
+	    1.3) run="$(COMPACT_MAKE)" ;; \
+	    1.4) run="$(RESET_MAKE)" ;; \
+	    *) run="$(MAKE) --no-print-directory" ;; \
+	  esac; \
 	  $$run $$step || { echo "ci: $$release $$step failed"; exit 1; }; \
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

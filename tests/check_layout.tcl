@@ -168,6 +168,18 @@ if {$part eq "floorplan"} {
 if {$part eq "placed"} {
   puts "Checking scan and placement in $database"
 
+  # Spare cells, named spare_*, stay out of the chain and Vt checks and are checked apart
+  set spares {}
+  set spare_flops {}
+  set is_spare {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [plain_name $inst]]} continue
+    lappend spares $inst
+    dict set is_spare $inst 1
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { lappend spare_flops $inst }
+  }
+  puts "INFO spares: [llength $spares] spare cells, [llength $spare_flops] of them flip-flops"
+
   # Chains: trace each from scan_in through the scan inputs, then back from scan_out to its gate
   proc next_scan_input {net} {
     set nets [list $net]
@@ -237,7 +249,9 @@ if {$part eq "placed"} {
   set controllers {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && ![dict exists $in_chain [$inst getName]]} { lappend unchained [plain_name $inst] }
+    if {[string match SDFH* $master] && ![dict exists $in_chain [$inst getName]] && ![dict exists $is_spare $inst]} {
+      lappend unchained [plain_name $inst]
+    }
     if {[string match u_occ_* [plain_name $inst]] && [string match SDF* $master]} { lappend controllers [plain_name $inst] }
   }
   # Reset synchronizers stay out: no chained flip-flop samples a reset port
@@ -282,11 +296,55 @@ if {$part eq "placed"} {
   set slvt 0
   set cells 0
   foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE" || [dict exists $is_spare $inst]} continue
     incr cells
     if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt }
   }
   check slvt_share [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells SLVT, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+  # Spares: every input on a tie cell, no output with a load but the tie cells' own spare inputs,
+  # and no flip-flop clocked from a tree
+  if {[llength $spares]} {
+    set untied {}
+    set loaded {}
+    foreach inst $spares {
+      set tie [string match TIE* [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+          set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+          if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} { lappend untied $pin }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          set loads [llength [$net getBTerms]]
+          foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            if {!$tie || ![dict exists $is_spare [$load getInst]]} { incr loads }
+          }
+          if {$loads > 0} { lappend loaded $pin }
+        }
+      }
+    }
+    check spare_inputs [expr {![llength $untied]}] \
+      "[llength $spares] spare cells, inputs not driven by a tie cell: [llength $untied] [lrange $untied 0 3]"
+    check spare_outputs [expr {![llength $loaded]}] "spare outputs with a load: [llength $loaded] [lrange $loaded 0 3]"
+
+    set clock_nets {}
+    foreach port {clk_smp clk_dec scan_clk} {
+      dict set clock_nets [[$block findBTerm $port] getNet] 1
+      foreach inst [clock_path_cells $port] {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set clock_nets [$iterm getNet] 1 }
+        }
+      }
+    }
+    set clocked {}
+    foreach inst $spare_flops {
+      if {[dict exists $clock_nets [[$inst findITerm CLK] getNet]]} { lappend clocked [plain_name $inst] }
+    }
+    check spare_clocks [expr {![llength $clocked]}] \
+      "[llength $spare_flops] spare flip-flops, clocked from a tree: [llength $clocked] [lrange $clocked 0 3]"
+  }
 
   # Routing layers of the flow's settings: no signal above M7
   set settings ""

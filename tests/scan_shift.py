@@ -61,11 +61,16 @@ for match in instance_re.finditer(text):
             drivers[net] = (name, pin)
 if unmodelled:
     fail(f"No model for {len(unmodelled)} cells: {', '.join(sorted(unmodelled)[:5])}")
-scan_flops = sorted(name for name, cell in cells.items() if cell.startswith("SDFH"))
+
+# Spare cells, named spare_*, are on no chain and stay out of the tracing
+spares = sorted(name for name in cells if name.startswith("spare_"))
+spare_flops = [name for name in spares if cells[name].startswith(("SDF", "DFF"))]
+scan_flops = sorted(name for name, cell in cells.items() if cell.startswith("SDFH") and not name.startswith("spare_"))
 chain_count = widths.get("scan_in", 0)
 if chain_count == 0 or widths.get("scan_out") != chain_count:
     fail(f"scan_in has {chain_count} bits and scan_out {widths.get('scan_out', 0)}, so the chains can't be matched")
 print(f"  {len(cells)} cells, {len(scan_flops)} scan flip-flops, {chain_count} scan ports")
+print(f"  {len(spares)} spare cells, {len(spare_flops)} of them flip-flops, left out of the chains")
 
 
 def is_buffer(cell):
@@ -134,6 +139,9 @@ for flop in scan_flops:
         problems.append(f"SI of {flop} comes from {where}, not from scan_in or a scan flip-flop")
         continue
     successors.setdefault(key, []).append((flop, inversions))
+for spare in spare_flops:
+    for flop, _ in successors.get(spare, []):
+        problems.append(f"spare flip-flop {spare} drives the scan input of {flop}")
 
 # Tail of every scan_out port: an AND with scan_en on the QN of a scan flip-flop
 tails = {}

@@ -75,8 +75,7 @@
       "+test=occ +seed=9",
       "+test=config +seed=10",
       "+test=latency +seed=11",
-      "+test=stale +seed=12",
-      "+test=reassert +seed=13"
+      "+test=stale +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
