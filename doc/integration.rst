@@ -361,9 +361,10 @@ until the clk_smp registers are reset. The table gives the latest clk_smp edge
 for this, counted from the fall, with edge 1 the first clk_smp edge after it.
 doc/spec.rst derives these edges, and ``make reset_reopen`` holds every
 assertion to them at every phase of the two clocks. They replace the 13
-cycles that doc/spec.rst gave before. The RTL did not change, and the reset
-controller is the same in every release, so the figures hold for any
-release built from the 1.1 RTL at the same clk_smp period.
+cycles that doc/spec.rst gave before. Releases 1.0 to 1.3 share one reset
+controller, so the figures hold for any release built from the 1.1 RTL at the
+same clk_smp period. Release 1.4 has a corrected controller with the same
+edges, which rst_dec_n no longer moves.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +374,7 @@ release built from the 1.1 RTL at the same clk_smp period.
      - rst_smp_n asserted k cycles after its last release
      - Latest of all, at k = 1
      - Otherwise
-   * - 1.0, 1.1 and 1.3
+   * - 1.0, 1.1, 1.3 and 1.4
      - 941.176 ps
      - edge 16 - k
      - edge 15, 14.1 ns
@@ -384,10 +385,11 @@ release built from the 1.1 RTL at the same clk_smp period.
      - edge 17, 15.1 ns
      - edge 9, from k = 9
 
-Both lie well within the minimum length of rst_smp_n. rst_dec_n asserted at
-the same time can only make these edges earlier.
+Both lie well within the minimum length of rst_smp_n. In releases 1.0 to 1.3,
+rst_dec_n asserted at the same time can only make these edges earlier. In
+release 1.4 the edges are the same with or without it.
 
-Every release has one known issue here. Say rst_smp_n is asserted again
+Releases 1.0 to 1.3 have one known issue here, which release 1.4 removes. Say rst_smp_n is asserted again
 k clk_smp cycles after its release, and rst_dec_n is asserted or falls at most
 4 - k clk_smp cycles after rst_smp_n (5 - k at 888.889 ps). The block then
 raises its clk_smp reset on clk_dec's answer to the assertion before. The
@@ -398,7 +400,7 @@ in those cycles can be written to the history buffer, and the second reset
 drops them. At 888.889 ps, vb_ready and pc_valid can also fall up to 125 ps
 after the first reset of the clk_smp registers. To avoid the issue, keep
 rst_smp_n released for at least 6 ns whenever rst_dec_n may be asserted with
-it.
+it. Release 1.4 needs no such rule.
 
 Power
 -----
@@ -726,6 +728,73 @@ under it. The feed point files for the three cases are
 21.6 um in both x and y, which puts each rail where the other had its bumps,
 were not judged. As for 1.1, the drop of the chip's grid up to the block's
 pins adds to these figures.
+
+Release 1.4, the reset controller fix
+-------------------------------------
+
+Release 1.4 is release 1.3 with the reset controller corrected. A clk_smp
+reset asserted again shortly after its release now waits for clk_dec's
+answer to that assertion in every order of the two resets, so the clk_smp
+registers stay in reset for the whole window and the rule of keeping
+rst_smp_n released for 6 ns when rst_dec_n may be asserted is no longer
+needed. ``REVISION`` at 0x0E reads 0x0002, so software can tell it from 1.3.
+The change was made as an ECO on the 1.3 routed database, with spare cells
+added for later metal-only fixes, and is signed off in functional, shift and
+capture modes at SS, TT and FF (runs/eco-1.4.rst).
+
+These change for the chip:
+
+* the reset window of a quick re-assertion of rst_smp_n with rst_dec_n
+  asserted, now edge 16 - k at 941.176 ps as for rst_smp_n alone (Reset
+  window above);
+* the first reset at power-up with both resets asserted from time 0, which
+  resets the clk_smp registers by clk_smp edge 22 (doc/spec.rst), within the
+  minimum length of 32 cycles;
+* ``REVISION``, 0x0002;
+* the timing models and constraints of each mode, which ``make
+  reset_layout`` followed by ``make views FLOW_BUILD=build/tae_1_4
+  DESIGN_JSON=eco/reset/design.json`` writes into
+  ``build/tae_1_4/results/views``, and which read back at SS and FF
+  (6 of 6).
+
+These stay as in release 1.3:
+
+* the outline, every port with its layer, edge, place and order, and the
+  LEF, which equals that of 1.3 byte for byte (``make lef_pins``, 249 of
+  249 pins);
+* the clock trees, at 270.2 / 43.2 ps for clk_smp and 150.6 / 11.9 ps for
+  clk_dec at SS in functional mode, and with them every port budget and the
+  port timing table of 1.3;
+* the register map apart from ``REVISION``, and every behaviour at the
+  ports outside the reset window;
+* the test protocol and the 16 scan chains, one of which holds the 12 new
+  flip-flops of the controller (533 flip-flops against 520 to 521 in the
+  other clk_smp chains);
+* the grid, the feed points and the drop at the three bump offsets below.
+
+The 100 spare clusters are spread over the standard-cell area, 12.0 um
+apart in x and 10.6 um in y. Each holds two scan flip-flops (SDFHx1),
+three inverters, a NAND2, a NOR2, an AOI22, an OAI22, an AO22 that serves
+as a two-input multiplexer with one of the inverters, and the TIELO that
+ties every input low. Their outputs are open, and they are in no chain and
+on no clock tree. A later metal-only fix clears their dont_touch mark
+before it rewires them.
+
+.. list-table:: Drop of release 1.4 at the three bump offsets (estimates)
+   :header-rows: 1
+
+   * - Bump checkerboard
+     - Drop, VDD
+     - Drop, VSS
+   * - centred on the block
+     - 1.55%
+     - 2.19%
+   * - shifted 21.6 um in x
+     - 2.10%
+     - 1.90%
+   * - shifted 21.6 um in y
+     - 1.52%
+     - 2.18%
 
 Not checked
 -----------

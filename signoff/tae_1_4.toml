@@ -70,3 +70,28 @@ reason = "pulse counts are set while shifting and held through capture"
 [frozen]
 start = "build/tae_1_4/results/10_start.def"
 keep = ["ports", "pin_order", "outline", "placement"]
+except = ["eco_*", "u_reset/own_held*", "spare_*"]
+reason = "eco_* are the new gates of the reset controller and of REVISION, and u_reset/own_held* the controller's count, placed in free sites beside the cells that they serve; spare_* are the spare clusters for later metal-only changes. The controller's changed flip-flops keep their places, and no start cell is moved or removed."
+
+# The change's own figures (runs/eco-1.4.rst): 33 cells of the fix and 1,100 spare cells, no old cell
+# removed, resized or moved; the nets routed again, as sign-off counts them on the first layout
+# (344), with a tenth more allowed
+[[goal]]
+figure = "cells_added"
+max = 1140
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 380
