@@ -320,6 +320,17 @@ the global router's for a routed run, and DRC is the router's marker count.
      -
      -
      - `reset-fix-1.4`_
+   * - Release 1.4 ECO on the 1.3 layout, sign-off with the undecided
+       equivalence item pending
+     - 4fe861a
+     - sign-off
+     - +24.1 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 8,150 routed, 150 of it spares
+     - `eco-1.4`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -347,3 +358,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _clean-signoff-1.3: clean-signoff-1.3.rst
 .. _release-1.3: release-1.3.rst
 .. _reset-fix-1.4: reset-fix-1.4.rst
+.. _eco-1.4: eco-1.4.rst

@@ -47,6 +47,22 @@ tae_1_1,setup_slack_ns,0.032514
 tae_1_1,synth_cells,48693
 tae_1_1,timed_endpoints,50966
 tae_1_1,wire_length_um,345739
+tae_1_4,bench_cycles,6846
+tae_1_4,bench_update_rate_pct,100
+tae_1_4,bench_vb_to_eqw_cycles,17
+tae_1_4,cell_area_um2,8150.32
+tae_1_4,core_area_um2,18327.9
+tae_1_4,die_area_um2,18952.8
+tae_1_4,excepted_endpoints,2884
+tae_1_4,exceptions,22
+tae_1_4,hold_slack_ns,0.009027
+tae_1_4,max_delays_ns,0.941176
+tae_1_4,period_ns,0.941176
+tae_1_4,power_mw,73.085
+tae_1_4,setup_slack_ns,0.024143
+tae_1_4,synth_cells,48319
+tae_1_4,timed_endpoints,51036
+tae_1_4,wire_length_um,323638
 tae_compact,bench_cycles,6846
 tae_compact,bench_update_rate_pct,100
 tae_compact,bench_vb_to_eqw_cycles,17

@@ -65,13 +65,12 @@ from = ["test_smp_pulses", "test_dec_pulses"]
 reason = "pulse counts are set while shifting and held through capture"
 
 # The change starts from the 1.3 database after post-route repair, before fill, which the change
-# stage writes out as DEF. Only the reset controller's new and changed cells, the REVISION decode
-# and the spare cells may be new or differ.
+# stage writes out as DEF. The reset controller's and REVISION's new cells and the spare cells are
+# placed in free sites, and the changed flip-flops keep their places, so no start cell is moved or
+# removed and the table needs no exception: the check refuses one that matches no change.
 [frozen]
 start = "build/tae_1_4/results/10_start.def"
 keep = ["ports", "pin_order", "outline", "placement"]
-except = ["eco_*", "u_reset/own_held*", "spare_*"]
-reason = "eco_* are the new gates of the reset controller and of REVISION, and u_reset/own_held* the controller's count, placed in free sites beside the cells that they serve; spare_* are the spare clusters for later metal-only changes. The controller's changed flip-flops keep their places, and no start cell is moved or removed."
 
 # The change's own figures (runs/eco-1.4.rst): 33 cells of the fix and 1,100 spare cells, no old cell
 # removed, resized or moved; the nets routed again, as sign-off counts them on the first layout
