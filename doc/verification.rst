@@ -911,7 +911,7 @@ The figures come from runs of the working tree over the 1.4 and 1.3 RTL
      - 23,790 of 23,790
      - 16,826 of 23,790, the listed miss
    * - ``make reset_reopen_bad``
-     - 3 of 3 cases fail
+     - 4 of 4 cases fail
      - 2 of 2 cases fail, as before
    * - ``make rtl_unknowns``
      - no unknown output in 4 runs
@@ -920,7 +920,7 @@ The figures come from runs of the working tree over the 1.4 and 1.3 RTL
      - 2 of 2 cases fail at both periods
      - 1 of 1 case fails at both periods
 
-In 1.4 no round passes its bound, and the rounds with rst_dec_n reach the
+In 1.4 no round exceeds its bound, and the rounds with rst_dec_n reach the
 derived edge 2c + 8 - k at every gap k up to c + 4. Each assertion has one
 rise of smp_reset, no drop, and the fall on the third clk_smp edge after the
 release. The east ports close at least
@@ -950,6 +950,10 @@ same clear times with the rounds of 1.4.
      - ``reopening`` crosses to clk_dec through a third flip-flop
      - 18,982 fail. After a gap of 1 the registers are reset on edge 17
        (bound 15) and 19 at 888.889 ps (bound 17).
+   * - ``reset_reopening_seen_stuck``
+     - clk_dec never sees ``reopening``, as mutant 12 of the 1.4 sign-off
+     - 9,917 fail. After a gap of 1, closed gives no answer and the
+       registers are reset on edge 18 (bound 15).
    * - ``reset_count_removed``
      - the count no longer clears ``reopening``
      - With both resets from time 0, eqw_valid is unknown from 167.4 ns
@@ -977,8 +981,17 @@ phases. The clk_smp registers were reset on edge 21 or 22 at 941.176 ps and
 Weaknesses of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The final netlist of 1.4 was not simulated, since it was not built when
-  these runs were made. Nor were the sign-off and ``make ci``.
+* The runs above were made before the 1.4 layout. On its final netlist the
+  zero-delay unknown-output test passes at both periods, the scan shift
+  passes 16 of 16 chains and the pulse counts hold (runs/eco-1.4.rst).
+* The sign-off mutant check of 1.4 catches 27 of 30 and 17 of 20. Its new
+  survivor, mutant 12 (clk_dec's synchronizer of ``reopening`` stuck at
+  0), is not visible to the testbench, since the fault ends inside the
+  reset that follows. ``make reset_reopen_bad`` fails on it. The other
+  survivors are those of 1.3.
+* The testbench's reassert run checks the reset window at the ports, and
+  passes on the 1.3 controller too, for the same reason. Only the unit test
+  sees the fault of 1.3.
 * The reset tests read internal names of the controller (``closing``,
   ``closed``, ``closed_seen``), and the sed cases match its lines
   exactly. A change of those lines stops a case from applying, and the test
