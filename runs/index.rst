@@ -331,6 +331,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,150 routed, 150 of it spares
      - `eco-1.4`_
+   * - Release run of the sign-off command, 1.4
+     - layout of ca796a3
+     - sign-off, release: fails on the open equivalence item
+     - +24.1 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 8,150 routed
+     - `release-1.4`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -359,3 +369,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _release-1.3: release-1.3.rst
 .. _reset-fix-1.4: reset-fix-1.4.rst
 .. _eco-1.4: eco-1.4.rst
+.. _release-1.4: release-1.4.rst
