@@ -102,7 +102,7 @@ Before and after
      - the same
    * - SLVT share
      - 9.4%
-     - 9.4% (4,987 of 53,065, spares left out)
+     - 9.4% (4,987 of 53,063, spares left out)
    * - Nets routed again, by sign-off's count
      - 
      - 344

@@ -341,6 +341,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,150 routed
      - `release-1.4`_
+   * - Clean-checkout sign-off of 1.0 to 1.4
+     - ca796a3
+     - sign-off of all five, 1.4 open on its equivalence item
+     - +24.1 (SS, 1.4)
+     - 0
+     - +9.0 (FF, 1.4)
+     - 0
+     - 0
+     - 8,150 (1.4) routed
+     - `clean-signoff-1.4`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -370,3 +380,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _reset-fix-1.4: reset-fix-1.4.rst
 .. _eco-1.4: eco-1.4.rst
 .. _release-1.4: release-1.4.rst
+.. _clean-signoff-1.4: clean-signoff-1.4.rst
