@@ -49,6 +49,12 @@ COMPACT_DESIGN_JSON := compact/design.json
 RESET_FLOW_BUILD := build/tae_1_4
 RESET_DESIGN_JSON := eco/reset/design.json
 
+# Release 1.5: the release 1.4 sources synthesized and laid out anew in the derivative's outline,
+# with spare cells added by the flow
+RESPIN_FLOW_BUILD := build/tae_1_5
+RESPIN_DESIGN_JSON := eco/reset/design.json
+DERIVATIVE_BUILDS := $(COMPACT_FLOW_BUILD) $(RESET_FLOW_BUILD) $(RESPIN_FLOW_BUILD)
+
 # Constraints by mode, with the periods that the scan enable's arrival is judged at
 ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
 SDC_DIR := grade/constraints
@@ -62,30 +68,34 @@ export FLOORPLAN_CORE_UM := 102.546 205.2
 # Keep the layer above each pin clear while routing, since the first routed layout covered three pins
 # from both layers beside theirs and the read-back found no access point on them
 export PIN_KEEPOUT := 1
-else ifeq ($(FLOW_BUILD),$(RESET_FLOW_BUILD))
+else ifneq ($(filter $(FLOW_BUILD),$(DERIVATIVE_BUILDS)),)
+# The derivative's clocks and constraints, its core on the site grid in the 1.08 um ring, and the
+# cap on its die in um2, which takes the place of the utilization target
 SDC_DIR := compact/constraints
 ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
-SIGNOFF_CONFIG := signoff/tae_1_4.toml
-export FLOORPLAN_CORE_UM := 95.742 191.43
-export DIE_AREA_MAX := 18953
-export PIN_KEEPOUT := 1
-RESET_RELEASE := 1.4
-# The ECO has no tree stage of its own, so the scan enable's arrival is measured on its final layout
-ARRIVAL_STAGE := final
-# Its abstract must equal release 1.3's
-LEF_REFERENCE := $(COMPACT_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
-# Its controller is judged at both clk_smp periods
-GLS_SMP_PERIODS := 0.941176 0.888889
-else ifeq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
-SDC_DIR := compact/constraints
-ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
-SIGNOFF_CONFIG := signoff/tae_compact.toml
-# The derivative's core on the site grid in the 1.08 um ring, and the cap on its die in um2, which
-# takes the place of the utilization target
 export FLOORPLAN_CORE_UM := 95.742 191.43
 export DIE_AREA_MAX := 18953
 # Keep the layer above each pin clear while routing, as the grade needed for its pins' access
 export PIN_KEEPOUT := 1
+ifeq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
+SIGNOFF_CONFIG := signoff/tae_compact.toml
+else
+# Releases 1.4 and 1.5 carry the corrected reset controller, which is judged at both clk_smp
+# periods, and their abstracts must equal release 1.3's
+RESET_RELEASE := 1.4
+GLS_SMP_PERIODS := 0.941176 0.888889
+LEF_REFERENCE := $(COMPACT_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
+endif
+ifeq ($(FLOW_BUILD),$(RESET_FLOW_BUILD))
+SIGNOFF_CONFIG := signoff/tae_1_4.toml
+# The ECO has no tree stage of its own, so the scan enable's arrival is measured on its final layout
+ARRIVAL_STAGE := final
+endif
+ifeq ($(FLOW_BUILD),$(RESPIN_FLOW_BUILD))
+SIGNOFF_CONFIG := signoff/tae_1_5.toml
+# Spare cells, added at the start of the tree stage
+export SPARE_CELLS := 1
+endif
 else
 SDC_DIR := constraints
 ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
@@ -166,6 +176,11 @@ $(RESULTS)/8_cts_trial.odb: $(STAMPS)/cts_trial
 $(STAMPS)/cts: $(RESULTS)/7_place.odb flow/cts.tcl flow/corners.tcl flow/macro_clocks.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
 $(RESULTS)/9_cts.odb: $(STAMPS)/cts
 	$(call layout_stage,9_cts,flow/cts.tcl)
+ifeq ($(SPARE_CELLS),1)
+$(STAMPS)/cts: flow/spares.tcl
+$(STAMPS)/cts: private stamp_settings += spares
+$(RESULTS)/8_spares.odb $(RESULTS)/8_spares.def: $(RESULTS)/9_cts.odb
+endif
 
 # Release 1.1 starts from the 1.0 database after post-route repair, and its change stands in for
 # routing. The stages after it are those of 1.0.
@@ -185,7 +200,7 @@ else ifeq ($(FLOW_BUILD),$(RESET_FLOW_BUILD))
 # netlist builds its operators as the 1.3 synthesis did, and its change stands in for routing.
 export SYNTH_LIKE := $(COMPACT_FLOW_BUILD)/results/1_synth_choices.txt
 $(STAMPS)/synth: $(SYNTH_LIKE)
-$(STAMPS)/change: $(RESET_BASE_DB) $(COMPACT_FLOW_BUILD)/reports/6_scan_chains.txt eco/reset/change.tcl eco/reset/spares.tcl flow/common.tcl FORCE ; $(stamp)
+$(STAMPS)/change: $(RESET_BASE_DB) $(COMPACT_FLOW_BUILD)/reports/6_scan_chains.txt eco/reset/change.tcl flow/spares.tcl flow/common.tcl FORCE ; $(stamp)
 $(RESULTS)/10_route.odb: $(STAMPS)/change
 	$(call layout_stage,10_change,eco/reset/change.tcl,ECO_START=$(RESET_BASE_DB) RESET_BASE_REPORTS=$(COMPACT_FLOW_BUILD)/reports)
 else
@@ -420,9 +435,10 @@ grade_start: $(ECO_FLOW_BUILD)/results/final.odb
 	$(GRADE_MAKE) endpoint_classes CLASS_STAGE=final CLASS_PREFIX=final CLASS_MARGIN=30
 
 # Standard-cell density between the macro columns, from global placement to the final layout
-DENSITY_STAGES := 5_global_place 7_place 10_global_route final
+DENSITY_STAGES ?= 5_global_place 7_place 10_global_route final
 .PHONY: region_density
-region_density: $(RESULTS)/final.odb flow/region_density.tcl
+$(RESULTS)/10_global_route.odb: $(RESULTS)/10_route.odb
+region_density: $(foreach stage,$(DENSITY_STAGES),$(RESULTS)/$(stage).odb) flow/region_density.tcl
 	@for stage in $(DENSITY_STAGES); do \
 	  DENSITY_STAGE=$$stage $(PNR) -log $(LOGS)/$${stage}_density.log flow/region_density.tcl > /dev/null; \
 	  cat $(REPORTS)/$${stage}_density.txt; \
@@ -681,6 +697,34 @@ reset_layout: reset_reference compact_layout
 	$(COMPACT_MAKE) eco
 	$(RESET_MAKE) finish
 
+# Release 1.5: the release 1.4 sources synthesized and laid out anew in the derivative's outline,
+# floorplan, pins and grid, with the spare cells added at the start of the tree stage
+RESPIN_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RESPIN_FLOW_BUILD) DESIGN_JSON=$(RESPIN_DESIGN_JSON)
+RESPIN_SIGNOFF_OUT ?= build/signoff/tae_1_5
+.PHONY: respin_place respin_trial respin_layout respin_start respin_drop
+respin_place: reset_sources
+	$(RESPIN_MAKE) place
+
+# The placed trial, before routing: density between the macro columns with and without the spares,
+# the congestion map and timing by class with setup under 30 ps on the placed database with them
+TRIAL_STAGES := 5_global_place 7_place 8_spares
+respin_trial: reset_sources
+	$(RESPIN_MAKE) cts
+	$(RESPIN_MAKE) region_density DENSITY_STAGES="$(TRIAL_STAGES)"
+	$(RESPIN_MAKE) congestion_map CONGESTION_STAGE=8_spares
+	$(RESPIN_MAKE) endpoint_classes CLASS_STAGE=8_spares CLASS_PREFIX=trial CLASS_MARGIN=30
+
+respin_layout: reset_sources
+	$(RESPIN_MAKE) finish
+
+# The trial again beside the density of the routed stages, once the layout is built
+respin_start: respin_trial respin_layout
+	$(RESPIN_MAKE) region_density DENSITY_STAGES="$(TRIAL_STAGES) 10_global_route final"
+
+# The drop of release 1.5 at the two shifted bump offsets
+respin_drop:
+	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_5.toml DROP_OUT=$(RESPIN_SIGNOFF_OUT)
+
 # Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
 # without events in their cycle. The testbench can't make a parity error, and exports come too
 # slowly to fill EXPORTS within its time, so this test stands beside it.
@@ -765,11 +809,13 @@ $(REPORTS)/layout.png: $(RESULTS)/final.odb flow/picture.tcl
 
 # Congestion map of the placed design, from the open router's global route on the flow's layers
 .PHONY: congestion_map
-congestion_map: $(REPORTS)/7_congestion.png
-$(REPORTS)/7_congestion.png: $(RESULTS)/7_place.odb flow/congestion_map.tcl flow/congestion_map.py
-	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(RESULTS)/7_place.def CONGESTION_CSV=$(REPORTS)/7_congestion.csv \
-	  $(OPENROAD) -gui -no_init -no_splash -log $(LOGS)/7_congestion.log flow/congestion_map.tcl > /dev/null
-	python3 flow/congestion_map.py --csv $(REPORTS)/7_congestion.csv --picture $@ --report $(REPORTS)/7_congestion.txt
+CONGESTION_STAGE ?= 7_place
+CONGESTION_NAME := $(firstword $(subst _, ,$(CONGESTION_STAGE)))_congestion
+congestion_map: $(REPORTS)/$(CONGESTION_NAME).png
+$(REPORTS)/$(CONGESTION_NAME).png: $(RESULTS)/$(CONGESTION_STAGE).odb flow/congestion_map.tcl flow/congestion_map.py
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(RESULTS)/$(CONGESTION_STAGE).def CONGESTION_CSV=$(REPORTS)/$(CONGESTION_NAME).csv \
+	  $(OPENROAD) -gui -no_init -no_splash -log $(LOGS)/$(CONGESTION_NAME).log flow/congestion_map.tcl > /dev/null
+	python3 flow/congestion_map.py --csv $(REPORTS)/$(CONGESTION_NAME).csv --picture $@ --report $(REPORTS)/$(CONGESTION_NAME).txt
 
 # Picture of the release 1.1 ECO's cells on its final layout, for its record
 .PHONY: eco_picture
@@ -781,11 +827,19 @@ eco_picture: $(ECO_FLOW_BUILD)/results/final.def eco/picture.tcl
 
 # Picture of release 1.4's fix and spare cells on its final layout, for its record
 .PHONY: reset_picture
-reset_picture: $(RESET_FLOW_BUILD)/results/final.def eco/reset/picture.tcl
+reset_picture: $(RESET_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
 	@mkdir -p $(RESET_FLOW_BUILD)/reports
 	PICTURE_DEF=$(RESET_FLOW_BUILD)/results/final.def PICTURE_SVG=$(RESET_FLOW_BUILD)/reports/eco.svg \
-	  $(OPENROAD) -no_init -no_splash -exit eco/reset/picture.tcl
+	  PICTURE_FIX="eco_* u_reset/own_held*" $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl
 	convert $(RESET_FLOW_BUILD)/reports/eco.svg -resize 400x -colors 64 PNG8:runs/images/eco-1.4.png
+
+# Picture of release 1.5's spare clusters and reset controller on its routed layout, for its record
+.PHONY: respin_picture
+respin_picture: $(RESPIN_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
+	@mkdir -p $(RESPIN_FLOW_BUILD)/reports
+	PICTURE_DEF=$(RESPIN_FLOW_BUILD)/results/final.def PICTURE_SVG=$(RESPIN_FLOW_BUILD)/reports/spares.svg \
+	  $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl
+	convert $(RESPIN_FLOW_BUILD)/reports/spares.svg -resize 400x -colors 64 PNG8:runs/images/respin-1.5.png
 
 # Picture of the grade's routed layout, for its record
 .PHONY: grade_picture
@@ -821,7 +875,7 @@ early: $(RESULTS)/7_place.odb
 .PHONY: power_sources power_sources_bad check_final capture_slack signoff
 # Each file of feed points, with the grid stage's report that it must equal. The derivative keeps
 # one file for each offset of the bump checkerboard, which its sign-off configuration includes.
-ifeq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
+ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW_BUILD) $(RESPIN_FLOW_BUILD)),)
 POWER_SOURCES := compact/bumps_centred.toml:3_pdn_sources.toml compact/bumps_x.toml:3_pdn_sources_x.toml \
   compact/bumps_y.toml:3_pdn_sources_y.toml
 else
@@ -869,16 +923,17 @@ capture_slack:
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
 # Everything from the sources to GDS for 1.0, by its ECO for 1.1, from their own synthesis for the
-# 1.125 GHz grade (release 1.2) and the compact derivative (release 1.3), and by the reset ECO on
-# 1.3 for release 1.4, the project's own checks on each final layout and netlist, and the whole
-# sign-off of all five. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
-# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, COMPACT_SIGNOFF_FLAGS and RESET_SIGNOFF_FLAGS set those of
-# 1.1, 1.2, 1.3 and 1.4 apart. Checks of what the ECO keeps frozen
-# (floorplan, feed points, scan enable arrival) and the failing cases of the checks run on the
-# releases that are laid out anew. The sign-off runs go one after another on 14 jobs each, since a
-# loaded mutant check can leave a proof undecided, and the derivative's drop at the two shifted bump
-# offsets follows them. Every step runs even when an earlier one fails, and the failures are listed
-# at the end. A step that signoff/pending lists as a miss must still fail, and is reported apart.
+# 1.125 GHz grade (release 1.2) and the compact derivative (release 1.3), by the reset ECO on 1.3 for
+# release 1.4, and from the 1.4 sources for release 1.5, the project's own checks on each final
+# layout and netlist, and the whole sign-off of all six. SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv, and ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, COMPACT_SIGNOFF_FLAGS,
+# RESET_SIGNOFF_FLAGS and RESPIN_SIGNOFF_FLAGS set those of 1.1 to 1.5 apart. Checks of what the ECO
+# keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the checks run
+# on the releases that are laid out anew. The RTL tests of 1.4 serve 1.5, whose sources are the
+# same files. The sign-off runs go one after another on 14 jobs each, since a loaded mutant check
+# can leave a proof undecided, and the drop of 1.3, 1.4 and 1.5 at the two shifted bump offsets
+# follows them. Every step runs even when an earlier one fails, and the failures are listed at the
+# end. A step that signoff/pending lists as a miss must still fail, and is reported apart.
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
   netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
@@ -917,6 +972,14 @@ RESET_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order p
 RESET_FINAL = $(RESET_FLOW_BUILD)/results/final.v
 RESET_STEP_VARS = GLS_NETLIST=$(RESET_FINAL) SCAN_NETLIST=$(RESET_FINAL) EQ_NETLIST=$(RESET_FINAL)
 RESET_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+RESPIN_OWN_STEPS = respin_layout respin_start
+RESPIN_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad power_sources power_sources_bad \
+  check_layout check_layout_bad check_final check_final_bad clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
+  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
+  equivalence equivalence_bad final_slack early
+RESPIN_FINAL = $(RESPIN_FLOW_BUILD)/results/final.v
+RESPIN_STEP_VARS = GLS_NETLIST=$(RESPIN_FINAL) SCAN_NETLIST=$(RESPIN_FINAL) EQ_NETLIST=$(RESPIN_FINAL)
+RESPIN_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LISTED_MISS_STEPS = reset_reopen_dec_short_gap
 SIGNOFF_THREADS ?= 14
 
@@ -948,6 +1011,8 @@ signoff:
 	$(call signoff_steps,$(COMPACT_MAKE),$(COMPACT_FLOW_STEPS),1.3-,$(COMPACT_STEP_VARS)); \
 	$(call signoff_steps,$(MAKE) --no-print-directory,$(RESET_OWN_STEPS),1.4-); \
 	$(call signoff_steps,$(RESET_MAKE),$(RESET_FLOW_STEPS),1.4-,$(RESET_STEP_VARS)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(RESPIN_OWN_STEPS),1.5-); \
+	$(call signoff_steps,$(RESPIN_MAKE),$(RESPIN_FLOW_STEPS),1.5-,$(RESPIN_STEP_VARS)); \
 	for step in $(LISTED_MISS_STEPS); do \
 	  echo "== $$step, listed in signoff/pending"; \
 	  mkdir -p $(LOGS); \
@@ -959,25 +1024,31 @@ signoff:
 	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step fails as signoff/pending lists it"; misses="$$misses $$step"; \
 	  fi; \
 	done; \
-	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3 and 1.4"; \
+	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5"; \
 	mkdir -p build/signoff; \
 	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
 	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
 	$(call signoff_run,signoff/tae_1125mhz.toml,$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_FLAGS),1.2-sign-off); \
 	$(call signoff_run,signoff/tae_compact.toml,$(COMPACT_SIGNOFF_OUT),$(COMPACT_SIGNOFF_FLAGS),1.3-sign-off); \
 	$(call signoff_run,signoff/tae_1_4.toml,$(RESET_SIGNOFF_OUT),$(RESET_SIGNOFF_FLAGS),1.4-sign-off); \
-	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log $(RESET_SIGNOFF_OUT).log; \
+	$(call signoff_run,signoff/tae_1_5.toml,$(RESPIN_SIGNOFF_OUT),$(RESPIN_SIGNOFF_FLAGS),1.5-sign-off); \
+	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log $(RESET_SIGNOFF_OUT).log \
+	  $(RESPIN_SIGNOFF_OUT).log; \
 	echo "== 1.3 compact_drop"; \
 	$(MAKE) --no-print-directory compact_drop || { echo "signoff: 1.3 compact_drop failed"; failed="$$failed 1.3-compact_drop"; }; \
 	echo "== 1.4 reset_drop"; \
 	$(MAKE) --no-print-directory reset_drop || { echo "signoff: 1.4 reset_drop failed"; failed="$$failed 1.4-reset_drop"; }; \
-	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3 and 1.4"; \
-	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3 $(RESET_SIGNOFF_OUT):1.4; do \
+	echo "== 1.5 respin_drop"; \
+	$(MAKE) --no-print-directory respin_drop || { echo "signoff: 1.5 respin_drop failed"; failed="$$failed 1.5-respin_drop"; }; \
+	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5"; \
+	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3 $(RESET_SIGNOFF_OUT):1.4 \
+	  $(RESPIN_SIGNOFF_OUT):1.5; do \
 	  $(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$${out%%:*} || \
 	    { echo "signoff: $${out#*:} capture_slack failed"; failed="$$failed $${out#*:}-capture_slack"; }; \
 	done; \
 	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS) \
-	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(RESET_OWN_STEPS) $(RESET_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 12 )); \
+	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(RESET_OWN_STEPS) $(RESET_FLOW_STEPS) $(RESPIN_OWN_STEPS) $(RESPIN_FLOW_STEPS) \
+	  $(LISTED_MISS_STEPS)) + 15 )); \
 	[ -z "$$misses" ] || echo "signoff: listed misses, failing as signoff/pending says:$$misses"; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \

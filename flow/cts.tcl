@@ -8,6 +8,20 @@ read_ideal_constraints
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Add the spare cells where a release carries them. They come only now, after the chains are
+# stitched and placement has checked the constraints, since a flip-flop with its clock tied low has
+# no controller to stitch by and no clock to be timed by. They are placed in free sites and held
+# there, and the placed database with them is kept for the placed trial.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source flow/spares.tcl
+  foreach inst [add_spares $reports/8_spares.txt] {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+  save_stage 8_spares
+  write_def $results/8_spares.def
+}
+
 # Bar the LVT and RVT clock gates, which the tree builder would otherwise pick when it sizes the
 # inferred gates by load
 set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}

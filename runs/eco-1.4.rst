@@ -45,7 +45,7 @@ report ``build/tae_1_4/reports/6_scan_chains.txt`` that the scan checks read
 says so. The controller's cells sit in the north-east corner, beside the
 clk_dec pins.
 
-``eco/reset/spares.tcl`` then adds 100 spare clusters on a lattice of 8
+``flow/spares.tcl`` (then ``eco/reset/spares.tcl``) adds 100 spare clusters on a lattice of 8
 columns by 18 rows over the core, 11.97 um apart in x and 10.64 um in y,
 keeping the 100 points that fall on the standard-cell rows outside the
 macros and the soft blockages. Each cluster holds two SDFHx1, three INVx1,

@@ -194,7 +194,7 @@ reconnect $answer0 D [add_cell revision_bit0 AND2x2 [list [pin_net $answer0 D] $
 reconnect $answer1 D [add_cell revision_bit1 OR2x2 [list [pin_net $answer1 D] $revision] [list $answer1]]
 
 # Add the spare cells
-source eco/reset/spares.tcl
+source flow/spares.tcl
 set spares [add_spares $reports/10_spares.txt]
 
 # Legalize the new cells with every old cell locked

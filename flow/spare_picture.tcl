@@ -1,4 +1,4 @@
-# Picture of the reset ECO and the spare cells
+# Picture of the spare cells and the reset controller
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
@@ -14,11 +14,16 @@ proc pixels {value} {
   format %.1f [expr {$value * $::scale / $::units}]
 }
 
+# Cells of a change on the layout, if any, by name pattern
+set fix_patterns [expr {[info exists ::env(PICTURE_FIX)] ? $::env(PICTURE_FIX) : ""}]
+
 # Sort a cell into what the picture shows, with its colour
 proc kind_of {inst} {
   set name [string map {\\ ""} [$inst getName]]
   set master [$inst getMaster]
-  if {[string match eco_* $name] || [string match u_reset/own_held* $name]} { return {fix #d00000} }
+  foreach pattern $::fix_patterns {
+    if {[string match $pattern $name]} { return {fix #d00000} }
+  }
   if {[string match spare_* $name]} { return {spare #00a040} }
   if {[string match u_reset/* $name]} { return {controller #f0a000} }
   if {[$master isBlock]} { return {other #4060c0} }
@@ -54,4 +59,5 @@ foreach layer {other controller spare fix} {
 puts $svg "</svg>"
 close $svg
 puts "drew [dict get $counts fix] cells of the fix, [dict get $counts spare] spare cells and [dict get $counts controller] other cells of the reset controller"
-if {[dict get $counts fix] == 0 || [dict get $counts spare] == 0} { error "no cell of the fix or no spare cell in $::env(PICTURE_DEF)" }
+if {[dict get $counts spare] == 0} { error "no spare cell in $::env(PICTURE_DEF)" }
+if {[llength $fix_patterns] && [dict get $counts fix] == 0} { error "no cell of the change in $::env(PICTURE_DEF)" }
