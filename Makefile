@@ -1059,13 +1059,17 @@ signoff:
 # flow through placement, its floorplan, feed point and scan checks, the netlist simulations,
 # equivalence, the unit tests of the RTL and the early sign-off check. For 1.1: its sources and
 # counter tests. For 1.4: its sources with coverage and mutants, and its reset tests with their
-# failing cases. The checks of 1.0 and of the grade leave CI for time, and make signoff runs them.
+# failing cases. For 1.5, whose sources are 1.4's: its flow through placement, its feed point,
+# layout and scan checks and the equivalence of its placed netlist. The checks of 1.0 and of the
+# grade leave CI for time, and make signoff runs them.
 COMPACT_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
   scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
   equivalence equivalence_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad early
 ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
 RESET_CI_STEPS = signoff_sources reset_bench_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap rtl_unknowns rtl_unknowns_bad
-CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.4:,$(RESET_CI_STEPS))
+RESPIN_CI_STEPS = place power_sources check_layout scan_shift equivalence
+CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.4:,$(RESET_CI_STEPS)) \
+  $(addprefix 1.5:,$(RESPIN_CI_STEPS))
 ci: eco_sources reset_sources
 	@for entry in $(CI_STEPS); do \
 	  release=$${entry%%:*}; step=$${entry#*:}; \
@@ -1073,6 +1077,7 @@ ci: eco_sources reset_sources
 	  case $$release in \
 	    1.3) run="$(COMPACT_MAKE)" ;; \
 	    1.4) run="$(RESET_MAKE)" ;; \
+	    1.5) run="$(RESPIN_MAKE)" ;; \
 	    *) run="$(MAKE) --no-print-directory" ;; \
 	  esac; \
 	  $$run $$step || { echo "ci: $$release $$step failed"; exit 1; }; \

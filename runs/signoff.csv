@@ -63,6 +63,22 @@ tae_1_4,setup_slack_ns,0.024143
 tae_1_4,synth_cells,48319
 tae_1_4,timed_endpoints,51036
 tae_1_4,wire_length_um,323638
+tae_1_5,bench_cycles,6846
+tae_1_5,bench_update_rate_pct,100
+tae_1_5,bench_vb_to_eqw_cycles,17
+tae_1_5,cell_area_um2,8214.66
+tae_1_5,core_area_um2,18327.9
+tae_1_5,die_area_um2,18952.8
+tae_1_5,excepted_endpoints,2884
+tae_1_5,exceptions,22
+tae_1_5,hold_slack_ns,0.007538
+tae_1_5,max_delays_ns,0.941176
+tae_1_5,period_ns,0.941176
+tae_1_5,power_mw,74.0862
+tae_1_5,setup_slack_ns,0.034046
+tae_1_5,synth_cells,48230
+tae_1_5,timed_endpoints,51036
+tae_1_5,wire_length_um,325076
 tae_compact,bench_cycles,6846
 tae_compact,bench_update_rate_pct,100
 tae_compact,bench_vb_to_eqw_cycles,17
