@@ -11,6 +11,7 @@ project script that covers it. Every testbench run named here passes on
 the plan of release 1.3 and rows DE1 to DE5 that of release 1.4. Rows DP1 to
 DP3 come from a reading of the release 1.4 RTL patch against the
 specification, before its layout, by a reader who had no part in the change.
+Rows DG1 to DG5 review the plan of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +472,76 @@ core, and five cases were shown.
        controller (reset_reopen_unfixed.sed).
      - ``make reset_reopen_bad`` for 1.4: 13,937, 18,982 and 8,944 of
        88,140 assertions fail
+
+Release 1.5
+-----------
+
+The plan of release 1.5, the 1.4 sources laid out anew in the derivative's
+outline with spare cells in the flow, was read against its budgets and the
+flow's stage order. Five cases were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DG1
+     - Spares added after global placement stop the chain stitch, which
+       finds no clock controller for a flip-flop whose clock is tied low,
+       and leave 200 unclocked clock pins for placement's constraint check
+       to stop on.
+     - high
+     - Fixed. ``flow/cts.tcl`` adds the spares at its start, after the
+       stitch and the check, in free sites, held FIRM, the flip-flops
+       without dont_touch.
+     - ``make respin_layout``: the stitch and placement's check ran without
+       spares, the tree stage added 1,100; ``make check_final`` on 1.5
+       (200 spare flip-flops on no tree, every input tied) and ``make
+       check_final_bad``; runs/respin-1.5.rst
+   * - DG2
+     - A spare stage in the shared flow gives 1.3 1,100 more cells (+2.06%,
+       past the record check's 2%) and puts spares in the database that
+       1.4's change starts from.
+     - high
+     - Fixed. The stage runs only where ``SPARE_CELLS`` is set, which only
+       1.5's build branch does. The branch shares the derivative's core,
+       die, pin keep-out and constraints with 1.3 and 1.4.
+     - The clean-checkout ``make signoff`` compares the 1.0 to 1.4 final
+       DEF files with their releases (runs/clean-signoff-1.5.rst); the 1.4
+       change rebuilt to the same DEF after the spare script moved
+   * - DG3
+     - The three bump files each set the VDD and VSS feed points. Included
+       together they override each other and the configuration can't be
+       read.
+     - medium
+     - Fixed. ``signoff/tae_1_5.toml`` includes one file by the ``bumps``
+       variable, centred by default, as 1.3 and 1.4 do.
+     - The 1.5 sign-off (centred) and ``make respin_drop`` (x and y);
+       ``make power_sources`` on 1.5 against all three files
+   * - DG4
+     - The 1.1 pins were scaled to the smaller edges, so a ``[frozen]``
+       table against 1.1 can keep only ports and order. A 1.5 with moved
+       pins would pass it, and the LEF pin check against 1.1 fails on all
+       249 pins.
+     - medium
+     - Fixed. The ``[frozen]`` table starts from 1.3's final DEF and keeps
+       ports, pins, pin order and outline, and the LEF pin check compares
+       with 1.3's LEF.
+     - Sign-off ``frozen`` of ``signoff/tae_1_5.toml`` (4 of 4); ``make
+       lef_pins`` on 1.5 (249 of 249 equal to 1.3's) and ``make
+       lef_pins_bad``
+   * - DG5
+     - The placed trial was left out, though most spare clusters fall in
+       the 58.5 um band, about one point of density on top of 1.3's, and
+       the new synthesis builds four predictor products on the cycle-11
+       path differently.
+     - medium
+     - Fixed. The derivative's placed trial runs on 1.5 with the spares in,
+       before routing.
+     - ``make respin_trial``: 62.3% in the band with spares (61.1% without),
+       58 gcells at full use (1.3: 60), 123 setup endpoints under 30 ps,
+       worst +9.6 ps (1.3: 169, +8.4 ps); runs/respin-1.5.rst

@@ -796,6 +796,108 @@ before it rewires them.
      - 1.52%
      - 2.18%
 
+Release 1.5, the reset fix laid out anew
+----------------------------------------
+
+Release 1.5 has the function of release 1.4, the corrected reset
+controller with ``REVISION`` at 0x0002, in a new layout of the derivative's
+outline. It was synthesized from the 1.4 sources and laid out with 1.3's
+floorplan, macro places, pin places and grid, with the spare cells placed by
+the flow, and is signed off in functional, shift and capture modes at SS,
+TT and FF (runs/respin-1.5.rst).
+
+Take 1.5 for a new integration. It is signed off: its layout is proved
+equivalent to its own synthesis of the 1.4 RTL by the sign-off command.
+Release 1.4 is not signed off, because the command leaves four multipliers
+of that proof undecided, and only the team's own proof covers them. Take 1.4
+only where a chip has already closed its timing on 1.3's views and wants the
+fix with 1.3's timing at the ports unchanged.
+
+These are the same in 1.4 and 1.5:
+
+* the function, the register map and ``REVISION`` (0x0002), the reset
+  windows of 1.4 above and every behaviour at the ports;
+* every pin, its shape, layer, place and order, the outline and the size:
+  ``make lef_pins`` finds all 249 LEF pins of 1.5 equal to 1.3's, as 1.4's
+  are, and the sign-off's frozen check keeps ports, pins, pin order and
+  outline against the 1.3 layout, so 1.3, 1.4 and 1.5 fit the same place in
+  the chip;
+* the test protocol, the 16 scan chains and their ports;
+* the grid, the feed point files and, within 0.01 points, the drop at the
+  three bump offsets;
+* the kinds, count and spacing of the 100 spare clusters.
+
+These differ, and the chip must take 1.5's own views:
+
+* the placement, the clock trees and the Vt mix (SLVT 15.5% against 9.4%),
+  and with them the LEF's obstructions, the GDS, the netlist and the SPEF;
+* the timing models and constraints of each mode at SS and FF, which ``make
+  respin_layout`` followed by ``make views FLOW_BUILD=build/tae_1_5
+  DESIGN_JSON=eco/reset/design.json`` writes into
+  ``build/tae_1_5/results/views``, and which read back at SS and FF (6 of 6);
+* the port timing, as the table shows;
+* the equivalence record: 1.5 passes the command's check against its own
+  synthesis, and 1.4 rests on the project's proof (``make equivalence``).
+
+.. list-table:: Port timing of the functional mode at SS, worst bit of each group, from the read-back (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - Releases 1.3 and 1.4
+     - Release 1.5
+   * - clk_smp
+     - insertion, earliest and latest
+     - 206.4 and 249.9
+     - 208.7 and 246.7
+   * - clk_dec
+     - insertion, earliest and latest
+     - 124.0 and 139.2
+     - 129.5 and 139.1
+   * - ``smp_data``
+     - setup and hold
+     - 45.6 and 116.1
+     - 169.6 and 101.9
+   * - ``smp_valid``, ``smp_gate``
+     - setup and hold
+     - 32.9 and 78.0
+     - -21.1 and 108.0
+   * - ``eqw_data``, ``eqw_addr``
+     - clock-to-output, late
+     - 453.9 and 470.0
+     - 459.1 and 472.0
+   * - ``vb_data``
+     - setup and hold
+     - 76.4 and 58.8
+     - 93.6 and 59.5
+   * - ``pc_data``, ``pc_ctx``
+     - clock-to-output, late
+     - 432.8 and 485.1
+     - 462.7 and 468.2
+
+The 1.4 column is that of 1.3 within 0.2 ps. The setup of ``smp_data``
+rises by 124 ps in 1.5 because hold repair put three buffers on
+``smp_data[25]`` ahead of its input buffer, on the path through the sample
+parity to ``u_history/port_parity``. That path still has 92.3 ps of slack
+at SS against the specification's 376 ps input delay, and every port path
+meets its budget in every mode and corner.
+
+.. list-table:: Drop of release 1.5 at the three bump offsets (estimates)
+   :header-rows: 1
+
+   * - Bump checkerboard
+     - Drop, VDD
+     - Drop, VSS
+   * - centred on the block
+     - 1.55%
+     - 2.20%
+   * - shifted 21.6 um in x
+     - 2.10%
+     - 1.90%
+   * - shifted 21.6 um in y
+     - 1.52%
+     - 2.18%
+
 Not checked
 -----------
 

@@ -731,7 +731,7 @@ Edges are counted from the fall of rst_smp_n, and edge 1 is the first
 clk_smp edge after it. M is longer when rst_smp_n is asserted again soon
 after a release, because the block first waits for clk_dec to withdraw its
 answer to the assertion before. rst_dec_n asserted at the same time affects
-M differently in releases 1.0 to 1.3 and in release 1.4:
+M differently in releases 1.0 to 1.3 and in releases 1.4 and 1.5:
 
 .. list-table::
    :header-rows: 1
@@ -754,21 +754,21 @@ M differently in releases 1.0 to 1.3 and in release 1.4:
      - the smaller of the above and 10 + j
      - the smaller of the above and 11 + j
    * - the same
-     - 1.4
+     - 1.4, 1.5
      - as without rst_dec_n
      - as without rst_dec_n
 
 Releases 1.0 to 1.3 have one exception, which doc/integration.rst
 describes. If rst_smp_n is asserted again very soon after its release while
 rst_dec_n is asserted, the clk_smp registers can leave reset again for a few
-cycles before edge M. In release 1.4 the clk_smp registers stay in reset
-from their first reset edge until the release.
+cycles before edge M. In releases 1.4 and 1.5 the clk_smp registers stay
+in reset from their first reset edge until the release.
 
 The minimum length of rst_smp_n, 30.1 ns at 941.176 ps and 28.4 ns at
 888.889 ps, covers every figure of this section in every release. The
 longest M is 15 edges (14.1 ns) at 941.176 ps and 17 edges (15.1 ns) at
-888.889 ps, and the pointers are clear within 16.3 ns. In release 1.4 the
-clk_smp registers are also reset at power-up, with rst_smp_n asserted from
+888.889 ps, and the pointers are clear within 16.3 ns. In releases 1.4 and
+1.5 the clk_smp registers are also reset at power-up, with rst_smp_n asserted from
 time 0, by edge 22 (20.7 ns) at 941.176 ps and edge 23 (20.4 ns) at
 888.889 ps.
 

@@ -222,6 +222,8 @@ shows.
 Latest clk_smp reset in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.5 has the RTL of release 1.4, so this section holds for it too.
+
 Release 1.4 changes the controller in three places:
 
 * clk_dec withdraws closed while it sees reopening, also when closing has

@@ -1001,3 +1001,15 @@ Weaknesses of release 1.4
 * Synchronizer metastability is not modelled, and other clock ratios were
   not run.
 
+Release 1.5
+-----------
+
+Release 1.5 is built from the same files as 1.4 (``eco/reset/design.json``).
+Its sign-off runs the testbench, coverage and mutants on them again and
+found the survivors of 1.4 (27 of 30, 17 of 20). ``make signoff`` runs the
+RTL unit tests once, in the 1.4 steps, since they would read the same
+files. On its
+own final netlist the zero-delay unknown-output test passes at both
+periods, the scan shift passes 16 of 16 chains, the pulse counts hold 42 of
+42 rows and the proof finds it EQUIVALENT to the 1.4 RTL
+(runs/respin-1.5.rst).

@@ -178,6 +178,12 @@ random runs, passes. The equiv item therefore stands in ``signoff/pending``
 as ``tae_1_4:equiv:registers`` with a ``tool:`` reason, and 1.4 is not
 signed off.
 
+The check was run again alone later, with the same command version (1.6d),
+``signoff run signoff/tae_1_4.toml --only equiv -j 4``. It left the same 80
+registers undecided after 697 s. Release 1.5 gives the corrected function a
+layout that the command proves against its own synthesis
+(runs/respin-1.5.rst).
+
 Sign-off
 --------
 
