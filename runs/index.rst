@@ -352,6 +352,47 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 8,150 (1.4) routed
      - `clean-signoff-1.4`_
 
+   * - Placed trial of release 1.5 with the spares in, before routing
+     - f614c6d
+     - tree stage (8_spares), placed by ideal clocks
+     - +9.6 (placed, ideal clocks)
+     - 0
+     - -6.5 (before hold repair)
+     - 0 at global route (58 gcells at full use in the map)
+     -
+     - 62.04% after the scan swap, 62.86% with spares
+     - `respin-1.5`_
+   * - Release 1.5, the 1.4 sources laid out anew, first sign-off
+     - f614c6d
+     - sign-off
+     - +34.0 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 8,215 routed, 150 of it spares
+     - `respin-1.5`_
+   * - Release run of the sign-off command, 1.5
+     - layout of f614c6d
+     - sign-off, release
+     - +34.0 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 8,215 routed
+     - `release-1.5`_
+   * - Clean-checkout sign-off of 1.0 to 1.5
+     - e62989b
+     - sign-off of all six, 1.5 as its release run
+     - +34.0 (SS, 1.5)
+     - 0
+     - +7.5 (FF, 1.5)
+     - 0
+     - 0
+     - 8,215 (1.5) routed
+     - `clean-signoff-1.5`_
+
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
 .. _equivalence: equivalence.rst
@@ -381,3 +422,6 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _eco-1.4: eco-1.4.rst
 .. _release-1.4: release-1.4.rst
 .. _clean-signoff-1.4: clean-signoff-1.4.rst
+.. _respin-1.5: respin-1.5.rst
+.. _release-1.5: release-1.5.rst
+.. _clean-signoff-1.5: clean-signoff-1.5.rst
