@@ -53,7 +53,11 @@ RESET_DESIGN_JSON := eco/reset/design.json
 # with spare cells added by the flow
 RESPIN_FLOW_BUILD := build/tae_1_5
 RESPIN_DESIGN_JSON := eco/reset/design.json
-DERIVATIVE_BUILDS := $(COMPACT_FLOW_BUILD) $(RESET_FLOW_BUILD) $(RESPIN_FLOW_BUILD)
+
+# Release 1.6, parity error injection: a metal-only ECO on the 1.5 layout, made with its spare cells
+PARITY_FLOW_BUILD := build/tae_1_6
+PARITY_DESIGN_JSON := eco/parity/design.json
+DERIVATIVE_BUILDS := $(COMPACT_FLOW_BUILD) $(RESET_FLOW_BUILD) $(RESPIN_FLOW_BUILD) $(PARITY_FLOW_BUILD)
 
 # Constraints by mode, with the periods that the scan enable's arrival is judged at
 ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
@@ -95,6 +99,13 @@ ifeq ($(FLOW_BUILD),$(RESPIN_FLOW_BUILD))
 SIGNOFF_CONFIG := signoff/tae_1_5.toml
 # Spare cells, added at the start of the tree stage
 export SPARE_CELLS := 1
+endif
+ifeq ($(FLOW_BUILD),$(PARITY_FLOW_BUILD))
+SIGNOFF_CONFIG := signoff/tae_1_6.toml
+# The change keeps 1.5's tree, so the scan enable's arrival is measured on its final layout, and its
+# abstract must equal 1.5's
+ARRIVAL_STAGE := final
+LEF_REFERENCE := $(RESPIN_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 endif
 else
 SDC_DIR := constraints
@@ -215,10 +226,29 @@ endif
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ifeq ($(FLOW_BUILD),$(PARITY_FLOW_BUILD))
+# Release 1.6 starts from the 1.5 final database, fill included, and its change on the spare cells
+# stands in for routing and repair. The decode search reads the 1.5 netlist first.
+PARITY_START := $(RESPIN_FLOW_BUILD)/results/final.odb
+PARITY_START_REPORTS := $(RESPIN_FLOW_BUILD)/reports
+PARITY_CHANGE_VARS = ECO_START=$(PARITY_START) ECO_START_REPORTS=$(PARITY_START_REPORTS) DECODE_REPORT=$(REPORTS)/11_decode.txt
+$(STAMPS)/decode: $(RESPIN_FLOW_BUILD)/results/final.v eco/parity/decode_search.py FORCE ; $(stamp)
+$(REPORTS)/11_decode.txt: $(STAMPS)/decode
+	@mkdir -p $(REPORTS) $(LOGS)
+	python3 eco/parity/decode_search.py --netlist $(RESPIN_FLOW_BUILD)/results/final.v --liberty-dir $(LIB_DIR) \
+	  --out $@ > $(LOGS)/11_decode.log 2>&1 || { tail -n 20 $(LOGS)/11_decode.log; exit 1; }
+	@grep -v "^#" $@ | head -n 20
+$(STAMPS)/change: $(PARITY_START) $(PARITY_START_REPORTS)/6_scan_chains.txt $(REPORTS)/11_decode.txt eco/parity/change.tcl \
+  flow/spares.tcl flow/common.tcl FORCE ; $(stamp)
+$(RESULTS)/11_eco.odb: $(STAMPS)/change
+	$(call layout_stage,11_change,eco/parity/change.tcl,$(PARITY_CHANGE_VARS))
+$(REPORTS)/6_scan_chains.txt $(REPORTS)/11_spares_used.txt: $(RESULTS)/11_eco.odb
+else
 $(STAMPS)/eco: private stamp_settings += eco $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
 $(STAMPS)/eco: $(RESULTS)/10_route.odb flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
 $(RESULTS)/11_eco.odb: $(STAMPS)/eco
 	$(call layout_stage,11_eco,flow/eco.tcl)
+endif
 
 $(STAMPS)/finish: $(RESULTS)/11_eco.odb flow/finish.tcl flow/common.tcl $(SC_GDS) FORCE ; $(stamp)
 $(RESULTS)/final.odb: $(STAMPS)/finish
@@ -609,6 +639,28 @@ $(RESET_SOURCES)/applied: $(RESET_BUILD)/stamps/sources
 	done
 	@touch $@
 
+# Release 1.6, parity error injection made as a metal-only ECO on the 1.5 layout. Its sources are
+# the release 1.4 copy with the patches in eco/parity/ applied after those of 1.1 and 1.4.
+PARITY_BUILD := build/eco_parity
+PARITY_SOURCES := $(PARITY_BUILD)/src
+PARITY_PATCHES := $(wildcard eco/parity/rtl.patch eco/parity/model.patch eco/parity/tb.patch)
+.PHONY: parity_sources
+parity_sources: $(PARITY_SOURCES)/applied
+
+$(PARITY_BUILD)/stamps/sources: $(ECO_PATCHES) $(RESET_PATCHES) $(PARITY_PATCHES) $(ECO_BASE) FORCE
+	@mkdir -p $(PARITY_BUILD)/stamps
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PARITY_SOURCES)/applied: $(PARITY_BUILD)/stamps/sources
+	@rm -rf $(PARITY_SOURCES) && mkdir -p $(PARITY_SOURCES)
+	@cp -r --parents $(ECO_BASE) $(PARITY_SOURCES)/
+	@for patch in $(ECO_PATCHES) $(RESET_PATCHES) $(PARITY_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(PARITY_SOURCES) < $$patch; \
+	done
+	@touch $@
+
 # The release 1.1 reference netlist, synthesized from the patched copy, and its layout
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW_BUILD) DESIGN_JSON=eco/design.json
 .PHONY: eco_reference eco_layout
@@ -724,6 +776,44 @@ respin_start: respin_trial respin_layout
 # The drop of release 1.5 at the two shifted bump offsets
 respin_drop:
 	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_5.toml DROP_OUT=$(RESPIN_SIGNOFF_OUT)
+
+# Release 1.6: the resynthesised 1.6 RTL, which sign-off proves the change against, and the change
+# on the 1.5 layout
+PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW_BUILD) DESIGN_JSON=$(PARITY_DESIGN_JSON)
+PARITY_SIGNOFF_OUT ?= build/signoff/tae_1_6
+.PHONY: parity_reference parity_operands parity_trial parity_layout parity_drop
+parity_reference: parity_sources
+	$(PARITY_MAKE) synth
+
+# Compare the recoded operand of each predictor product with 1.5's synthesis, then show the
+# comparison failing on 1.3 against the 1.4 reference, whose products are known to differ
+parity_operands: parity_reference
+	python3 tests/product_operands.py $(RESPIN_FLOW_BUILD)/results/1_synth.v $(PARITY_FLOW_BUILD)/results/1_synth.v
+	@if python3 tests/product_operands.py $(COMPACT_FLOW_BUILD)/results/1_synth.v $(RESET_FLOW_BUILD)/results/1_synth.v \
+	     > $(PARITY_FLOW_BUILD)/logs/product_operands_bad.log 2>&1; then \
+	  echo "The operand comparison passed 1.3 against 1.4"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(PARITY_FLOW_BUILD)/logs/product_operands_bad.log
+	@echo "The operand comparison fails on 1.3 against 1.4, as it should"
+
+# The trial: the change's connections without routing, and sign-off's equivalence and frozen checks
+# on them, before the layout change is routed
+parity_trial: parity_reference respin_layout
+	$(PARITY_MAKE) $(PARITY_FLOW_BUILD)/reports/11_decode.txt
+	$(PARITY_MAKE) CHANGE_UNROUTED=1 parity_change_unrouted
+	$(SIGNOFF) run signoff/tae_1_6.toml --only equiv,frozen -D layout=$(PARITY_FLOW_BUILD)/results/11_change_unrouted \
+	  -j $(SIGNOFF_THREADS) --out $(PARITY_SIGNOFF_OUT)_trial
+
+.PHONY: parity_change_unrouted
+parity_change_unrouted:
+	$(call layout_stage,11_change_unrouted,eco/parity/change.tcl,$(PARITY_CHANGE_VARS) CHANGE_UNROUTED=1)
+
+parity_layout: parity_reference respin_layout
+	$(PARITY_MAKE) finish
+
+# The drop of release 1.6 at the two shifted bump offsets
+parity_drop:
+	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_6.toml DROP_OUT=$(PARITY_SIGNOFF_OUT)
 
 # Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
 # without events in their cycle. The testbench can't make a parity error, and exports come too

@@ -949,7 +949,8 @@ can count two in one cycle, and from 0xFFFE it then stops at 0xFFFF too. A
 write packet to a counter's address clears the counter in the cycle in which
 the write takes effect, and its value bytes are ignored. An event counted in
 that same clk_smp cycle is kept: the counter then holds that cycle's count
-(0, 1 or 2) instead of 0, so no event is lost. ``REVISION`` reads 0x0001.
+(0, 1 or 2) instead of 0, so no event is lost. ``REVISION`` reads 0x0001,
+0x0002 in releases 1.4 and 1.5 and 0x0003 in release 1.6.
 
 Release 1.0 differs in these registers only. Its counters wrap from 0xFFFF
 to 0, a write to a counter is ignored, and address 0x0E is unlisted and reads
@@ -958,6 +959,58 @@ to 0, a write to a counter is ignored, and address 0x0E is unlisted and reads
 ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, pending or
 not. Bits outside the listed fields are ignored on write and read as 0. A
 ``MAIN_TAP`` of 5 to 7 holds no target tap, so all five adapt. ``OFFSET`` bit 0 is held at 1, so the distance is odd, 1 to 1,023.
+
+Parity error injection in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds one register, which lets you exercise the history's parity
+check and ``PARITY_ERRORS`` from the ports. ``REVISION`` reads 0x0003 in
+release 1.6. Nothing else in the register map changes, and address 0x11 is
+unlisted in releases 1.0 to 1.5.
+
+.. list-table:: Release 1.6 register
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x11
+     - PARITY_INJECT
+     - read/write
+     - 0
+     - bit 0 stores sample A0 with wrong parity
+
+Bits 15:1 are ignored on write and read as 0. The bit takes its reset value
+at a clk_smp reset. A clk_dec reset alone leaves it as it is.
+
+While the bit is set, every word written into the history has bit 50, the
+parity of sample A0, inverted. The data, valid and gate bits and the other
+seven parity bits are stored as usual. A word's parity is settled when it is
+stored, so the bit acts on the write side only. A write of 1 takes effect in
+the clk_smp cycle after its last byte leaves the queue, as every
+configuration write does. The words written from that cycle up to the cycle
+before a write of 0 takes effect carry wrong parity. If the last byte of the
+setting write leaves the queue in cycle t, the word written in cycle t + 1
+(the one on the pins in cycle t) is the first such word.
+
+The reader meets each of these words ``OFFSET`` cycles after it was written
+and treats it as any word whose parity does not match:
+
+* it counts the word in ``PARITY_ERRORS`` in the word's stage 2, whether the
+  word is in a sector or not, and also when an ``OFFSET`` write has made the
+  read stale;
+* the word is invalid, so it makes no update and blocks the tap and
+  predictor updates of every position whose window holds it, as a word
+  stored with smp_valid low does;
+* the gate bit still decides sectors, so sector starts, pairing,
+  ``SKIPPED_WORDS`` and ``DROPPED_BITS`` are unchanged.
+
+With ``OFFSET`` left alone, each word written is read once, so
+``PARITY_ERRORS`` rises by exactly the number of clk_smp cycles between the
+two writes taking effect. It stops at 0xFFFF, like the other counters. Words
+written before a clk_smp reset are never read after it.
 
 Test and clocking
 -----------------

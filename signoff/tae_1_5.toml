@@ -38,7 +38,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and clock-gate test enables are put in after the floorplan"
 
-# Crossings, a draft until the crossing check has run on a final netlist
+# Clock-domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "rst_dec_n"]
