@@ -1175,3 +1175,4 @@ ci: eco_sources reset_sources
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 include tests/mutant_tests.mk
+include tests/parity.mk

@@ -581,6 +581,11 @@ Registers
      - read
      - 0x0001
      - release of the register map, 0x0001 for release 1.1
+   * - 0x11
+     - PARITY_INJECT
+     - read/write
+     - 0
+     - release 1.6 only: bit 0 stores sample A0 with wrong parity
 
 The counters are 16 bits wide and stop at 0xFFFF. ``DROPPED_BITS`` counts
 two when both entries of a cycle are dropped, so from 0xFFFE it also stops at
@@ -612,8 +617,10 @@ No event is lost to a clear. A clear as the first packet after a reset leaves
 the counter at that cycle's count, as at any other time.
 
 Release 1.0 answers 0 at address 0x0E, ignores writes to the counters, and
-its counters wrap from 0xFFFF to 0. Nothing else in the register map or at the
-ports differs between the releases. Every register takes its reset value
+its counters wrap from 0xFFFF to 0. ``REVISION`` reads 0x0002 in releases
+1.4 and 1.5 and 0x0003 in release 1.6. Address 0x11 is unlisted before
+release 1.6, and `Parity error injection`_ describes it. Nothing else in the
+register map or at the ports differs between the releases. Every register takes its reset value
 at a clk_smp reset. ``OFFSET`` bit 0 reads as 1, so the distance is odd, 1 to
 1,023. ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, whether
 it is still pending or not. Bits outside the listed fields are ignored on
@@ -652,6 +659,48 @@ it has no number. A position-0 entry waits at the head while the reader reads
 words with smp_gate clear, and every other entry is dropped and counted.
 With the window invalid, the first six words read at the new distance make no
 update.
+
+Parity error injection
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 only. While ``PARITY_INJECT`` bit 0 is set, every word written
+into the history has the parity bit of sample A0 inverted. The bit is set
+and cleared by configuration writes, which take effect like any other, and
+a clk_smp reset clears it. A clk_dec reset alone leaves it set.
+
+Each affected word is read ``OFFSET`` cycles after it was written. The reader
+counts it in ``PARITY_ERRORS`` and treats it as invalid, so it makes no update
+and blocks the updates of every position whose window holds it. Sectors,
+pairing, ``SKIPPED_WORDS`` and ``DROPPED_BITS`` go on as usual, because the
+gate bit decides sectors whatever the parity says.
+
+The words written from the cycle in which the setting write takes effect up
+to the cycle before the clearing write takes effect are affected. At the
+pins, the configuration queue's crossing makes each end uncertain by one
+word. With ``OFFSET`` unchanged, every affected word is read exactly once,
+so firmware can test the parity check and its counter as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - Write ``PARITY_ERRORS`` to clear it.
+   * - 2
+     - Write 1 to ``PARITY_INJECT``, wait N clk_smp cycles, and write 0.
+   * - 3
+     - Wait at least ``OFFSET`` + 8 clk_smp cycles.
+   * - 4
+     - Read ``PARITY_ERRORS``. It must read the number of clk_smp cycles
+       between the two writes taking effect, N plus or minus 1 when the two
+       writes reach the block N cycles apart, and never more than 0xFFFF.
+   * - 5
+     - Read ``PARITY_INJECT``, which must read 0, and clear ``PARITY_ERRORS``.
+
+Run the sequence outside a sector that must adapt, because each affected word
+stops the updates around it.
 
 Resets
 ------
