@@ -106,6 +106,9 @@ SIGNOFF_CONFIG := signoff/tae_1_6.toml
 # abstract must equal 1.5's
 ARRIVAL_STAGE := final
 LEF_REFERENCE := $(RESPIN_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
+# The spare cells that the change uses, which the scan and layout checks hold to the rules of
+# ordinary cells
+SPARES_USED = $(REPORTS)/11_spares_used.txt
 endif
 else
 SDC_DIR := constraints
@@ -560,14 +563,14 @@ SCAN_REPORT ?= $(REPORTS)/6_scan_chains.txt
 
 scan_shift: $(GLS_CELLS)
 	python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
-	  --out $(GLS_DIR)/scan_shift --edit "$(GLS_EDIT)"
+	  --out $(GLS_DIR)/scan_shift --edit "$(GLS_EDIT)" $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 # Show that the shift check fails when one flip-flop has its scan enable tied low. Which chain holds
 # it depends on the layout's stitching.
 scan_shift_bad: $(GLS_CELLS)
 	@mkdir -p $(GLS_DIR)/scan_shift_bad
 	@if python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
-	     --out $(GLS_DIR)/scan_shift_bad --edit tests/cases/scan_enable_tied_low.sed \
+	     --out $(GLS_DIR)/scan_shift_bad --edit tests/cases/scan_enable_tied_low.sed $(if $(SPARES_USED),--spares-used $(SPARES_USED)) \
 	     > $(GLS_DIR)/scan_shift_bad/scan_shift_bad.log 2>&1; then \
 	  echo "The shift check passed a netlist with a deliberate fault"; exit 1; \
 	fi
@@ -787,7 +790,9 @@ parity_reference: parity_sources
 
 # Compare the recoded operand of each predictor product with 1.5's synthesis, then show the
 # comparison failing on 1.3 against the 1.4 reference, whose products are known to differ
-parity_operands: parity_reference
+parity_operands: parity_reference reset_reference
+	$(RESPIN_MAKE) synth
+	$(COMPACT_MAKE) synth
 	python3 tests/product_operands.py $(RESPIN_FLOW_BUILD)/results/1_synth.v $(PARITY_FLOW_BUILD)/results/1_synth.v
 	@if python3 tests/product_operands.py $(COMPACT_FLOW_BUILD)/results/1_synth.v $(RESET_FLOW_BUILD)/results/1_synth.v \
 	     > $(PARITY_FLOW_BUILD)/logs/product_operands_bad.log 2>&1; then \
@@ -932,6 +937,14 @@ respin_picture: $(RESPIN_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
 	convert $(RESPIN_FLOW_BUILD)/reports/spares.svg -resize 400x -colors 64 PNG8:runs/images/respin-1.5.png
 
 # Picture of the grade's routed layout, for its record
+.PHONY: parity_picture
+parity_picture: $(PARITY_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
+	@mkdir -p $(PARITY_FLOW_BUILD)/reports
+	PICTURE_DEF=$(PARITY_FLOW_BUILD)/results/final.def PICTURE_SVG=$(PARITY_FLOW_BUILD)/reports/spares.svg \
+	  PICTURE_FIX="$$(grep -v '^#' $(PARITY_FLOW_BUILD)/reports/11_spares_used.txt | cut -d ' ' -f 1)" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl
+	convert $(PARITY_FLOW_BUILD)/reports/spares.svg -resize 400x -colors 64 PNG8:runs/images/eco-1.6.png
+
 .PHONY: grade_picture
 grade_picture: $(GRADE_FLOW_BUILD)/results/final.odb flow/picture.tcl
 	$(GRADE_MAKE) picture
@@ -990,7 +1003,7 @@ power_sources_bad: $(RESULTS)/3_pdn.odb
 
 # Hold the routed design to the placed design's targets: chains, clock gates and Vt
 check_final: $(RESULTS)/final.odb
-	CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb $(PNR) tests/check_layout.tcl
+	CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb CHECK_SPARES_USED=$(SPARES_USED) $(PNR) tests/check_layout.tcl
 
 # Show that the routed check fails when a spare cell's input leaves its tie cell
 .PHONY: check_final_bad
@@ -1002,6 +1015,32 @@ check_final_bad: $(RESULTS)/final.odb
 	fi
 	@grep -h "^FAIL" $(LOGS)/check_final_bad.log
 	@echo "The routed check fails on tests/cases/spare_untied.tcl, as it should"
+
+# Show that both checks fail on a used spare flip-flop out of its chain, and the routed check on a
+# free spare with an input off its tie cell. Without a list of used spares, as in 1.5, the mock list
+# names a spare flip-flop that no chain holds, and the layout and netlist are checked unedited.
+SPARES_USED_MOCK := tests/cases/spares_used_mock.txt
+.PHONY: spares_bad
+spares_bad: $(RESULTS)/final.odb $(GLS_CELLS)
+	@mkdir -p $(LOGS) $(GLS_DIR)/spares_bad
+	@if CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb CHECK_SPARES_USED=$(or $(SPARES_USED),$(SPARES_USED_MOCK)) \
+	     CHECK_EDIT=$(if $(SPARES_USED),tests/cases/spare_used_unchained.tcl) \
+	     $(PNR) tests/check_layout.tcl > $(LOGS)/spares_used_bad.log 2>&1; then \
+	  echo "The routed check passed a used spare flip-flop out of its chain"; exit 1; \
+	fi
+	@grep -h "^FAIL spare_used_chained:" $(LOGS)/spares_used_bad.log
+	@if python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
+	     --out $(GLS_DIR)/spares_bad --spares-used $(or $(SPARES_USED),$(SPARES_USED_MOCK)) \
+	     --edit "$(if $(SPARES_USED),tests/cases/spare_used_unchained.sed)" > $(GLS_DIR)/spares_bad/scan_shift.log 2>&1; then \
+	  echo "The shift check passed a used spare flip-flop out of its chain"; exit 1; \
+	fi
+	@grep -h "used spare flip-flops are not chained" $(GLS_DIR)/spares_bad/scan_shift.log
+	@if CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb CHECK_SPARES_USED=$(SPARES_USED) CHECK_EDIT=tests/cases/spare_free_untied.tcl \
+	     $(PNR) tests/check_layout.tcl > $(LOGS)/spares_free_bad.log 2>&1; then \
+	  echo "The routed check passed a free spare with an input off its tie cell"; exit 1; \
+	fi
+	@grep -h "^FAIL spare_inputs:" $(LOGS)/spares_free_bad.log
+	@echo "Both checks fail on a used spare out of its chain, and the routed check on an untied free spare, as they should"
 
 # At-speed capture slack from sign-off's capture mode, and its failing case
 SIGNOFF_OUT ?= build/signoff/tae
@@ -1070,6 +1109,13 @@ RESPIN_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order 
 RESPIN_FINAL = $(RESPIN_FLOW_BUILD)/results/final.v
 RESPIN_STEP_VARS = GLS_NETLIST=$(RESPIN_FINAL) SCAN_NETLIST=$(RESPIN_FINAL) EQ_NETLIST=$(RESPIN_FINAL)
 RESPIN_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+PARITY_OWN_STEPS = parity_layout parity_decode_bad parity_operands parity_address_unused parity_unit parity_bench_bad
+PARITY_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad check_final spares_bad \
+  clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad netlist_clocks netlist_clocks_bad \
+  netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad clock_gating equivalence equivalence_bad final_slack
+PARITY_FINAL = $(PARITY_FLOW_BUILD)/results/final.v
+PARITY_STEP_VARS = GLS_NETLIST=$(PARITY_FINAL) SCAN_NETLIST=$(PARITY_FINAL) EQ_NETLIST=$(PARITY_FINAL)
+PARITY_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LISTED_MISS_STEPS = reset_reopen_dec_short_gap
 SIGNOFF_THREADS ?= 14
 
@@ -1148,19 +1194,22 @@ signoff:
 # Continuous integration. For the compact derivative: its sources with coverage and mutants, its
 # flow through placement, its floorplan, feed point and scan checks, the netlist simulations,
 # equivalence, the unit tests of the RTL and the early sign-off check. For 1.1: its sources and
-# counter tests. For 1.4: its sources with coverage and mutants, and its reset tests with their
-# failing cases. For 1.5, whose sources are 1.4's: its flow through placement, its feed point,
-# layout and scan checks and the equivalence of its placed netlist. The checks of 1.0 and of the
-# grade leave CI for time, and make signoff runs them.
+# counter tests. For 1.4: its reset tests with their failing cases. For 1.5, whose sources are
+# 1.4's: its flow through placement, its feed point, layout and scan checks and the equivalence of
+# its placed netlist. For 1.6: its sources with coverage and mutants, the injection test, the
+# testbench's failing cases and the predictor operands of its synthesis. The checks of 1.0 and of
+# the grade, and the source checks of 1.4, which have not changed since its release, leave CI for
+# time, and make signoff runs them.
 COMPACT_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
   scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
   equivalence equivalence_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad early
 ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
-RESET_CI_STEPS = signoff_sources reset_bench_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap rtl_unknowns rtl_unknowns_bad
+RESET_CI_STEPS = reset_bench_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap rtl_unknowns rtl_unknowns_bad
 RESPIN_CI_STEPS = place power_sources check_layout scan_shift equivalence
+PARITY_CI_STEPS = signoff_sources parity_address_unused parity_unit parity_bench_bad parity_operands
 CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.4:,$(RESET_CI_STEPS)) \
-  $(addprefix 1.5:,$(RESPIN_CI_STEPS))
-ci: eco_sources reset_sources
+  $(addprefix 1.5:,$(RESPIN_CI_STEPS)) $(addprefix 1.6:,$(PARITY_CI_STEPS))
+ci: eco_sources reset_sources parity_sources
 	@for entry in $(CI_STEPS); do \
 	  release=$${entry%%:*}; step=$${entry#*:}; \
 	  echo "== $$release $$step"; \
@@ -1168,6 +1217,7 @@ ci: eco_sources reset_sources
 	    1.3) run="$(COMPACT_MAKE)" ;; \
 	    1.4) run="$(RESET_MAKE)" ;; \
 	    1.5) run="$(RESPIN_MAKE)" ;; \
+	    1.6) run="$(PARITY_MAKE)" ;; \
 	    *) run="$(MAKE) --no-print-directory" ;; \
 	  esac; \
 	  $$run $$step || { echo "ci: $$release $$step failed"; exit 1; }; \

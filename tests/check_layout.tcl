@@ -168,17 +168,73 @@ if {$part eq "floorplan"} {
 if {$part eq "placed"} {
   puts "Checking scan and placement in $database"
 
-  # Spare cells, named spare_*, stay out of the chain and Vt checks and are checked apart
+  # Read the list of used spares, each line an instance, its cell and a description
+  set listed {}
+  set listing [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""}]
+  if {$listing} {
+    set list_path $::env(CHECK_SPARES_USED)
+    set list_problems {}
+    if {![file isfile $list_path]} {
+      lappend list_problems "no such file"
+    } else {
+      set channel [open $list_path]
+      set number 0
+      while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set fields [regexp -all -inline {\S+} $line]
+        lassign $fields name master
+        set inst [$block findInst $name]
+        if {[llength $fields] < 3} {
+          lappend list_problems "line $number wants an instance, its cell and a description"
+        } elseif {![string match spare_* $name]} {
+          lappend list_problems "line $number names $name, which is not a spare cell"
+        } elseif {[dict exists $listed $name]} {
+          lappend list_problems "line $number lists $name a second time"
+        } elseif {$inst eq "NULL"} {
+          lappend list_problems "line $number names $name, which is not in the database"
+        } elseif {$master ni [list [[$inst getMaster] getName] [regsub {_ASAP7_.*$} [[$inst getMaster] getName] ""]]} {
+          lappend list_problems "line $number gives $name as $master, but the database has [[$inst getMaster] getName]"
+        } else {
+          dict set listed $name 1
+        }
+      }
+      close $channel
+    }
+    check spares_used_list [expr {![llength $list_problems]}] \
+      "$list_path: [dict size $listed] used spares, problems: [llength $list_problems] [lrange $list_problems 0 2]"
+    if {[llength $list_problems]} {
+      puts "$passed passed, $failed failed"
+      exit 1
+    }
+  }
+
+  # Spare cells, named spare_*. The free ones stay out of the chain and Vt checks and are checked
+  # apart, and the ones that a change lists as used are held to the rules of ordinary cells.
+  set is_spare {}
   set spares {}
   set spare_flops {}
-  set is_spare {}
+  set is_free {}
+  set used {}
+  set used_flops {}
   foreach inst [$block getInsts] {
     if {![string match spare_* [plain_name $inst]]} continue
-    lappend spares $inst
     dict set is_spare $inst 1
-    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { lappend spare_flops $inst }
+    set flop [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+    if {[dict exists $listed [plain_name $inst]]} {
+      lappend used $inst
+      if {$flop} { lappend used_flops $inst }
+    } else {
+      lappend spares $inst
+      dict set is_free $inst 1
+      if {$flop} { lappend spare_flops $inst }
+    }
   }
-  puts "INFO spares: [llength $spares] spare cells, [llength $spare_flops] of them flip-flops"
+  if {$listing} {
+    puts "INFO spares: [dict size $is_spare] spare cells, [llength $used] used ([llength $used_flops] flip-flops), [llength $spares] free ([llength $spare_flops] flip-flops)"
+  } else {
+    puts "INFO spares: [llength $spares] spare cells, [llength $spare_flops] of them flip-flops"
+  }
 
   # Chains: trace each from scan_in through the scan inputs, then back from scan_out to its gate
   proc next_scan_input {net} {
@@ -202,6 +258,7 @@ if {$part eq "placed"} {
   set scan_enable [[$block findBTerm scan_en] getNet]
   set in_chain {}
   set lengths {}
+  set chain_domains {}
   for {set index 0} {$index < 16} {incr index} {
     set members {}
     set domains {}
@@ -224,6 +281,7 @@ if {$part eq "placed"} {
 
     set domain [lindex [dict keys $domains] 0]
     lappend lengths $domain [llength $members]
+    dict set chain_domains $index $domain
     set last [lindex $members end]
     set ends_on_first_stage [expr {$last ne "" && [first_stage $last]}]
     check chain [expr {[llength $members] > 0 && [dict size $domains] == 1 && $gated && !$ends_on_first_stage}] \
@@ -249,7 +307,7 @@ if {$part eq "placed"} {
   set controllers {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && ![dict exists $in_chain [$inst getName]] && ![dict exists $is_spare $inst]} {
+    if {[string match SDFH* $master] && ![dict exists $in_chain [$inst getName]] && ![dict exists $is_free $inst]} {
       lappend unchained [plain_name $inst]
     }
     if {[string match u_occ_* [plain_name $inst]] && [string match SDF* $master]} { lappend controllers [plain_name $inst] }
@@ -296,14 +354,26 @@ if {$part eq "placed"} {
   set slvt 0
   set cells 0
   foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE" || [dict exists $is_spare $inst]} continue
+    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE" || [dict exists $is_free $inst]} continue
     incr cells
     if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt }
   }
   check slvt_share [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells SLVT, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
-  # Spares: every input on a tie cell, no output with a load but the tie cells' own spare inputs,
-  # and no flip-flop clocked from a tree
+  # Collect the nets of the clock trees
+  set clock_nets {}
+  foreach port {clk_smp clk_dec scan_clk} {
+    dict set clock_nets [[$block findBTerm $port] getNet] 1
+    foreach inst [clock_path_cells $port] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set clock_nets [$iterm getNet] 1 }
+      }
+    }
+  }
+
+  # Free spares: every input on a tie cell, no output with a load but the tie cells' own spare
+  # inputs, and no flip-flop clocked from a tree
+  set free_word [expr {$listing ? "free spare" : "spare"}]
   if {[llength $spares]} {
     set untied {}
     set loaded {}
@@ -326,24 +396,79 @@ if {$part eq "placed"} {
       }
     }
     check spare_inputs [expr {![llength $untied]}] \
-      "[llength $spares] spare cells, inputs not driven by a tie cell: [llength $untied] [lrange $untied 0 3]"
-    check spare_outputs [expr {![llength $loaded]}] "spare outputs with a load: [llength $loaded] [lrange $loaded 0 3]"
+      "[llength $spares] $free_word cells, inputs not driven by a tie cell: [llength $untied] [lrange $untied 0 3]"
+    check spare_outputs [expr {![llength $loaded]}] "$free_word outputs with a load: [llength $loaded] [lrange $loaded 0 3]"
 
-    set clock_nets {}
-    foreach port {clk_smp clk_dec scan_clk} {
-      dict set clock_nets [[$block findBTerm $port] getNet] 1
-      foreach inst [clock_path_cells $port] {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set clock_nets [$iterm getNet] 1 }
-        }
-      }
-    }
     set clocked {}
     foreach inst $spare_flops {
       if {[dict exists $clock_nets [[$inst findITerm CLK] getNet]]} { lappend clocked [plain_name $inst] }
     }
     check spare_clocks [expr {![llength $clocked]}] \
-      "[llength $spare_flops] spare flip-flops, clocked from a tree: [llength $clocked] [lrange $clocked 0 3]"
+      "[llength $spare_flops] $free_word flip-flops, clocked from a tree: [llength $clocked] [lrange $clocked 0 3]"
+  }
+
+  # Used spares: every input driven by a cell other than a tie cell or by a port, and every output
+  # with a load
+  if {$listing} {
+    set undriven {}
+    set unloaded {}
+    foreach inst $used {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+          set driven 0
+          if {$net ne "NULL"} {
+            set driver [driver_of $net]
+            set driven [expr {$driver ne "" && ![string match TIE* [[$driver getMaster] getName]]}]
+            foreach bterm [$net getBTerms] {
+              if {[$bterm getIoType] eq "INPUT"} { set driven 1 }
+            }
+          }
+          if {!$driven} { lappend undriven $pin }
+        } elseif {[$iterm isOutputSignal]} {
+          set loads 0
+          if {$net ne "NULL"} {
+            set loads [llength [$net getBTerms]]
+            foreach load [$net getITerms] {
+              if {$load ne $iterm && [$load isInputSignal]} { incr loads }
+            }
+          }
+          if {$loads == 0} { lappend unloaded $pin }
+        }
+      }
+    }
+    check spare_used_inputs [expr {![llength $undriven]}] \
+      "[llength $used] used spare cells, inputs open or on a tie cell: [llength $undriven] [lrange $undriven 0 3]"
+    check spare_used_outputs [expr {![llength $unloaded]}] "used spare outputs without a load: [llength $unloaded] [lrange $unloaded 0 3]"
+
+    # Used spare flip-flops: in a chain, clocked from the tree of that chain's domain and scan
+    # enabled from scan_en
+    set unchained_used {}
+    set chained_used {}
+    set off_tree {}
+    set not_enabled {}
+    foreach inst $used_flops {
+      set name [plain_name $inst]
+      set domain [clock_domain $inst]
+      set on_tree [expr {[dict exists $clock_nets [[$inst findITerm CLK] getNet]] && $domain ne ""}]
+      if {[dict exists $in_chain [$inst getName]]} {
+        set index [dict get $in_chain [$inst getName]]
+        lappend chained_used "($name on chain $index, $domain)"
+        if {$domain ne [dict get $chain_domains $index]} { set on_tree 0 }
+      } else {
+        lappend unchained_used $name
+      }
+      if {!$on_tree} { lappend off_tree $name }
+      set enable [[$inst findITerm SE] getNet]
+      if {$enable eq "NULL" || [before_buffers $enable] ne $scan_enable} { lappend not_enabled $name }
+    }
+    check spare_used_chained [expr {![llength $unchained_used]}] \
+      "[llength $used_flops] used spare flip-flops, [string trimright "[llength $chained_used] chained [join $chained_used {, }]"], not chained: [llength $unchained_used] [lrange $unchained_used 0 3]"
+    check spare_used_clocks [expr {![llength $off_tree]}] \
+      "used spare flip-flops not clocked from their chain's tree: [llength $off_tree] [lrange $off_tree 0 3]"
+    check spare_used_scan_enable [expr {![llength $not_enabled]}] \
+      "used spare flip-flops with a scan enable not from scan_en: [llength $not_enabled] [lrange $not_enabled 0 3]"
   }
 
   # Routing layers of the flow's settings: no signal above M7

@@ -43,3 +43,33 @@ parity_bench_bad: $(PARITY_SOURCES)/applied $(PARITY_BENCH_CASES)
 	[ $$total -gt 0 ] || { echo "$(PARITY_BENCH_CASES) lists no case"; exit 1; }; \
 	[ $$wrong = 0 ] || { echo "$$wrong of $$total failing cases were not caught as listed"; exit 1; }; \
 	echo "All $$total failing cases in $(PARITY_BENCH_CASES) fail their runs, as they should"
+
+# Show that no locked testbench file reads or writes address 0x11, by a search of tb/ and the two
+# locked patches for the address in any hexadecimal form. The same search must find the address in
+# the 1.6 patch, which uses it.
+PARITY_ADDRESS := (8'h|'h|0x)0*11\b
+.PHONY: parity_address_unused
+parity_address_unused:
+	@if grep -rniE "$(PARITY_ADDRESS)" tb/ eco/tb.patch eco/reset/tb.patch; then \
+	  echo "The locked testbench uses address 0x11"; exit 1; \
+	fi
+	@echo "No 0x11 in tb/, eco/tb.patch or eco/reset/tb.patch ($$(find tb -type f | wc -l) files and 2 patches searched)"
+	@grep -niE "$(PARITY_ADDRESS)" eco/parity/tb.patch | head -n 1 || \
+	  { echo "The search misses 0x11 in eco/parity/tb.patch, so it can't be trusted"; exit 1; }
+	@echo "The search finds 0x11 in eco/parity/tb.patch, as it should"
+
+# Show that the decode search fails on a copy of the 1.5 netlist in which the decoder's byte strobe
+# reads cfg_header instead of its inverse
+.PHONY: parity_decode_bad
+parity_decode_bad: $(RESPIN_FLOW_BUILD)/results/final.v eco/parity/decode_search.py
+	@mkdir -p $(PARITY_BUILD)/decode_bad
+	@sed -f tests/cases/parity_decode_missing.sed $(RESPIN_FLOW_BUILD)/results/final.v > $(PARITY_BUILD)/decode_bad/final.v
+	@if cmp -s $(RESPIN_FLOW_BUILD)/results/final.v $(PARITY_BUILD)/decode_bad/final.v; then \
+	  echo "tests/cases/parity_decode_missing.sed changed nothing"; exit 1; \
+	fi
+	@if python3 eco/parity/decode_search.py --netlist $(PARITY_BUILD)/decode_bad/final.v --liberty-dir $(LIB_DIR) \
+	     --out $(PARITY_BUILD)/decode_bad/decode.txt > $(PARITY_BUILD)/decode_bad/decode.log 2>&1; then \
+	  echo "The decode search passed a netlist with a broken byte strobe"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(PARITY_BUILD)/decode_bad/decode.log | head -n 2
+	@echo "The decode search fails on tests/cases/parity_decode_missing.sed, as it should"

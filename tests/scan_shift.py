@@ -19,6 +19,7 @@ parser.add_argument("--models", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--edit", default="")
 parser.add_argument("--report", default="", help="stitch report to hold the traced chains to")
+parser.add_argument("--spares-used", default="", help="list of the spare cells that a change connected")
 args = parser.parse_args()
 
 netlist = prepare_netlist(args.netlist, args.edit, args.out)
@@ -62,15 +63,46 @@ for match in instance_re.finditer(text):
 if unmodelled:
     fail(f"No model for {len(unmodelled)} cells: {', '.join(sorted(unmodelled)[:5])}")
 
-# Spare cells, named spare_*, are on no chain and stay out of the tracing
+# Read the list of used spares, each line an instance, its cell and a description
+used = set()
+if args.spares_used:
+    if not os.path.isfile(args.spares_used):
+        fail(f"No list of used spares at {args.spares_used}")
+    with open(args.spares_used) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            where = f"{args.spares_used} line {number}"
+            if len(fields) < 3:
+                fail(f"{where} wants an instance, its cell and a description: {line.strip()}")
+            name, master = fields[:2]
+            if not name.startswith("spare_"):
+                fail(f"{where} names {name}, which is not a spare cell")
+            if name in used:
+                fail(f"{where} lists {name} a second time")
+            if name not in cells:
+                fail(f"{where} names {name}, which is not in {netlist}")
+            if master not in (cells[name], cells[name].split("_ASAP7_")[0]):
+                fail(f"{where} gives {name} as {master}, but the netlist has {cells[name]}")
+            used.add(name)
+
+# Free spare cells, named spare_*, are on no chain and stay out of the tracing. The used ones are
+# ordinary cells, so a used spare flip-flop must be on a chain like any other.
 spares = sorted(name for name in cells if name.startswith("spare_"))
-spare_flops = [name for name in spares if cells[name].startswith(("SDF", "DFF"))]
-scan_flops = sorted(name for name, cell in cells.items() if cell.startswith("SDFH") and not name.startswith("spare_"))
+spare_flops = [name for name in spares if cells[name].startswith(("SDF", "DFF")) and name not in used]
+used_flops = sorted(name for name in used if cells[name].startswith(("SDF", "DFF")))
+scan_flops = sorted(name for name, cell in cells.items()
+                    if cell.startswith("SDFH") and (not name.startswith("spare_") or name in used))
 chain_count = widths.get("scan_in", 0)
 if chain_count == 0 or widths.get("scan_out") != chain_count:
     fail(f"scan_in has {chain_count} bits and scan_out {widths.get('scan_out', 0)}, so the chains can't be matched")
 print(f"  {len(cells)} cells, {len(scan_flops)} scan flip-flops, {chain_count} scan ports")
-print(f"  {len(spares)} spare cells, {len(spare_flops)} of them flip-flops, left out of the chains")
+if args.spares_used:
+    print(f"  {len(spares)} spare cells: {len(used)} used ({len(used_flops)} flip-flops) as {args.spares_used} lists, "
+          f"{len(spares) - len(used)} free ({len(spare_flops)} flip-flops) left out of the chains")
+else:
+    print(f"  {len(spares)} spare cells, {len(spare_flops)} of them flip-flops, left out of the chains")
 
 
 def is_buffer(cell):
@@ -200,10 +232,18 @@ for index in range(chain_count):
     chain["domain"] = "/".join(sorted(domains)) if domains else "none"
     if not chain["trace"] and (len(domains) != 1 or "unknown" in domains):
         chain["trace"] = f"clock domains {chain['domain']}"
-unchained = [flop for flop in scan_flops if flop not in owner]
+unchained = [flop for flop in scan_flops if flop not in owner and flop not in used]
 if unchained:
     problems.append(f"{len(unchained)} scan flip-flops are on no chain: {', '.join(unchained[:4])}"
                     + (" ..." if len(unchained) > 4 else ""))
+used_chained = [flop for flop in used_flops if flop in owner]
+used_unchained = [flop for flop in used_flops if flop not in owner]
+for flop in used_flops:
+    if not cells[flop].startswith("SDFH"):
+        problems.append(f"used spare flip-flop {flop} is a {cells[flop]}, which has no scan input")
+if used_unchained:
+    problems.append(f"{len(used_unchained)} used spare flip-flops are not chained: {', '.join(used_unchained[:4])}"
+                    + (" ..." if len(used_unchained) > 4 else ""))
 
 # Hold the chains to the stitch report
 reported = {}
@@ -348,6 +388,10 @@ for chain in chains:
         line += f" ({chain['trace']})"
     print(line)
 print()
+if args.spares_used:
+    places = ", ".join(f"{flop} on chain {owner[flop]}" for flop in used_chained)
+    print(f"Spares: {len(spares)} cells, {len(used)} used and {len(spares) - len(used)} free, "
+          f"{len(used_chained)} of {len(used_flops)} used flip-flops chained" + (f" ({places})" if places else ""))
 print(f"{chain_count} chains, {sum(len(chain['flops']) for chain in chains)} of {len(scan_flops)} scan flip-flops "
       f"traced, {len(RUNS)} runs of {cycles} cycles: {chain_count - failed} chains passed, {failed} failed")
 if problems:
