@@ -24,8 +24,10 @@ stop_on = if grep -E '$(1)' $(2); then echo "$(2): stopped by the messages above
 # synthesized without inferred clock gates, then that netlist against the placed one. The checker
 # finds no relation for inferred gates against the RTL, but reads them as enables where registers
 # pair by name. The second synthesis builds its operators as the first did, which keeps the
-# second proof short. It refuses a path through a link and inputs in its working folder, so each proof
-# runs in the real build folder with its inputs one level down.
+# second proof short. A spare flip-flop that holds a register takes its name in the proof's copy of
+# the netlist, where EQ_NAMES lists them, since the second proof pairs registers by name. The
+# checker refuses a path through a link and inputs in its working folder, so each proof runs in the
+# real build folder with its inputs one level down.
 EQ_DIR = $(shell readlink -f $(FLOW_BUILD))/eqcheck
 EQ_NETLIST ?= $(RESULTS)/7_place.v
 equivalence: $(EQ_NETLIST)
@@ -39,6 +41,7 @@ equivalence: $(EQ_NETLIST)
 	cp -r $(EQ_DIR)/plain/1_synth_hints $(EQ_DIR)/rtl/in/hints
 	cp $(EQ_DIR)/plain/1_synth.v $(EQ_DIR)/layout/in/ref.v
 	cp $(EQ_NETLIST) $(EQ_DIR)/layout/in/net.v
+	$(if $(EQ_NAMES),python3 flow/rename_cells.py --names $(EQ_NAMES) --reference $(EQ_DIR)/layout/in/ref.v --netlist $(EQ_DIR)/layout/in/net.v)
 	tclsh tools/eqcheck_job.tcl rtl > $(EQ_DIR)/rtl/job.yaml
 	tclsh tools/eqcheck_job.tcl layout > $(EQ_DIR)/layout/job.yaml
 	cd $(EQ_DIR)/rtl && $(EQCHECK) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/eqcheck_rtl.log | grep -v "search is at work"
@@ -68,6 +71,7 @@ equivalence_bad: $(EQ_NETLIST)
 	@cp $(EQ_DIR)/layout/in/ref.v $(EQ_BAD_DIR)/layout/in/ref.v
 	@cp $(EQ_DIR)/layout/job.yaml $(EQ_BAD_DIR)/layout/job.yaml
 	@sed -f $(EQ_BAD_CASE) $(EQ_NETLIST) > $(EQ_BAD_DIR)/layout/in/net.v
+	@$(if $(EQ_NAMES),python3 flow/rename_cells.py --names $(EQ_NAMES) --reference $(EQ_BAD_DIR)/layout/in/ref.v --netlist $(EQ_BAD_DIR)/layout/in/net.v)
 	@if cmp -s $(EQ_NETLIST) $(EQ_BAD_DIR)/layout/in/net.v; then echo "$(EQ_BAD_CASE) changed nothing"; exit 1; fi
 	@cd $(EQ_BAD_DIR)/layout && status=0 && { $(EQCHECK) --config job.yaml > $(abspath $(LOGS))/eqcheck_bad.log 2>&1 || status=$$?; } && \
 	  if [ $$status = 0 ]; then echo "The proof passed a netlist with a deliberate fault"; exit 1; fi
