@@ -109,6 +109,7 @@ LEF_REFERENCE := $(RESPIN_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 # The spare cells that the change uses, which the scan and layout checks hold to the rules of
 # ordinary cells
 SPARES_USED = $(REPORTS)/11_spares_used.txt
+EQ_NAMES = $(REPORTS)/11_register_names.txt
 endif
 else
 SDC_DIR := constraints
@@ -245,7 +246,7 @@ $(STAMPS)/change: $(PARITY_START) $(PARITY_START_REPORTS)/6_scan_chains.txt $(RE
   flow/spares.tcl flow/common.tcl FORCE ; $(stamp)
 $(RESULTS)/11_eco.odb: $(STAMPS)/change
 	$(call layout_stage,11_change,eco/parity/change.tcl,$(PARITY_CHANGE_VARS))
-$(REPORTS)/6_scan_chains.txt $(REPORTS)/11_spares_used.txt: $(RESULTS)/11_eco.odb
+$(REPORTS)/6_scan_chains.txt $(REPORTS)/11_spares_used.txt $(REPORTS)/11_register_names.txt: $(RESULTS)/11_eco.odb
 else
 $(STAMPS)/eco: private stamp_settings += eco $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
 $(STAMPS)/eco: $(RESULTS)/10_route.odb flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)

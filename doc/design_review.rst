@@ -11,7 +11,8 @@ project script that covers it. Every testbench run named here passes on
 the plan of release 1.3 and rows DE1 to DE5 that of release 1.4. Rows DP1 to
 DP3 come from a reading of the release 1.4 RTL patch against the
 specification, before its layout, by a reader who had no part in the change.
-Rows DG1 to DG5 review the plan of release 1.5.
+Rows DG1 to DG5 review the plan of release 1.5, and rows DH1 to DH5 that of
+release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -545,3 +546,63 @@ flow's stage order. Five cases were shown.
      - ``make respin_trial``: 62.3% in the band with spares (61.1% without),
        58 gcells at full use (1.3: 60), 123 setup endpoints under 30 ps,
        worst +9.6 ps (1.3: 169, +8.4 ps); runs/respin-1.5.rst
+   * - DH1
+     - The locked register case writes 0xFFFB to ``CONTROL`` and expects
+       0x0003 back. An injection bit in ``CONTROL`` bit 3 reads 0x000B, every
+       word stored until the later write of 0 carries wrong parity, the next
+       sectors make no updates that the bench expects, and a 1.5 firmware that
+       writes ones to reserved bits would switch injection on.
+     - high
+     - Fixed. The bit is ``PARITY_INJECT`` bit 0 at 0x11, which no locked case
+       reads or writes. The 1.6 testbench patch changes only the ``REVISION``
+       expectation among the locked checks and puts its cases in the config
+       run.
+     - A search of ``tb/``, ``eco/tb.patch`` and ``eco/reset/tb.patch`` finds
+       no 0x11 (runs/eco-1.6.rst); ``signoff lock`` passes; the config run
+       and ``make parity_bench_bad`` (10 of 10 cases)
+   * - DH2
+     - The stitched spare flip-flop keeps its ``spare_`` name, so the scan
+       shift script leaves it out of the chains and the final layout check
+       wants its inputs on the tie cell. Both own checks fail a correct
+       change.
+     - high
+     - Fixed. The change writes the list of spares it uses, and both checks
+       hold those to the rules of ordinary cells and the rest to the spare
+       rules, and count both.
+     - ``make scan_shift`` and ``make check_final`` on 1.6 (17 used, 1,083
+       free; 16 of 16 chains); ``make spares_bad``: both fail on a used spare
+       out of its chain, and the routed check on a free spare off its tie
+   * - DH3
+     - The spare budget of about ten cells left out the 0x11 compare, the 0x0E
+       decode that ``REVISION`` bit 0 needs, the read-back, the next state and
+       the inversion, about 20 to 25 cells.
+     - medium
+     - Fixed. The budget is about 25 cells in five to ten clusters, after a
+       search of the 1.5 netlist for decode nets that already exist.
+     - ``eco/parity/decode_search.py`` (its failing case
+       tests/cases/parity_decode_missing.sed); the change uses 17 spares in 7
+       clusters (runs/eco-1.6.rst)
+   * - DH4
+     - With ``OFFSET`` 401, the positions accepted in the 401 cycles after the
+       write read words stored before it, which are clean and update. A rule
+       of positions accepted from then on forbids those updates, and the
+       write's effect cycle follows the queue crossing, which the pins do not
+       show.
+     - medium
+     - Fixed. The bit applies to the words stored from the cycle in which the
+       write takes effect up to the cycle before a clearing write takes
+       effect, and the reader meets them ``OFFSET`` cycles later. The bench
+       allows one word at each end, and a unit test holds the exact cycles.
+     - The config run (counts within one word); ``make parity_unit``; its
+       failing case parity_one_cycle_late
+   * - DH5
+     - Synthesis infers clock gates on enabled registers, and a spare
+       flip-flop hung on a gated leaf misses a write while that gate is
+       closed.
+     - medium
+     - Fixed. The flip-flop is clocked from a clk_smp leaf with only tree
+       buffers up to the clock controller, whose gate passes every functional
+       cycle. The change names the leaf.
+     - ``make parity_layout``: leaf clknet_leaf_41__008551_, shared with
+       u_config/offset_high[6]; sign-off ``equiv`` pairs the register with
+       spare_47_flop1 (runs/eco-1.6.rst)

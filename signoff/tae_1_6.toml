@@ -66,12 +66,12 @@ from = ["test_smp_pulses", "test_dec_pulses"]
 reason = "pulse counts are set while shifting and held through capture"
 
 # A chip that takes 1.5 keeps its base-layer masks: every cell, fill and tie cell included, stays
-# where 1.5 placed it. The change's wires lie on M2 to M6 and V1 to V5, so M1, M7 to M9 and V6 to V8
-# stay as they are.
+# where 1.5 placed it. The change's wires lie on M2 to M6, and its vias on V1 to V5 down to the pins
+# on M1, so M7 to M9 and V6 to V8 stay as they are.
 [frozen]
 start = "build/tae_1_5/results/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 reason = "a metal-only change of release 1.5, whose base layers, pins and grid a chip reuses"
 
 [[goal]]

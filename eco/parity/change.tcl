@@ -193,6 +193,12 @@ set inject_n [odb::dbNet_create $block eco_parity_inject_n]
 touch $inject_n
 lappend used [list $flop "PARITY_INJECT register, its QN the inverse of the bit" $flop_distance]
 
+# Name the RTL register that the spare holds, for the equivalence proof's pairing by name
+set channel [open $reports/11_register_names.txt w]
+puts $channel "# Spare flip-flops and the RTL registers they hold"
+puts $channel "[$flop getName] u_config/parity_inject"
+close $channel
+
 # Clock it from the nearest clk_smp leaf that has only tree buffers up to the clock controller.
 # The controller's own gate passes every functional cycle, and a leaf of an enabled register's gate
 # would lose writes.
