@@ -817,6 +817,12 @@ parity_change_unrouted:
 parity_layout: parity_reference respin_layout
 	$(PARITY_MAKE) finish
 
+# The layers that carry the change's wires and vias, against the 1.5 final DEF
+.PHONY: parity_layers
+parity_layers: parity_layout
+	python3 eco/parity/changed_layers.py --start $(RESPIN_FLOW_BUILD)/results/final.def \
+	  --final $(PARITY_FLOW_BUILD)/results/final.def --out $(PARITY_FLOW_BUILD)/reports/11_changed_layers.txt
+
 # The drop of release 1.6 at the two shifted bump offsets
 parity_drop:
 	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_6.toml DROP_OUT=$(PARITY_SIGNOFF_OUT)
@@ -1054,15 +1060,16 @@ capture_slack:
 
 # Everything from the sources to GDS for 1.0, by its ECO for 1.1, from their own synthesis for the
 # 1.125 GHz grade (release 1.2) and the compact derivative (release 1.3), by the reset ECO on 1.3 for
-# release 1.4, and from the 1.4 sources for release 1.5, the project's own checks on each final
-# layout and netlist, and the whole sign-off of all six. SIGNOFF_FLAGS=--record writes the figures
-# to runs/signoff.csv, and ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, COMPACT_SIGNOFF_FLAGS,
-# RESET_SIGNOFF_FLAGS and RESPIN_SIGNOFF_FLAGS set those of 1.1 to 1.5 apart. Checks of what the ECO
-# keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the checks run
-# on the releases that are laid out anew. The RTL tests of 1.4 serve 1.5, whose sources are the
+# release 1.4, from the 1.4 sources for release 1.5, and by the metal-only change on 1.5's spares
+# for release 1.6, the project's own checks on each final layout and netlist, and the whole sign-off
+# of all seven. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
+# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, COMPACT_SIGNOFF_FLAGS, RESET_SIGNOFF_FLAGS,
+# RESPIN_SIGNOFF_FLAGS and PARITY_SIGNOFF_FLAGS set those of 1.1 to 1.6 apart. Checks of what the
+# ECO keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the checks
+# run on the releases that are laid out anew. The RTL tests of 1.4 serve 1.5, whose sources are the
 # same files. The sign-off runs go one after another on 14 jobs each, since a loaded mutant check
-# can leave a proof undecided, and the drop of 1.3, 1.4 and 1.5 at the two shifted bump offsets
-# follows them. Every step runs even when an earlier one fails, and the failures are listed at the
+# can leave a proof undecided, and the drop of 1.3 to 1.6 at the two shifted bump offsets follows
+# them. Every step runs even when an earlier one fails, and the failures are listed at the
 # end. A step that signoff/pending lists as a miss must still fail, and is reported apart.
 SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
@@ -1110,7 +1117,7 @@ RESPIN_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order 
 RESPIN_FINAL = $(RESPIN_FLOW_BUILD)/results/final.v
 RESPIN_STEP_VARS = GLS_NETLIST=$(RESPIN_FINAL) SCAN_NETLIST=$(RESPIN_FINAL) EQ_NETLIST=$(RESPIN_FINAL)
 RESPIN_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-PARITY_OWN_STEPS = parity_layout parity_decode_bad parity_operands parity_address_unused parity_unit parity_bench_bad
+PARITY_OWN_STEPS = parity_layout parity_layers parity_decode_bad parity_operands parity_address_unused parity_unit parity_bench_bad
 PARITY_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad check_final spares_bad \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad netlist_clocks netlist_clocks_bad \
   netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad clock_gating equivalence equivalence_bad final_slack
@@ -1150,6 +1157,8 @@ signoff:
 	$(call signoff_steps,$(RESET_MAKE),$(RESET_FLOW_STEPS),1.4-,$(RESET_STEP_VARS)); \
 	$(call signoff_steps,$(MAKE) --no-print-directory,$(RESPIN_OWN_STEPS),1.5-); \
 	$(call signoff_steps,$(RESPIN_MAKE),$(RESPIN_FLOW_STEPS),1.5-,$(RESPIN_STEP_VARS)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(PARITY_OWN_STEPS),1.6-); \
+	$(call signoff_steps,$(PARITY_MAKE),$(PARITY_FLOW_STEPS),1.6-,$(PARITY_STEP_VARS)); \
 	for step in $(LISTED_MISS_STEPS); do \
 	  echo "== $$step, listed in signoff/pending"; \
 	  mkdir -p $(LOGS); \
@@ -1161,7 +1170,7 @@ signoff:
 	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step fails as signoff/pending lists it"; misses="$$misses $$step"; \
 	  fi; \
 	done; \
-	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5"; \
+	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6"; \
 	mkdir -p build/signoff; \
 	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
 	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
@@ -1169,23 +1178,26 @@ signoff:
 	$(call signoff_run,signoff/tae_compact.toml,$(COMPACT_SIGNOFF_OUT),$(COMPACT_SIGNOFF_FLAGS),1.3-sign-off); \
 	$(call signoff_run,signoff/tae_1_4.toml,$(RESET_SIGNOFF_OUT),$(RESET_SIGNOFF_FLAGS),1.4-sign-off); \
 	$(call signoff_run,signoff/tae_1_5.toml,$(RESPIN_SIGNOFF_OUT),$(RESPIN_SIGNOFF_FLAGS),1.5-sign-off); \
+	$(call signoff_run,signoff/tae_1_6.toml,$(PARITY_SIGNOFF_OUT),$(PARITY_SIGNOFF_FLAGS),1.6-sign-off); \
 	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log $(RESET_SIGNOFF_OUT).log \
-	  $(RESPIN_SIGNOFF_OUT).log; \
+	  $(RESPIN_SIGNOFF_OUT).log $(PARITY_SIGNOFF_OUT).log; \
 	echo "== 1.3 compact_drop"; \
 	$(MAKE) --no-print-directory compact_drop || { echo "signoff: 1.3 compact_drop failed"; failed="$$failed 1.3-compact_drop"; }; \
 	echo "== 1.4 reset_drop"; \
 	$(MAKE) --no-print-directory reset_drop || { echo "signoff: 1.4 reset_drop failed"; failed="$$failed 1.4-reset_drop"; }; \
 	echo "== 1.5 respin_drop"; \
 	$(MAKE) --no-print-directory respin_drop || { echo "signoff: 1.5 respin_drop failed"; failed="$$failed 1.5-respin_drop"; }; \
-	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5"; \
+	echo "== 1.6 parity_drop"; \
+	$(MAKE) --no-print-directory parity_drop || { echo "signoff: 1.6 parity_drop failed"; failed="$$failed 1.6-parity_drop"; }; \
+	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6"; \
 	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3 $(RESET_SIGNOFF_OUT):1.4 \
-	  $(RESPIN_SIGNOFF_OUT):1.5; do \
+	  $(RESPIN_SIGNOFF_OUT):1.5 $(PARITY_SIGNOFF_OUT):1.6; do \
 	  $(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$${out%%:*} || \
 	    { echo "signoff: $${out#*:} capture_slack failed"; failed="$$failed $${out#*:}-capture_slack"; }; \
 	done; \
 	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS) \
 	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(RESET_OWN_STEPS) $(RESET_FLOW_STEPS) $(RESPIN_OWN_STEPS) $(RESPIN_FLOW_STEPS) \
-	  $(LISTED_MISS_STEPS)) + 15 )); \
+	  $(PARITY_OWN_STEPS) $(PARITY_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 18 )); \
 	[ -z "$$misses" ] || echo "signoff: listed misses, failing as signoff/pending says:$$misses"; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \

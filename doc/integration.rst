@@ -898,6 +898,52 @@ meets its budget in every mode and corner.
      - 1.52%
      - 2.18%
 
+Release 1.6, parity error injection
+-----------------------------------
+
+Release 1.6 is release 1.5 with one more register, ``PARITY_INJECT`` at
+0x11, and ``REVISION`` at 0x0003. While its bit 0 is set, every word stored
+in the history carries wrong parity for sample A0, so the reader counts it in
+``PARITY_ERRORS`` and treats it as invalid. Firmware can then test the
+parity check and its counter in the field, which no earlier release allows.
+doc/interface.rst gives the sequence and the count to expect. The change is
+metal-only: the new logic is made of 17 of the spare cells that 1.5 placed,
+rewired on M1 to M6, and is signed off in functional, shift and capture
+modes at SS, TT and FF (runs/eco-1.6.rst).
+
+Take 1.6 where firmware must exercise the parity check, or where a chip
+that has taped out 1.5 wants that in a metal respin. Its base layers are
+1.5's, so the chip reuses every mask below M2 and the masks of M7 to M9.
+Take 1.5 where the parity check need not be tested from the ports, since it
+carries no spare cell in use and keeps its own signed-off timing.
+
+These are the same in 1.5 and 1.6:
+
+* every cell, its place and orientation, fill and tie cells included, so
+  the base layers (active, poly, implants and contacts) are 1.5's: the
+  sign-off's frozen check finds 0 cells added, removed, moved or resized;
+* every pin, its shape, layer and place, the outline and the LEF: ``make
+  lef_pins`` finds all 249 pins of 1.6 equal to 1.5's, and the sign-off
+  keeps ports, pins, pin order and outline;
+* the grid on M7 to M9 and its vias, and the drop at the three bump offsets;
+* the clock trees, whose insertion and skew at SS and FF are those of 1.5 to
+  0.1 ps, and the scan enable tree;
+* the function and every behaviour at the ports apart from the register map
+  entries below, and the port timing within 1.0 ps (read-back of both sets
+  of views in every mode and corner).
+
+These differ:
+
+* the register map: ``PARITY_INJECT`` at 0x11 and ``REVISION`` 0x0003;
+* the masks M1 to M6 and V1 to V5, which carry the change's wires and vias
+  on 42 nets;
+* chain 4, which holds the new register and is 523 flip-flops long, one
+  more than in 1.5, so the ATPG patterns must be generated again for 1.6;
+* the GDS, the netlist, the SPEF and the timing models, which ``make
+  parity_layout`` followed by ``make views FLOW_BUILD=build/tae_1_6
+  DESIGN_JSON=eco/parity/design.json`` writes into
+  ``build/tae_1_6/results/views``, and which read back at SS and FF (6 of 6).
+
 Not checked
 -----------
 

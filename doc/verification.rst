@@ -1013,3 +1013,53 @@ own final netlist the zero-delay unknown-output test passes at both
 periods, the scan shift passes 16 of 16 chains, the pulse counts hold 42 of
 42 rows and the proof finds it EQUIVALENT to the 1.4 RTL
 (runs/respin-1.5.rst).
+
+Release 1.6
+-----------
+
+Release 1.6 adds ``PARITY_INJECT`` at 0x11 (``eco/parity/``). Its
+testbench patch was written from the specification apart from the RTL
+change. Among the locked checks it changes only the ``REVISION``
+expectation, and it adds its cases to the config run, because the bench
+already has its twelve runs:
+
+* the register's reset value, set, clear and read-back, with bits 15:1
+  ignored;
+* rst_dec_n alone in mid-injection, after which the bit stays set and no
+  word is lost, and rst_smp_n alone in mid-injection, which clears the bit
+  and every counter;
+* a set and a clear in mid-sector, placed on words with smp_valid low, with
+  ``PARITY_ERRORS`` equal to the words stored between the two writes within
+  one word at each end, no update from any position whose window holds an
+  affected word and every position after them updating;
+* ``PARITY_ERRORS`` taken past 0xFFFF from the ports (65,983 affected words)
+  and held there, then cleared by a write and counting again.
+
+The pins can't show which parity bit is wrong or the cycle in which a write
+takes effect, so ``make parity_unit`` runs the configuration and history
+units alone and holds the exact cycles: the first affected word is the one
+on the pins in the cycle of the setting write's last byte, the last is the
+one before the clearing write's, only bit 50 differs, and the reader counts
+each word in its stage 2. ``make parity_bench_bad`` shows the config run or
+the unit test failing on each of ten faults (tests/cases/parity_tb_cases.txt),
+and ``make parity_address_unused`` finds no 0x11 in ``tb/`` or the two locked
+patches.
+
+The sign-off of 1.6 runs the testbench, coverage and mutants on the 1.6
+sources, with the survivors of 1.5. On the final netlist the zero-delay
+unknown-output test passes at both periods, the scan shift passes 16 of 16
+chains through chain 4 with the new register, the pulse counts hold 42 of 42
+rows, and the proof finds it EQUIVALENT to the 1.6 RTL (runs/eco-1.6.rst).
+
+Weaknesses of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The model applies a configuration write at the link handshake, some cycles
+  before the block does. The bench therefore reads ``PARITY_ERRORS`` against
+  the count of words between the two handshakes, within one word, and not
+  against the model, and puts the mid-sector writes on words with smp_valid
+  low, where the model's early write makes no difference to the updates.
+* No case counts a word read stale after an ``OFFSET`` write, and the unit
+  test has no saturation section.
+* The unit test reads the stored word at the SRAM wrapper's write port
+  through a probe of its own, since the history's ports never show it.

@@ -79,6 +79,22 @@ tae_1_5,setup_slack_ns,0.034046
 tae_1_5,synth_cells,48230
 tae_1_5,timed_endpoints,51036
 tae_1_5,wire_length_um,325076
+tae_1_6,bench_cycles,6846
+tae_1_6,bench_update_rate_pct,100
+tae_1_6,bench_vb_to_eqw_cycles,17
+tae_1_6,cell_area_um2,8214.66
+tae_1_6,core_area_um2,18327.9
+tae_1_6,die_area_um2,18952.8
+tae_1_6,excepted_endpoints,2888
+tae_1_6,exceptions,22
+tae_1_6,hold_slack_ns,0.007535
+tae_1_6,max_delays_ns,0.941176
+tae_1_6,period_ns,0.941176
+tae_1_6,power_mw,74.089
+tae_1_6,setup_slack_ns,0.034051
+tae_1_6,synth_cells,47840
+tae_1_6,timed_endpoints,51042
+tae_1_6,wire_length_um,325358
 tae_compact,bench_cycles,6846
 tae_compact,bench_update_rate_pct,100
 tae_compact,bench_vb_to_eqw_cycles,17
