@@ -392,6 +392,36 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,215 (1.5) routed
      - `clean-signoff-1.5`_
+   * - Trial of release 1.6: the change's connections unrouted, sign-off equiv and frozen
+     - d8f2162
+     - connections, before routing
+     -
+     -
+     -
+     -
+     -
+     - 8,215, 17 spares used
+     - `eco-1.6`_
+   * - Release 1.6, the change on 1.5's spares, first sign-off (frozen fails on M1)
+     - d8f2162
+     - sign-off
+     - +34.1 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 8,215 routed, 0 cells added or moved
+     - `eco-1.6`_
+   * - Release 1.6 with M1 off the frozen layers, sign-off with ``--record``
+     - 0b96c94
+     - sign-off
+     - +34.1 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 8,215 routed
+     - `eco-1.6`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -425,3 +455,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _respin-1.5: respin-1.5.rst
 .. _release-1.5: release-1.5.rst
 .. _clean-signoff-1.5: clean-signoff-1.5.rst
+.. _eco-1.6: eco-1.6.rst
