@@ -314,6 +314,19 @@ lef_pins_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
 
 # Hold this build's abstract to release 1.1's pin edges and order, which a derivative keeps while
 # its pins move with its smaller edges
+# The abstract must equal the reference byte for byte, where a metal-only change keeps every pin and
+# obstruction; the failing case moves one pin to another layer in a copy
+.PHONY: lef_same lef_same_bad
+lef_same: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	@cmp $(LEF_REFERENCE) $(VIEW_DIR)/$(DESIGN_TOP).lef
+	@echo "lef_same: $(VIEW_DIR)/$(DESIGN_TOP).lef equals $(LEF_REFERENCE), $$(wc -c < $(LEF_REFERENCE)) bytes"
+
+lef_same_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
+	@mkdir -p $(LOGS)
+	@sed -f tests/cases/lef_pin_layer.sed $(VIEW_DIR)/$(DESIGN_TOP).lef > $(LOGS)/lef_same_bad.lef
+	@if cmp -s $(LEF_REFERENCE) $(LOGS)/lef_same_bad.lef; then echo "The LEF comparison passed a moved pin"; exit 1; fi
+	@echo "The LEF comparison fails on tests/cases/lef_pin_layer.sed, as it should"
+
 .PHONY: pin_order pin_order_bad
 PIN_ORDER_REFERENCE ?= $(ECO_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 pin_order: $(VIEW_DIR)/$(DESIGN_TOP).spef
@@ -1118,7 +1131,7 @@ RESPIN_FINAL = $(RESPIN_FLOW_BUILD)/results/final.v
 RESPIN_STEP_VARS = GLS_NETLIST=$(RESPIN_FINAL) SCAN_NETLIST=$(RESPIN_FINAL) EQ_NETLIST=$(RESPIN_FINAL)
 RESPIN_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 PARITY_OWN_STEPS = parity_layout parity_layers parity_decode_bad parity_operands parity_address_unused parity_unit parity_bench_bad
-PARITY_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad check_final spares_bad \
+PARITY_FLOW_STEPS = views readback readback_bad lef_same lef_same_bad lef_pins lef_pins_bad pin_order pin_order_bad check_final spares_bad \
   clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad netlist_clocks netlist_clocks_bad \
   netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad clock_gating equivalence equivalence_bad final_slack
 PARITY_FINAL = $(PARITY_FLOW_BUILD)/results/final.v
