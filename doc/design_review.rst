@@ -557,9 +557,10 @@ flow's stage order. Five cases were shown.
        reads or writes. The 1.6 testbench patch changes only the ``REVISION``
        expectation among the locked checks and puts its cases in the config
        run.
-     - A search of ``tb/``, ``eco/tb.patch`` and ``eco/reset/tb.patch`` finds
-       no 0x11 (runs/eco-1.6.rst); ``signoff lock`` passes; the config run
-       and ``make parity_bench_bad`` (10 of 10 cases)
+     - ``make parity_address_unused``: no 0x11 in ``tb/``, ``eco/tb.patch``
+       or ``eco/reset/tb.patch``, and the search finds it in the 1.6 patch;
+       ``signoff lock`` passes; the config run and ``make parity_bench_bad``
+       (10 of 10 cases)
    * - DH2
      - The stitched spare flip-flop keeps its ``spare_`` name, so the scan
        shift script leaves it out of the chains and the final layout check

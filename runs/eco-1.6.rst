@@ -244,8 +244,8 @@ all passed (steps of ``make signoff``, run in the working build):
 
 * read-back of the views at SS and FF in every mode, 6 of 6, and its two
   failing cases;
-* the LEF's 249 pins equal to 1.5's, and pin order against 1.1, each with
-  its failing case;
+* the LEF equal to 1.5's byte for byte (``make lef_same``), its 249 pins
+  equal to 1.5's, and pin order against 1.1, each with its failing case;
 * ``make check_final``: 37 checks, 17 used and 1,083 free spares, and
   ``make spares_bad``;
 * the clock budget per clock and mode at SS and FF, and scan_en arrival,
