@@ -816,16 +816,18 @@ parity_operands: parity_reference reset_reference
 	@echo "The operand comparison fails on 1.3 against 1.4, as it should"
 
 # The trial: the change's connections without routing, and sign-off's equivalence and frozen checks
-# on them, before the layout change is routed
+# on them, before the layout change is routed. The trial keeps its results and reports apart.
+PARITY_TRIAL := $(PARITY_FLOW_BUILD)/trial
 parity_trial: parity_reference respin_layout
 	$(PARITY_MAKE) $(PARITY_FLOW_BUILD)/reports/11_decode.txt
-	$(PARITY_MAKE) CHANGE_UNROUTED=1 parity_change_unrouted
-	$(SIGNOFF) run signoff/tae_1_6.toml --only equiv,frozen -D layout=$(PARITY_FLOW_BUILD)/results/11_change_unrouted \
+	$(PARITY_MAKE) RESULTS=$(PARITY_TRIAL) REPORTS=$(PARITY_TRIAL) parity_change_unrouted
+	$(SIGNOFF) run signoff/tae_1_6.toml --only equiv,frozen -D layout=$(PARITY_TRIAL)/11_change_unrouted \
 	  -j $(SIGNOFF_THREADS) --out $(PARITY_SIGNOFF_OUT)_trial
 
 .PHONY: parity_change_unrouted
 parity_change_unrouted:
-	$(call layout_stage,11_change_unrouted,eco/parity/change.tcl,$(PARITY_CHANGE_VARS) CHANGE_UNROUTED=1)
+	$(call layout_stage,11_change_unrouted,eco/parity/change.tcl,$(PARITY_CHANGE_VARS) \
+	  DECODE_REPORT=$(PARITY_FLOW_BUILD)/reports/11_decode.txt CHANGE_UNROUTED=1)
 
 parity_layout: parity_reference respin_layout
 	$(PARITY_MAKE) finish
