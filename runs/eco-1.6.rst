@@ -57,7 +57,9 @@ routing and runs ``signoff run --only equiv,frozen`` on them::
 
 equiv proved all 8,040 registers' next states, the spare among them, and
 listed no undecided point. frozen kept base layers, ports, pins, pin order,
-outline and M8, M9, V7 and V8 with 0 changes.
+outline and M8, M9, V7 and V8 with 0 changes. Run again with the final
+layer list (M7 to M9, V6 to V8), the trial gave equiv 6 of 6 and frozen 11
+of 11.
 
 The decode search
 -----------------
@@ -232,9 +234,15 @@ NOT-EQUIVALENT again. The final netlist keeps the spare's name.
    * - Power (estimate)
      - 74.086 mW
      - 74.089 mW
-   * - Static drop, centred bumps (estimate)
-     - 2.20%
-     - 2.20%
+   * - Static drop VDD / VSS, bumps centred (estimate)
+     - 1.55% / 2.20%
+     - 1.55% / 2.20%
+   * - Shifted 21.6 um in x (``make parity_drop``)
+     - 2.10% / 1.90%
+     - 2.10% / 1.90%
+   * - Shifted 21.6 um in y
+     - 1.52% / 2.18%
+     - 1.52% / 2.18%
 
 The clock tree gains one sink on ``clknet_leaf_41``, which moves the
 clk_smp arrivals by 0.01 ps. The change's wires add 282 um and 145 vias.
