@@ -138,9 +138,20 @@ spares among them), and routes them in detail::
    41 nets routed again, 0 of them still wired before detailed routing
    router violations 0
 
-The detailed router also moved three wires and four vias of one
-neighbouring net, ``_033727_``, to make room. ``make parity_layers``
-compares the two final DEFs net by net:
+The nets routed again are the 17 new ones (``eco_answer_0``, ``eco_held_n``,
+``eco_high_a_n``, ``eco_high_b``, ``eco_inject``, ``eco_low_e``,
+``eco_low_n``, ``eco_match_a``, ``eco_match_n``, ``eco_next``,
+``eco_others_n``, ``eco_parity_a0``, ``eco_parity_inject_n``,
+``eco_readback_n``, ``eco_stored_a0_n``, ``eco_write``, ``eco_write_n``),
+the 7 tie nets of the clusters used (``spare_41_low``, ``spare_42_low``,
+``spare_45_low``, ``spare_47_low``, ``spare_48_low``, ``spare_49_low``,
+``spare_53_low``), and 17 existing nets that gained or lost a pin:
+``_000596_``, ``_000719_``, ``_000952_``, ``_004286_``, ``_011181_``,
+``_013588_``, ``_013590_``, ``_013591_``, ``_013967_``, ``_013988_``,
+``_013989_``, ``_014028_``, ``_014222_``, ``_025063_``, ``_033583_``,
+``clknet_leaf_41__008551_``, ``net399``. The detailed router also moved
+three wires and four vias of one neighbouring net, ``_033727_``, to make
+room. ``make parity_layers`` compares the two final DEFs net by net:
 
 .. list-table:: Layers with changed wires or vias (build/tae_1_6/reports/11_changed_layers.txt)
    :header-rows: 1
