@@ -111,6 +111,13 @@ cells it joins, and no cell is added, removed, moved or resized.
      - port_parity[0] XOR ``PARITY_INJECT``, inverted, into the INVx5 that
        drives bit 50 of the four history SRAMs
 
+.. image:: images/eco-1.6.png
+   :width: 200
+   :alt: Routed 1.6, used spares in red, free spares in green, reset controller in orange
+
+The picture (``make parity_picture``) rings the used spares in red, the free
+ones in green and the reset controller's cells in orange.
+
 That is 17 cells in 7 clusters (41, 42, 45, 47, 48, 49 and 53): one
 flip-flop, 4 NAND2, 5 NOR2, 3 INV, 2 AO22 and 2 AOI22. Three pins of
 existing cells moved: the SI of ``u_config/offset_high[8]`` to the new
