@@ -422,6 +422,26 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,215 routed
      - `eco-1.6`_
+   * - Release run of the sign-off command, 1.6
+     - layout of 0b96c94
+     - sign-off, ``--release``
+     - +34.1 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 8,215 routed
+     - `release-1.6`_
+   * - Clean-checkout sign-off of 1.0 to 1.6
+     - e2571c4
+     - sign-off of all seven, 1.6 as its release run
+     - +34.1 (SS, 1.6)
+     - 0
+     - +7.5 (FF, 1.6)
+     - 0
+     - 0
+     - 8,215 (1.6) routed
+     - `clean-signoff-1.6`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -456,3 +476,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _release-1.5: release-1.5.rst
 .. _clean-signoff-1.5: clean-signoff-1.5.rst
 .. _eco-1.6: eco-1.6.rst
+.. _release-1.6: release-1.6.rst
+.. _clean-signoff-1.6: clean-signoff-1.6.rst

@@ -2,8 +2,9 @@ Release 1.6
 ===========
 
 Release 1.6 is the change on 1.5's spare cells that ``make parity_layout``
-builds. Its release run was made in the working checkout at 0b96c94's
-layout, with the lock folder beside it::
+builds. Its release run was made in the working checkout on the layout of
+0b96c94, which later commits do not change, with the lock folder beside
+it::
 
    signoff run signoff/tae_1_6.toml -j 14 --release --out build/signoff/tae_1_6_release
 
@@ -27,6 +28,14 @@ judge. The record check passed all 18 items against the ``tae_1_6`` rows of
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS tae_1_6: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+The release run of the clean-checkout ``make signoff`` of e2571c4
+(runs/clean-signoff-1.6.rst), with ``PARITY_SIGNOFF_FLAGS=--release``,
+ended with SIGNOFF PASS, 29 checks passed and the record 18 of 18; the
+clone has no lock folder beside it, so its lock check had nothing to
+compare. Commits after e2571c4 change only documents, records and the
+1.6 trial's target.
+
 The drop at the two shifted bump offsets came from ``make parity_drop`` on
 the same layout: VDD 2.10% and VSS 1.90% shifted in x, VDD 1.52% and VSS
-2.18% shifted in y, against 1.55% and 2.20% centred, all as in 1.5.
+2.18% shifted in y, against 1.55% and 2.20% centred, all as in 1.5. The release is tagged
+``v1.6``.
