@@ -256,7 +256,8 @@ vb_valid is high, vb_valid, vb_type and vb_data must hold until taken.
      - the byte
 
 For each sector the detector sends a sector-start transfer with the sector's
-number, then bits transfers in word order. The first bits transfer after a
+number, then bits transfers in word order. Send a sector start only for a run
+of words that smp_gate marks on the pins. The first bits transfer after a
 sector start holds word positions 0 and 1, the next 2 and 3, and so on. The
 reader takes the next number at each sector start (see `Pairing bits with
 words`_), so consecutive sectors must carry consecutive numbers, modulo 256.
@@ -380,7 +381,9 @@ The pc port follows the usual valid/ready rule. The detector takes pc_data and
 pc_ctx on a clk_dec edge at which pc_valid and pc_ready are both high.
 pc_valid, pc_data and pc_ctx hold until taken, except at a reset (see
 `Resets`_). While pc_valid is low, pc_data and pc_ctx hold the last word
-taken, and they are zero after a reset.
+taken. They are zero after a clk_dec reset and after a clk_smp reset that
+withdraws a word not taken. Any other clk_smp reset leaves the last word
+taken.
 
 Every pc word carries a header in its top byte:
 
@@ -438,9 +441,10 @@ pc_ctx holds the context number in every beat.
 A position writes its context back only when it updates the predictor, and
 the context then becomes dirty. When export is enabled
 (``CONTROL`` bit 2) and the 224-bit export register is free, a write-back is
-captured into it and the context becomes clean. When the pipeline holds no
-position and the export register is free, the dirty context with the lowest
-number is read, captured and made clean. ``EXPORTS`` counts captures.
+captured into it and the context becomes clean. When export is enabled, the
+pipeline holds no position and the export register is free, the dirty context
+with the lowest number is read, captured and made clean. ``EXPORTS`` counts
+captures.
 
 With pc_ready held high and the pipeline busy, the export register is free
 again at most 6 clk_smp cycles after a capture, so a context goes out at the
@@ -463,14 +467,15 @@ leaves the receive queue.
 Transmit queue
 ~~~~~~~~~~~~~~
 
-Beats and read answers share a transmit queue of 8 entries. Exports use at
-most 7, so one entry is kept for an answer, which never waits behind exports
-that wait for pc_ready. An answer may enter between two beats of one context,
-and when a beat and an answer are ready in the same cycle the answer enters
-first. Beats and answers leave in the order in which they entered the queue.
+Beats and read answers share a transmit queue of 8 entries. Beats enter while
+fewer than 7 entries are in use, and answers while fewer than 8. An answer
+therefore never waits behind beats, and it waits only while all 8 entries are
+in use. The link stops until it enters, and the receive queue then fills and
+vb_ready falls.
 
-An answer that finds the kept entry taken by an earlier answer waits, and the
-link stops until it enters. The receive queue then fills and vb_ready falls.
+An answer may enter between two beats of one context, and when a beat and an
+answer are ready in the same cycle the answer enters first. Beats and answers
+leave in the order in which they entered the queue.
 
 Configuration packets
 ---------------------
@@ -590,9 +595,10 @@ Registers
 The counters are 16 bits wide and stop at 0xFFFF. ``DROPPED_BITS`` counts
 two when both entries of a cycle are dropped, so from 0xFFFE it also stops at
 0xFFFF. A write packet to a counter's address clears that counter, and its
-value bytes are ignored. The clear takes effect in the same cycle as any other
-write, so a counter read after the write completes shows only events counted
-from that cycle on.
+value bytes are ignored. The clear acts in the cycle in which the last byte
+leaves the receive queue, one cycle before other writes take effect, so a
+counter read after the write completes shows only events counted from that
+cycle on.
 
 A clear and an event can meet in one clk_smp cycle:
 
@@ -600,7 +606,7 @@ A clear and an event can meet in one clk_smp cycle:
    :header-rows: 1
    :widths: 40 60
 
-   * - In the cycle the write takes effect
+   * - In the cycle the last byte leaves the queue
      - Counter value in the next cycle
    * - no event
      - 0
@@ -641,8 +647,9 @@ Writes take effect as follows:
      - at once, see `Offset write`_
    * - ALIGN, STEP, STEP2
      - held pending and applied from the start word of the next sector that
-       the reader finds, adapted or not, and a second write before it
-       replaces the first
+       the reader finds, adapted or not, also a start found in the cycle in
+       which the write takes effect. A second write before it replaces the
+       first.
 
 Every position carries the ``CONTROL``, ``ALIGN`` and step values that it
 started with through the pipeline.
@@ -718,16 +725,18 @@ clocks must run while either reset is asserted.
    * - rst_smp_n
      - vb_ready and pc_valid fall on a clk_dec edge before any clk_smp
        register is reset, and both link queues are emptied. Then every
-       clk_smp register takes its reset value, which includes the taps, the
-       configuration registers, the counters and the eqw port. No sample is
+       clk_smp register takes its reset value, those of the adapt branch on
+       the next edge it receives. These include the taps, the configuration
+       registers, the counters and the eqw port. No sample is
        stored while the domain is in reset. After release the sweep writes all
        64 contexts with zero taps and both noise powers at 0x0100, and the
        reader starts as given below.
    * - rst_dec_n
      - vb_ready and pc_valid fall on clk_dec edges. Both link queues are
        emptied, the bit buffer is cleared, a partly received packet is
-       dropped, and a context export in progress is abandoned and its context
-       marked dirty again. Taps, predictor contents, configuration registers
+       dropped, a context export in progress is abandoned, and its context
+       and every context with beats in the emptied transmit queue are marked
+       dirty again. Taps, predictor contents, configuration registers
        and counters keep their values, and positions already accepted
        complete their updates. The reader keeps its place in or out of a
        sector and loses only its sector number.
@@ -773,8 +782,10 @@ The ports keep working for a short time after a reset falls:
    * - rst_smp_n
      - for up to 3 clk_smp cycles plus 3 clk_dec edges
      - until clk_smp edge M after the fall, on which the clk_smp registers are
-       reset. Samples presented before edge M are stored, and the last eqw
-       write can be on edge M.
+       reset. Samples presented before edge M are stored. eqw writes can
+       occur until edge M. eqw_valid is low from edge M, and eqw_addr and
+       eqw_data are zero from edge M + 1 at the latest, because their
+       registers are on the gated adapt branch.
 
 Edges are counted from the fall of rst_smp_n, and edge 1 is the first
 clk_smp edge after it. M is longer when rst_smp_n is asserted again soon

@@ -63,16 +63,19 @@ A reset of one domain alone has these effects:
    * - rst_smp_n
      - Both link queues are emptied. vb_ready and pc_valid fall on a clk_dec
        edge before any clk_smp register is reset. Then every clk_smp register
-       takes its reset value, which includes the equalizer, target and response
-       taps, the configuration registers and the status counters. No sample is
+       takes its reset value, those of the adapt branch on the next edge it
+       receives. These include the equalizer, target and response taps, the
+       configuration registers, the status counters and the eqw port, which
+       is on the adapt branch. No sample is
        stored while the domain is in reset. After release the predictor sweep
        writes all 64 contexts (see `Noise predictor`_) and the reader starts
        as `History buffer`_ gives.
    * - rst_dec_n
      - vb_ready and pc_valid fall on the next clk_dec edges. Both link queues
        are emptied, the bit buffer is cleared, a partly received configuration
-       packet is dropped, and a context export in progress is abandoned and its
-       context marked dirty again. Taps, predictor contents, configuration
+       packet is dropped, a context export in progress is abandoned, and its
+       context and every context with beats in the emptied transmit queue are
+       marked dirty again. Taps, predictor contents, configuration
        registers and status counters keep their values, and positions already
        accepted complete their updates.
 
@@ -691,8 +694,9 @@ Offset, alignment and step-size changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write of ``ALIGN``, ``STEP`` or ``STEP2`` is held pending and applies from
-the next sector start that the reader finds; each position carries the
-values it started with through the pipeline.
+the next sector start that the reader finds, also a start found in the cycle
+in which the write takes effect; each position carries the values it started
+with through the pipeline.
 
 A write of ``OFFSET`` applies at once. The reader moves to the new distance,
 drops its sector and its sector number, marks the window invalid, and
@@ -781,9 +785,10 @@ Coefficient export
 A position writes its context back only when it updates the predictor.
 A context becomes dirty when it is written back. When export is enabled
 (``CONTROL`` bit 2) and the 224-bit export register is free, a write-back
-is captured into it and the context is clean. When the adaptation pipeline
-holds no position and the export register is free, a dirty context (the
-lowest number) is read through the read port, captured and made clean.
+is captured into it and the context is clean. When export is enabled, the
+adaptation pipeline holds no position and the export register is free, a
+dirty context (the lowest number) is read through the read port, captured
+and made clean.
 
 A captured context leaves as four beats on pc, beat b carrying state bits
 56b+55 to 56b, in order 0 to 3, with pc_ctx the context number. Each pc word
@@ -805,14 +810,18 @@ has a header in pc_data[63:56]:
 
 A read answer carries the register address in bits 23:16 and its value in
 bits 15:0, as the register stands in the cycle after the address byte
-leaves the queue. Bits 55:24 and pc_ctx are zero. The transmit queue holds 8 entries. Exports use
-at most 7, so a read answer always has room and is never held behind
-exports that wait for pc_ready. A beat and a read answer leave in the order
-in which they entered the queue. An answer may enter between two beats of
-one context, and enters first when both are ready in one cycle. An answer
-that finds the reserved entry taken waits, and the decoder stops the link
-until it enters. While pc_valid is low, pc_data and pc_ctx hold the last
-transfer (zero after reset).
+leaves the queue. Bits 55:24 and pc_ctx are zero.
+
+The transmit queue holds 8 entries. Beats enter while fewer than 7 entries
+are in use, and answers while fewer than 8. An answer therefore never waits
+behind beats, and it waits only while all 8 entries are in use. The link
+stops until it enters. A beat and a read answer leave in the order in which
+they entered the queue. An answer may enter between two beats of one
+context, and enters first when both are ready in one cycle.
+
+While pc_valid is low, pc_data and pc_ctx hold the last transfer taken. They
+are zero after a clk_dec reset and after a clk_smp reset that withdraws a
+word not taken. Any other clk_smp reset leaves the last word taken.
 
 With pc_ready held high and the pipeline busy, the export register is free
 again 6 clk_smp cycles after a capture at most, so a context is exported at
@@ -947,10 +956,11 @@ take effect at once, and so does ``OFFSET`` as described above.
 The six counters are 16 bits wide and stop at 0xFFFF. ``DROPPED_BITS``
 can count two in one cycle, and from 0xFFFE it then stops at 0xFFFF too. A
 write packet to a counter's address clears the counter in the cycle in which
-the write takes effect, and its value bytes are ignored. An event counted in
-that same clk_smp cycle is kept: the counter then holds that cycle's count
-(0, 1 or 2) instead of 0, so no event is lost. ``REVISION`` reads 0x0001,
-0x0002 in releases 1.4 and 1.5 and 0x0003 in release 1.6.
+its last byte leaves the queue, one cycle before other writes take effect,
+and its value bytes are ignored. An event counted in that same clk_smp cycle
+is kept: the counter then holds that cycle's count (0, 1 or 2) instead of 0,
+so no event is lost. ``REVISION`` reads 0x0001, 0x0002 in releases 1.4 and
+1.5 and 0x0003 in release 1.6.
 
 Release 1.0 differs in these registers only. Its counters wrap from 0xFFFF
 to 0, a write to a counter is ignored, and address 0x0E is unlisted and reads
