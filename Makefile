@@ -57,7 +57,13 @@ RESPIN_DESIGN_JSON := eco/reset/design.json
 # Release 1.6, parity error injection: a metal-only ECO on the 1.5 layout, made with its spare cells
 PARITY_FLOW_BUILD := build/tae_1_6
 PARITY_DESIGN_JSON := eco/parity/design.json
-DERIVATIVE_BUILDS := $(COMPACT_FLOW_BUILD) $(RESET_FLOW_BUILD) $(RESPIN_FLOW_BUILD) $(PARITY_FLOW_BUILD)
+
+# Release 1.7, sector numbering on the word side: the 1.6 sources with the numbering patch,
+# synthesized and laid out anew in the derivative's outline as 1.5 was
+PAIRING_FLOW_BUILD := build/tae_1_7
+PAIRING_DESIGN_JSON := eco/pairing/design.json
+DERIVATIVE_BUILDS := $(COMPACT_FLOW_BUILD) $(RESET_FLOW_BUILD) $(RESPIN_FLOW_BUILD) $(PARITY_FLOW_BUILD) \
+  $(PAIRING_FLOW_BUILD)
 
 # Constraints by mode, with the periods that the scan enable's arrival is judged at
 ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
@@ -99,6 +105,12 @@ ifeq ($(FLOW_BUILD),$(RESPIN_FLOW_BUILD))
 SIGNOFF_CONFIG := signoff/tae_1_5.toml
 # Spare cells, added at the start of the tree stage
 export SPARE_CELLS := 1
+endif
+ifeq ($(FLOW_BUILD),$(PAIRING_FLOW_BUILD))
+SIGNOFF_CONFIG := signoff/tae_1_7.toml
+# Spare cells, added at the start of the tree stage as in 1.5, and an abstract equal to 1.5's
+export SPARE_CELLS := 1
+LEF_REFERENCE := $(RESPIN_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 endif
 ifeq ($(FLOW_BUILD),$(PARITY_FLOW_BUILD))
 SIGNOFF_CONFIG := signoff/tae_1_6.toml
@@ -678,6 +690,28 @@ $(PARITY_SOURCES)/applied: $(PARITY_BUILD)/stamps/sources
 	done
 	@touch $@
 
+# Release 1.7, sector numbering on the word side, laid out anew in the derivative's outline. Its
+# sources are the release 1.6 copy with the patches in eco/pairing/ applied after the others.
+PAIRING_BUILD := build/eco_pairing
+PAIRING_SOURCES := $(PAIRING_BUILD)/src
+PAIRING_PATCHES := $(wildcard eco/pairing/rtl.patch eco/pairing/model.patch eco/pairing/tb.patch)
+.PHONY: pairing_sources
+pairing_sources: $(PAIRING_SOURCES)/applied
+
+$(PAIRING_BUILD)/stamps/sources: $(ECO_PATCHES) $(RESET_PATCHES) $(PARITY_PATCHES) $(PAIRING_PATCHES) $(ECO_BASE) FORCE
+	@mkdir -p $(PAIRING_BUILD)/stamps
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PAIRING_SOURCES)/applied: $(PAIRING_BUILD)/stamps/sources
+	@rm -rf $(PAIRING_SOURCES) && mkdir -p $(PAIRING_SOURCES)
+	@cp -r --parents $(ECO_BASE) $(PAIRING_SOURCES)/
+	@for patch in $(ECO_PATCHES) $(RESET_PATCHES) $(PARITY_PATCHES) $(PAIRING_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(PAIRING_SOURCES) < $$patch; \
+	done
+	@touch $@
+
 # The release 1.1 reference netlist, synthesized from the patched copy, and its layout
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW_BUILD) DESIGN_JSON=eco/design.json
 .PHONY: eco_reference eco_layout
@@ -1000,7 +1034,7 @@ early: $(RESULTS)/7_place.odb
 .PHONY: power_sources power_sources_bad check_final capture_slack signoff
 # Each file of feed points, with the grid stage's report that it must equal. The derivative keeps
 # one file for each offset of the bump checkerboard, which its sign-off configuration includes.
-ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW_BUILD) $(RESPIN_FLOW_BUILD)),)
+ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW_BUILD) $(RESPIN_FLOW_BUILD) $(PAIRING_FLOW_BUILD)),)
 POWER_SOURCES := compact/bumps_centred.toml:3_pdn_sources.toml compact/bumps_x.toml:3_pdn_sources_x.toml \
   compact/bumps_y.toml:3_pdn_sources_y.toml
 else
@@ -1254,3 +1288,4 @@ ci: eco_sources reset_sources parity_sources
 
 include tests/mutant_tests.mk
 include tests/parity.mk
+include tests/pairing.mk

@@ -351,7 +351,11 @@ asserted. The resets may be released in either order.
 vb_ready and pc_valid stay low until both domains are out of reset, and rise
 within 8 clk_dec cycles after the later release. After either reset the block
 drops words and bits until the next sector start, so adaptation resumes with
-the next sector. The interface document gives the full effect of each reset.
+the next sector whose bits reach it in time. Releases 1.0 to 1.6 meet this
+only while the detector's bits run less than one sector gap ahead of the
+reader, and release 1.7 meets it at every latency up to ``OFFSET`` (see
+`Release 1.7, sector numbering`_). The interface document gives the full
+effect of each reset.
 
 Reset window
 ~~~~~~~~~~~~

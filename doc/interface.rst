@@ -331,12 +331,17 @@ Without a number, the reader therefore starts to adapt only at a sector start
 that it finds with a position-0 entry at the head. While it reads gated words
 that belong to no sector, every entry is dropped, so the bits of a sector
 whose start it never saw (after a reset or an ``OFFSET`` write) are not paired
-with the next sector. Only a sector-start transfer that arrives after the
-reader has left that sector waits, and it is then taken for the next sector.
-A detector that sends bits ahead of the reader, as ``OFFSET`` is set for,
-never causes this. After a clk_dec reset the receiver drops bits up to the
+with the next sector. After a clk_dec reset the receiver drops bits up to the
 next sector-start transfer, so an entry that waits in a sector under way
 belongs to a later sector.
+
+These are the rules of releases 1.0 to 1.6, and they fail when your
+detector's bits run more than one sector gap ahead of the reader, as they do
+with ``OFFSET`` set for its latency. After an ``OFFSET`` write or a clk_dec
+reset, no later sector is adapted until both resets are asserted. After a
+clk_smp reset, every later sector can be adapted with the bits of the sector
+before it, and no counter shows it. Release 1.7 mends this, as the next
+section gives.
 
 A word in a sector whose bits are not taken in its cycle is skipped and
 counted in ``SKIPPED_WORDS``, also in a sector that is not adapted. Words
@@ -348,6 +353,67 @@ link delivers them.
 A sector with an odd number of words leaves one entry past its end, from
 vb_data[7:4] of its last bits transfer, whatever that holds. The entry is
 dropped and counted in ``DROPPED_BITS`` once the reader has left the sector.
+
+Sector numbering in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 counts the sector starts at the west port, also while the
+clk_smp domain is in reset, and stores the count's low 6 bits with every
+word. The receiver learns once the difference between your detector's sector
+numbers and that count, and gives every entry its sector's count in place of
+the number. The reader compares the entry's count with the word's, by the
+rows for a reader that has a number in the table above, so it never has to
+find a number again. Outside a sector, the entries of the word's own sector
+are dropped. The count and the difference are kept through a reset of
+either domain alone and through ``OFFSET`` writes, and only both resets
+asserted together clear them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - What release 1.7 does
+   * - ``OFFSET`` write mid-sector
+     - The next sector start that the reader finds at the new distance is
+       adapted. With the same or a smaller ``OFFSET`` the rest of the cut
+       sector is not adapted. With a larger one the reader can find the cut sector's start
+       again and adapt it from the first position whose bits are still in
+       the bit buffer.
+   * - rst_dec_n alone
+     - A sector whose sector-start transfer the reset cleared from the queue
+       or the bit buffer is not adapted. Every later sector is.
+   * - rst_smp_n alone
+     - The sectors that started before the reset ended are not adapted, and
+       the receiver drops their transfers as they arrive, without counting
+       them. The first sector start that the reader finds is adapted with its
+       own bits.
+   * - both resets together
+     - The difference is learned again from the first sector-start transfer,
+       which must belong to the first sector that starts after the release.
+
+Each of these holds for every detector latency up to ``OFFSET``, as long as
+each transfer reaches the block by the acceptance of its word. After late
+bits the reader catches up one entry a cycle and pairs again from the word at
+which it catches up. Your system must keep to these rules:
+
+* Number every sector consecutively, modulo 256, through a reset of either
+  domain alone, also a sector that starts and ends while rst_smp_n is
+  asserted. Keep smp_gate marking the sectors while rst_smp_n alone is
+  asserted.
+* Let fewer than 64 sectors start in any ``OFFSET`` + 3 consecutive clk_smp
+  cycles, so that 6 stored bits identify a word's sector. Otherwise words
+  take the count of a later sector and are skipped.
+* At power-up, and whenever your detector restarts its numbering, assert
+  both resets together for at least the minimum reset length. Keep smp_gate
+  low for at least 16 clk_smp cycles after the later release, and send a
+  sector start for every sector that starts after that and none for an
+  earlier one.
+
+A sector-start transfer whose count comes out 64 or more sectors from the
+present count, on either side, breaks these rules. The receiver then drops it
+with its bits, forgets the difference and learns it again from the next
+start, as after both resets.
 
 Update conditions
 ~~~~~~~~~~~~~~~~~
@@ -624,9 +690,11 @@ the counter at that cycle's count, as at any other time.
 
 Release 1.0 answers 0 at address 0x0E, ignores writes to the counters, and
 its counters wrap from 0xFFFF to 0. ``REVISION`` reads 0x0002 in releases
-1.4 and 1.5 and 0x0003 in release 1.6. Address 0x11 is unlisted before
-release 1.6, and `Parity error injection`_ describes it. Nothing else in the
-register map or at the ports differs between the releases. Every register takes its reset value
+1.4 and 1.5, 0x0003 in release 1.6 and 0x0004 in release 1.7. Address 0x11
+is unlisted before release 1.6, and `Parity error injection`_ describes it.
+Release 1.7 pairs bits with words as `Sector numbering in release 1.7`_
+gives. Nothing else in the register map or at the ports differs between the
+releases. Every register takes its reset value
 at a clk_smp reset. ``OFFSET`` bit 0 reads as 1, so the distance is odd, 1 to
 1,023. ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, whether
 it is still pending or not. Bits outside the listed fields are ignored on
@@ -658,13 +726,15 @@ Offset write
 ~~~~~~~~~~~~
 
 A write of ``OFFSET`` applies at once, also when it writes the current value.
-The reader moves to the new distance, drops its sector and its sector number
-and marks the window invalid. Words already read at the old distance reach
+The reader moves to the new distance, drops its sector and, in releases 1.0
+to 1.6, its sector number, and marks the window invalid. Words already read at the old distance reach
 stage 2 as invalid words outside any sector. The reader resumes at the next
-sector start found between two words read in consecutive cycles. Until then
-it has no number. A position-0 entry waits at the head while the reader reads
-words with smp_gate clear, and every other entry is dropped and counted.
-With the window invalid, the first six words read at the new distance make no
+sector start found between two words read in consecutive cycles. In
+releases 1.0 to 1.6 it has no number until then, a position-0 entry waits at
+the head while the reader reads words with smp_gate clear, and every other
+entry is dropped and counted. In release 1.7 it keeps the numbering, so the
+entries of the cut sector are dropped and those of later sectors wait. With
+the window invalid, the first six words read at the new distance make no
 update.
 
 Parity error injection
@@ -727,7 +797,8 @@ clocks must run while either reset is asserted.
        register is reset, and both link queues are emptied. Then every
        clk_smp register takes its reset value, those of the adapt branch on
        the next edge it receives. These include the taps, the configuration
-       registers, the counters and the eqw port. No sample is
+       registers, the counters and the eqw port. Release 1.7 keeps its sector
+       count and numbering. No sample is
        stored while the domain is in reset. After release the sweep writes all
        64 contexts with zero taps and both noise powers at 0x0100, and the
        reader starts as given below.
@@ -739,11 +810,12 @@ clocks must run while either reset is asserted.
        dirty again. Taps, predictor contents, configuration registers
        and counters keep their values, and positions already accepted
        complete their updates. The reader keeps its place in or out of a
-       sector and loses only its sector number.
+       sector and, in releases 1.0 to 1.6, loses only its sector number.
 
-After a reset of either domain the reader has no sector number, so words and
-bits are dropped until it finds a sector start with a position-0 entry at the
-head (see `Pairing bits with words`_).
+In releases 1.0 to 1.6, after a reset of either domain the reader has no
+sector number, so words and bits are dropped until it finds a sector start
+with a position-0 entry at the head (see `Pairing bits with words`_). Release
+1.7 keeps the numbering (see `Sector numbering in release 1.7`_).
 
 After a clk_smp reset, words are counted from 0, the first word stored. Word
 0 is the word on the pins two or three clk_smp cycles after rst_smp_n rises,
@@ -943,7 +1015,9 @@ Requests that meet
        reader finds the next sector start and takes that number.
    * - Offset write mid-sector
      - The rest of the sector is not adapted. The reader resumes at the next
-       sector start, as in `Offset write`_.
+       sector start, as in `Offset write`_. In release 1.7 that start can be
+       the cut sector's own, found again at a larger ``OFFSET``, as `Sector
+       numbering in release 1.7`_ gives.
 
 Predictor forwarding
 ~~~~~~~~~~~~~~~~~~~~

@@ -66,7 +66,8 @@ A reset of one domain alone has these effects:
        takes its reset value, those of the adapt branch on the next edge it
        receives. These include the equalizer, target and response taps, the
        configuration registers, the status counters and the eqw port, which
-       is on the adapt branch. No sample is
+       is on the adapt branch. In release 1.7 the sector count and the
+       numbering are kept (see `Sector numbering in release 1.7`_). No sample is
        stored while the domain is in reset. After release the predictor sweep
        writes all 64 contexts (see `Noise predictor`_) and the reader starts
        as `History buffer`_ gives.
@@ -79,9 +80,11 @@ A reset of one domain alone has these effects:
        registers and status counters keep their values, and positions already
        accepted complete their updates.
 
-After a reset of either domain the reader has no sector number, so words and
-bits are dropped until the next sector start (see `Pairing bits with
-words`_).
+In releases 1.0 to 1.6, after a reset of either domain the reader has no
+sector number, so words and bits are dropped until the next sector start
+(see `Pairing bits with words`_). In release 1.7 the numbering is kept, and
+the sectors that started before a clk_smp reset ended are dropped (see
+`Sector numbering in release 1.7`_).
 
 The minimum reset length is 32 cycles of the reset's own clock. It holds for
 every assertion of each reset, at power-up too, alone or together with the
@@ -426,7 +429,8 @@ that cycle is written there, whatever smp_valid is. Writes never stall.
    * - 57:50
      - even parity of each sample, bit 50 for A0, 51 for B0, and so on
    * - 63:58
-     - zero
+     - zero, and in release 1.7 the low 6 bits of the sector count (see
+       `Sector numbering in release 1.7`_)
 
 The store is four 256 x 64 single-port SRAMs in two banks by word parity.
 Address bit 0 selects the bank (bank 0 even words, bank 1 odd words), bit 9
@@ -662,13 +666,18 @@ while the reader is between sectors, or in a sector that was under way when
 a clk_dec reset cleared the number, can start adaptation, and every other
 entry is dropped. After a clk_dec reset the receiver drops bits up to the
 next sector-start transfer, so the entry that waits there belongs to a later
-sector. This keeps the bits of a sector whose start the reader
-never saw (after a reset or an ``OFFSET`` write) from being paired with the
-next sector. The bits of a sector that reach the block only after the
-reader has left that sector are dropped, except that after a reset or an
-``OFFSET`` write such a late sector-start transfer would be taken for the
-next sector. A detector that sends bits ahead of the reader, as ``OFFSET``
-is set for, never causes that.
+sector.
+
+These rules are those of releases 1.0 to 1.6, and they fail when the
+detector's bits run more than one sector gap ahead of the reader, as they
+do with ``OFFSET`` set for the detector's latency. After an ``OFFSET`` write
+or a clk_dec reset, the next sector's position-0 entry then reaches the
+head while the reader is inside a sector and is dropped, and no later
+sector is adapted until a reset of both domains. After a clk_smp reset the
+first sector-start transfer can belong to a sector whose words were never
+stored, and it is then taken for the next sector found, so every later
+sector is adapted with the bits of the sector before it. Release 1.7
+replaces these rules (see `Sector numbering in release 1.7`_).
 
 A word in a sector whose bits are not taken in its cycle is skipped and
 counted in ``SKIPPED_WORDS``, also in a sector that is not adapted. Since
@@ -699,7 +708,8 @@ in which the write takes effect; each position carries the values it started
 with through the pipeline.
 
 A write of ``OFFSET`` applies at once. The reader moves to the new distance,
-drops its sector and its sector number, marks the window invalid, and
+drops its sector and, in releases 1.0 to 1.6, its sector number, marks the
+window invalid, and
 resumes at the next sector start found between two words that it reads in
 consecutive cycles. Words already read at the old distance reach stage 2 as
 invalid words outside any sector. Writing the current value behaves the
@@ -960,7 +970,7 @@ its last byte leaves the queue, one cycle before other writes take effect,
 and its value bytes are ignored. An event counted in that same clk_smp cycle
 is kept: the counter then holds that cycle's count (0, 1 or 2) instead of 0,
 so no event is lost. ``REVISION`` reads 0x0001, 0x0002 in releases 1.4 and
-1.5 and 0x0003 in release 1.6.
+1.5, 0x0003 in release 1.6 and 0x0004 in release 1.7.
 
 Release 1.0 differs in these registers only. Its counters wrap from 0xFFFF
 to 0, a write to a counter is ignored, and address 0x0E is unlisted and reads
@@ -1021,6 +1031,133 @@ With ``OFFSET`` left alone, each word written is read once, so
 ``PARITY_ERRORS`` rises by exactly the number of clk_smp cycles between the
 two writes taking effect. It stops at 0xFFFF, like the other counters. Words
 written before a clk_smp reset are never read after it.
+
+Sector numbering in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.6 the reader loses its sector number at a reset of
+either domain and at an ``OFFSET`` write, and it finds a number again only in
+a position-0 entry at a sector start that it finds. When the detector's bits
+run more than one sector gap ahead of the reader, the next sector's
+position-0 entry reaches the head while the reader is still inside a sector
+and is dropped, so after an ``OFFSET`` write or a clk_dec reset no sector is
+adapted again. After a clk_smp reset the first entry can belong to a sector
+whose words were never stored, and every later sector is then adapted with
+the bits of the one before. Release 1.7 numbers the sectors on the word side
+instead, and the receiver gives each entry the word side's number of its
+sector, so the reader never has to find a number. ``REVISION`` reads 0x0004
+in release 1.7.
+
+Sector count
+^^^^^^^^^^^^
+
+The block counts sector starts at its west port. The 8-bit count rises by
+one in each clk_smp cycle in which the registered smp_gate is set and was
+clear in the cycle before. It counts while the clk_smp domain is in reset
+too, and it is cleared only while both resets are asserted together. Every
+word written into the history carries the low 6 bits of the count in bits
+63:58, so a sector's words and the gate-clear words that follow it carry
+that sector's count.
+
+In stage 2 the reader rebuilds the word's 8-bit count from the stored bits
+and the present count, taking the latest value at or below the present
+count with those low bits. This is exact while fewer than 64 sectors start
+in any ``OFFSET`` + 3 consecutive clk_smp cycles. Otherwise words get the
+count of a later sector and are skipped.
+
+Numbering at the receiver
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The receiver holds the numbering, the difference between the detector's
+sector numbers and the count, modulo 256, once it has learned it. When a
+sector-start transfer leaves the receive queue, the receiver takes the
+start's number less the difference as the sector's count, and the entries of
+the bits that follow carry that count in place of the number. The numbering
+is kept through a reset of either domain alone and through every ``OFFSET``
+write. It is cleared only while both resets are asserted together.
+
+The receiver checks each start against the count c in the cycle in which the
+start leaves the queue. A start whose sector count s is 64 or more from c on
+either side (c - s modulo 256 from 64 to 191) claims a sector that no
+detector could be sending, so the numbers have broken the rules below. The
+receiver then forgets the numbering, notes c, drops the start and its bits,
+and learns the numbering again as after both resets.
+
+Without a numbering, after both resets, the receiver notes the count in
+every cycle in which its link is held. The first start that leaves the
+queue afterwards belongs to the first sector counted after the noted count,
+and the difference is learned from it.
+
+After a clk_smp reset the receiver also drops, with their bits, the starts
+of sectors counted no later than the count in the last cycle of the reset,
+until the count is 64 past it. The reader could never adapt those sectors,
+since it finds no sector start in the first word that it reads. The receiver
+drops such transfers one a cycle as they arrive, without counting them, so
+they do not hold back the next sector while the reader waits for ``OFFSET``
+words to be written.
+
+The rules that the numbering relies on:
+
+* The detector numbers every sector, consecutively modulo 256, through a
+  reset of either domain alone.
+* Fewer than 64 sectors start in any ``OFFSET`` + 3 consecutive clk_smp
+  cycles.
+* smp_gate marks the detector's sectors while rst_smp_n alone is asserted,
+  as it does at any other time.
+* At power-up, and whenever the detector restarts its numbering, both
+  resets are asserted together for the minimum reset length. After they are
+  released, smp_gate stays low for at least 16 clk_smp cycles after the
+  later release, and the detector sends a sector start for every sector
+  that starts after that and none for a sector that started before.
+
+Pairing
+^^^^^^^
+
+The reader handles each entry by the rows of `Pairing bits with words`_ for
+a reader that has a number, with the word's count in place of that number
+and the entry's count in place of the entry's number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Entry
+     - Action
+   * - in a sector
+     - same count and position
+     - the bits are taken (acceptance)
+   * - any word read
+     - earlier count (by 1 to 127 modulo 256), or same count and earlier
+       position, or same count outside a sector
+     - the entry is dropped and counted in ``DROPPED_BITS``
+   * - any word read
+     - any other entry, or the buffer is empty
+     - nothing; it waits
+
+Outside a sector means between sectors, where the reader counts as past
+every position of the sector that it left, and in the gated words that it
+reads before it finds their start after a reset or an ``OFFSET`` write.
+Such a sector is not adapted, and its entries are dropped as they reach the
+head. A later sector's entries wait at the head until the reader finds that
+sector's start. Stale entries leave two a cycle, so after late bits the
+reader catches up one entry a cycle and pairs again from the word at which
+it catches up.
+
+So, for every detector latency up to ``OFFSET`` and as long as each transfer
+reaches the block by the acceptance of its word:
+
+* after an ``OFFSET`` write, the next sector start that the reader finds at
+  the new distance is adapted. With the same or a smaller ``OFFSET`` the rest
+  of the cut sector is not adapted. With a larger one the reader can find the
+  cut sector's start again, and that sector is then adapted from the first
+  position whose bits are still in the buffer;
+* after a clk_dec reset alone, a sector whose sector-start transfer the reset
+  cleared is not adapted, and every later sector is;
+* after a clk_smp reset alone, the sectors that started before its last
+  cycle are not adapted, and the first sector start that the reader finds
+  is adapted with its own bits;
+* after both resets, the first sector that starts after the release is
+  adapted, and every later one.
 
 Test and clocking
 -----------------
