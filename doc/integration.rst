@@ -948,6 +948,40 @@ These differ:
   DESIGN_JSON=eco/parity/design.json`` writes into
   ``build/tae_1_6/results/views``, and which read back at SS and FF (6 of 6).
 
+Release 1.7, sector numbering
+-----------------------------
+
+Release 1.7 is release 1.6 with the pairing of bits and words mended, and
+``REVISION`` at 0x0004. In releases 1.0 to 1.6 the reader loses its sector
+number at a reset of either domain and at an ``OFFSET`` write. When your
+detector's bits run more than one sector gap ahead of the reader, as they do
+with ``OFFSET`` set for its latency, adaptation then stops until both resets
+are asserted (after an ``OFFSET`` write or a clk_dec reset), or every later
+sector is adapted with the bits of the sector before it (after a clk_smp
+reset), and no counter shows either. Release 1.7 counts the sectors at the
+west port, keeps that count and its relation to your detector's numbers
+through either reset alone and every ``OFFSET`` write, and pairs by it.
+doc/interface.rst gives the rules and what each reset and write does.
+
+Your system must keep to four rules that earlier releases did not need:
+
+* your detector numbers every sector consecutively through a reset of either
+  domain alone, also a sector that starts and ends while rst_smp_n is
+  asserted, and smp_gate keeps marking sectors while rst_smp_n is asserted;
+* fewer than 64 sectors start in any ``OFFSET`` + 3 clk_smp cycles;
+* at power-up, and whenever your detector restarts its numbering, both
+  resets are asserted together for at least the minimum length;
+* after both resets, smp_gate stays low for 16 clk_smp cycles after the
+  later release, and your detector sends a sector start for every sector
+  after that and none for an earlier one.
+
+Release 1.7 is synthesized and laid out anew in 1.3's outline, floorplan and
+grid, with 1.5's pins, as 1.5 was, so a chip can take 1.5, 1.6 or 1.7 at the
+same pins. It is not a metal-only change of 1.6: its synthesis has 25 more
+registers and about 470 more cells than 1.6's (48,316 and 8,063 against
+47,848 and 8,038), spread over the history and the receiver, far beyond
+what the spare cells near them can build.
+
 Not checked
 -----------
 
