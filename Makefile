@@ -1173,6 +1173,15 @@ PARITY_FLOW_STEPS = views readback readback_bad lef_same lef_same_bad lef_pins l
 PARITY_FINAL = $(PARITY_FLOW_BUILD)/results/final.v
 PARITY_STEP_VARS = GLS_NETLIST=$(PARITY_FINAL) SCAN_NETLIST=$(PARITY_FINAL) EQ_NETLIST=$(PARITY_FINAL)
 PARITY_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+PAIRING_OWN_STEPS = pairing_layout pairing_bench_bad
+PAIRING_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad \
+  power_sources power_sources_bad check_layout check_layout_bad check_final check_final_bad clock_budget_final clock_budget_bad \
+  scan_en_arrival scan_en_arrival_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
+  scan_shift scan_shift_bad clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad rtl_unknowns rtl_unknowns_bad \
+  equivalence equivalence_bad final_slack early
+PAIRING_FINAL = $(PAIRING_FLOW_BUILD)/results/final.v
+PAIRING_STEP_VARS = GLS_NETLIST=$(PAIRING_FINAL) SCAN_NETLIST=$(PAIRING_FINAL) EQ_NETLIST=$(PAIRING_FINAL)
+PAIRING_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LISTED_MISS_STEPS = reset_reopen_dec_short_gap
 SIGNOFF_THREADS ?= 14
 
@@ -1208,6 +1217,8 @@ signoff:
 	$(call signoff_steps,$(RESPIN_MAKE),$(RESPIN_FLOW_STEPS),1.5-,$(RESPIN_STEP_VARS)); \
 	$(call signoff_steps,$(MAKE) --no-print-directory,$(PARITY_OWN_STEPS),1.6-); \
 	$(call signoff_steps,$(PARITY_MAKE),$(PARITY_FLOW_STEPS),1.6-,$(PARITY_STEP_VARS)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(PAIRING_OWN_STEPS),1.7-); \
+	$(call signoff_steps,$(PAIRING_MAKE),$(PAIRING_FLOW_STEPS),1.7-,$(PAIRING_STEP_VARS)); \
 	for step in $(LISTED_MISS_STEPS); do \
 	  echo "== $$step, listed in signoff/pending"; \
 	  mkdir -p $(LOGS); \
@@ -1219,7 +1230,7 @@ signoff:
 	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step fails as signoff/pending lists it"; misses="$$misses $$step"; \
 	  fi; \
 	done; \
-	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6"; \
+	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 and 1.7"; \
 	mkdir -p build/signoff; \
 	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
 	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
@@ -1228,8 +1239,9 @@ signoff:
 	$(call signoff_run,signoff/tae_1_4.toml,$(RESET_SIGNOFF_OUT),$(RESET_SIGNOFF_FLAGS),1.4-sign-off); \
 	$(call signoff_run,signoff/tae_1_5.toml,$(RESPIN_SIGNOFF_OUT),$(RESPIN_SIGNOFF_FLAGS),1.5-sign-off); \
 	$(call signoff_run,signoff/tae_1_6.toml,$(PARITY_SIGNOFF_OUT),$(PARITY_SIGNOFF_FLAGS),1.6-sign-off); \
+	$(call signoff_run,signoff/tae_1_7.toml,$(PAIRING_SIGNOFF_OUT),$(PAIRING_SIGNOFF_FLAGS),1.7-sign-off); \
 	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log $(RESET_SIGNOFF_OUT).log \
-	  $(RESPIN_SIGNOFF_OUT).log $(PARITY_SIGNOFF_OUT).log; \
+	  $(RESPIN_SIGNOFF_OUT).log $(PARITY_SIGNOFF_OUT).log $(PAIRING_SIGNOFF_OUT).log; \
 	echo "== 1.3 compact_drop"; \
 	$(MAKE) --no-print-directory compact_drop || { echo "signoff: 1.3 compact_drop failed"; failed="$$failed 1.3-compact_drop"; }; \
 	echo "== 1.4 reset_drop"; \
@@ -1238,15 +1250,17 @@ signoff:
 	$(MAKE) --no-print-directory respin_drop || { echo "signoff: 1.5 respin_drop failed"; failed="$$failed 1.5-respin_drop"; }; \
 	echo "== 1.6 parity_drop"; \
 	$(MAKE) --no-print-directory parity_drop || { echo "signoff: 1.6 parity_drop failed"; failed="$$failed 1.6-parity_drop"; }; \
-	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6"; \
+	echo "== 1.7 pairing_drop"; \
+	$(MAKE) --no-print-directory pairing_drop || { echo "signoff: 1.7 pairing_drop failed"; failed="$$failed 1.7-pairing_drop"; }; \
+	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 and 1.7"; \
 	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3 $(RESET_SIGNOFF_OUT):1.4 \
-	  $(RESPIN_SIGNOFF_OUT):1.5 $(PARITY_SIGNOFF_OUT):1.6; do \
+	  $(RESPIN_SIGNOFF_OUT):1.5 $(PARITY_SIGNOFF_OUT):1.6 $(PAIRING_SIGNOFF_OUT):1.7; do \
 	  $(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$${out%%:*} || \
 	    { echo "signoff: $${out#*:} capture_slack failed"; failed="$$failed $${out#*:}-capture_slack"; }; \
 	done; \
 	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS) \
 	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(RESET_OWN_STEPS) $(RESET_FLOW_STEPS) $(RESPIN_OWN_STEPS) $(RESPIN_FLOW_STEPS) \
-	  $(PARITY_OWN_STEPS) $(PARITY_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 18 )); \
+	  $(PARITY_OWN_STEPS) $(PARITY_FLOW_STEPS) $(PAIRING_OWN_STEPS) $(PAIRING_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 21 )); \
 	[ -z "$$misses" ] || echo "signoff: listed misses, failing as signoff/pending says:$$misses"; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \

@@ -11,8 +11,8 @@ project script that covers it. Every testbench run named here passes on
 the plan of release 1.3 and rows DE1 to DE5 that of release 1.4. Rows DP1 to
 DP3 come from a reading of the release 1.4 RTL patch against the
 specification, before its layout, by a reader who had no part in the change.
-Rows DG1 to DG5 review the plan of release 1.5, and rows DH1 to DH5 that of
-release 1.6.
+Rows DG1 to DG5 review the plan of release 1.5, rows DH1 to DH5 that of
+release 1.6, and rows DI1 to DI8 that of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -607,3 +607,99 @@ flow's stage order. Five cases were shown.
      - ``make parity_layout``: leaf clknet_leaf_41__008551_, shared with
        u_config/offset_high[6]; sign-off ``equiv`` pairs the register with
        spare_47_flop1 (runs/eco-1.6.rst)
+
+Release 1.7
+-----------
+
+The first plan of release 1.7 numbered the sectors on the word side, kept the
+numbering through either reset alone, and learned it after both resets from a
+position-0 entry whose start transfer carried a tag, the count in the cycle
+in which it left the queue. It was read against the fault that it mends, at
+resets, ``OFFSET`` writes and the sector lengths and latencies that the
+documents allow. Eight cases were shown, and the plan was changed before the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DI1
+     - After both resets, with 300-word sectors and L = 150, only the first
+       sector's start and bits come late. The start leaves the queue after
+       the next sector has begun, its tag is that sector's count, and it is
+       taken at that sector's start, so the numbering is one off for good.
+     - high
+     - Fixed. The numbering is learned by order at the receiver: the first
+       start after both resets belongs to the first sector counted after the
+       link hold ends. A late start then only loses words.
+     - The resets run's learning case (short sectors, L = 152, a random first
+       number)
+   * - DI2
+     - The block counted sectors from the end of its own link hold, and the
+       detector was told to skip sectors before vb_ready rose. The two
+       boundaries differ by a few cycles, and a sector that starts between
+       them is learned one off.
+     - high
+     - Fixed. After both resets smp_gate stays low for 16 clk_smp cycles
+       after the later release, so no sector starts near either boundary.
+     - The resets run's learning case, which checks that its own stimulus
+       keeps the 16 cycles and puts a sector inside rst_dec_n with no start
+   * - DI3
+     - Case 3 of the fault, rst_smp_n released 10 words before sector C. The
+       stale sector's 150 transfers fill the buffer and the queue, and only
+       leave once the reader starts, 401 cycles later, at one a clk_dec
+       cycle, so C's start arrives after C has been read.
+     - medium
+     - Fixed. After a clk_smp reset the receiver drops the transfers of
+       sectors that started before the reset ended, as they arrive.
+     - The reset_smp run, the fault's own form; ``make pairing_bench_bad``
+       (pairing_stale_kept)
+   * - DI4
+     - With the tag window of 32 and 8-word sectors at L = 390, every start
+       arrives 32 or more sectors after its own, so none is taken and the
+       numbering is never learned.
+     - medium
+     - Fixed with DI1: no tags.
+     - The resets run's learning case
+   * - DI5
+     - A detector that restarts its numbering at rst_dec_n alone leaves
+       entries "later" by up to 128 sectors, which hold the link, or
+       "earlier", which are dropped for good.
+     - medium
+     - Fixed in part. A start whose count is 64 or more below the present
+       count or 65 or more above it is dropped, and the numbering is learned
+       again. A restart that lands inside that window breaks the rules
+       without being seen, as the documents say.
+     - The reset_dec run's renumbering case (a jump of 65 to 192, the link
+       still answering reads); ``make pairing_bench_bad``
+       (pairing_check_removed)
+   * - DI6
+     - Resets that do not overlap at power-up leave the count and the
+       numbering unknown, and a pulse on smp_gate during rst_smp_n shifts
+       the count for good.
+     - medium
+     - Rules in the documents: both resets together at power-up, and
+       smp_gate marks sectors during rst_smp_n as at any other time.
+     - The four-state run from power-up with both resets together (``make
+       rtl_unknowns``, ``make netlist_unknowns``)
+   * - DI7
+     - The locked stale run expects each trial fully paired or not at all.
+       With the numbering kept, the reader catches up inside the next
+       sector, and a trial is partly paired.
+     - low
+     - The 1.7 testbench patch checks that each trial pairs from the word at
+       which the reader catches up, with at least one trial fully paired and
+       one caught up later.
+     - The stale run
+   * - DI8
+     - With a larger ``OFFSET`` the reader can find the cut sector's start
+       again and adapt it, which the plan said never happens. The plan also
+       left the 1.0 to 1.6 statements beside the new ones.
+     - low
+     - Fixed in the documents, each statement once, in place.
+     - Reading of doc/spec.rst and doc/interface.rst

@@ -410,10 +410,14 @@ which it catches up. Your system must keep to these rules:
   sector start for every sector that starts after that and none for an
   earlier one.
 
-A sector-start transfer whose count comes out 64 or more sectors from the
-present count, on either side, breaks these rules. The receiver then drops it
-with its bits, forgets the difference and learns it again from the next
-start, as after both resets.
+A sector-start transfer whose count comes out 64 or more sectors below the
+present count, or 65 or more above it, breaks these rules. The receiver then
+drops it with its bits, without counting them, forgets the difference and
+learns it again from the next start, as after both resets. That is right
+when the next start belongs to the first sector that starts after the
+dropped one arrived. A start 1 to 64 sectors above the present count is kept,
+and its entries wait at the head of the bit buffer, holding the link, until
+the reader reaches that sector.
 
 Update conditions
 ~~~~~~~~~~~~~~~~~

@@ -1077,11 +1077,15 @@ is kept through a reset of either domain alone and through every ``OFFSET``
 write. It is cleared only while both resets are asserted together.
 
 The receiver checks each start against the count c in the cycle in which the
-start leaves the queue. A start whose sector count s is 64 or more from c on
-either side (c - s modulo 256 from 64 to 191) claims a sector that no
-detector could be sending, so the numbers have broken the rules below. The
-receiver then forgets the numbering, notes c, drops the start and its bits,
-and learns the numbering again as after both resets.
+start leaves the queue. A start whose sector count s is 64 or more below c,
+or 65 or more above it (c - s modulo 256 from 64 to 191), claims a sector
+that no detector could be sending, so the numbers have broken the rules
+below. The receiver then forgets the numbering, notes c, drops the start and
+its bits without counting them, and learns the numbering again as after both
+resets, which is right when the next start belongs to the first sector
+counted after c. A start 1 to 64 above c breaks the rules too but is kept,
+and its entries wait at the head, holding the link, until the reader reaches
+that count.
 
 Without a numbering, after both resets, the receiver notes the count in
 every cycle in which its link is held. The first start that leaves the
@@ -1089,8 +1093,9 @@ queue afterwards belongs to the first sector counted after the noted count,
 and the difference is learned from it.
 
 After a clk_smp reset the receiver also drops, with their bits, the starts
-of sectors counted no later than the count in the last cycle of the reset,
-until the count is 64 past it. The reader could never adapt those sectors,
+of sectors counted no later than the count in the last cycle in which the
+clk_smp registers are held in reset (two or three cycles after rst_smp_n
+rises), until the count is 64 past it. The reader could never adapt those sectors,
 since it finds no sector start in the first word that it reads. The receiver
 drops such transfers one a cycle as they arrive, without counting them, so
 they do not hold back the next sector while the reader waits for ``OFFSET``

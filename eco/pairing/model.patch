@@ -44,7 +44,7 @@
      local bit [11:0] position;
      local bit        previous_taken;
      local bit [3:0]  previous_bits;
-@@ -142,6 +141,17 @@
+@@ -142,6 +141,18 @@
      local bit [7:0]   receiver_sector;
      local bit [11:0]  receiver_position;
  
@@ -55,6 +55,7 @@
 +    local bit [7:0]   number_offset;
 +    local bit         link_held;
 +    local int         held_words;
++    local bit         dec_low;
 +    local bit [7:0]   boundary;
 +    local bit [7:0]   stale_count;
 +    local bit         stale_watch;
@@ -62,7 +63,7 @@
      // configuration decoder
      local bit [7:0]  packet_command;
      local bit        packet_open;
-@@ -175,6 +185,11 @@
+@@ -175,6 +186,12 @@
          $error("tae_model: TAPS %0d out of range 8 to 12", taps);
        tap_count = taps;
        eqw_words = (2 * taps + 5 + 3) / 4;
@@ -71,10 +72,11 @@
 +      known = 1'b0;
 +      number_offset = '0;
 +      boundary = '0;
++      dec_low = 1'b0;
        reset_smp();
      endfunction
  
-@@ -190,10 +205,11 @@
+@@ -190,10 +207,11 @@
        offset_moved = 1'b0;
        previous_gate = 1'b0;
        in_sector = 1'b0;
@@ -89,7 +91,7 @@
        previous_taken = 1'b0;
        previous_bits = '0;
        invalidate_window();
-@@ -260,9 +276,37 @@
+@@ -260,9 +278,51 @@
        receiver_has_sector = 1'b0;
        packet_open = 1'b0;
        packet_bytes = 0;
@@ -101,6 +103,15 @@
 +    // Count sector starts at the port, in and out of reset. The count and the
 +    // numbering are cleared while both resets are asserted together.
 +    local function void count_port(bit gate, bit in_reset, bit both_resets);
++      // the link opens a few cycles after the later reset ends
++      if (in_reset || dec_low)
++        held_words = 0;
++      else
++        held_words += 1;
++      if (held_words <= LINK_OPEN_WORDS)
++        link_held = 1'b1;
++      else
++        link_held = 1'b0;
 +      if (link_held)
 +        boundary = port_count;
 +      if (in_reset) begin
@@ -122,13 +133,18 @@
 +    // A word presented while rst_smp_n is asserted, which is never stored
 +    function void gate_in_reset(bit gate, bit both_resets);
 +      count_port(gate, 1'b1, both_resets);
++    endfunction
++
++    // The level of rst_dec_n at a clk_smp edge, given before the edge's word
++    function void dec_level(bit low);
++      dec_low = low;
      endfunction
  
 +
      // Link, bit buffer and configuration
  
      function void vb_transfer(bit [1:0] kind, bit [7:0] data);
-@@ -304,9 +348,25 @@
+@@ -304,9 +364,25 @@
            end
          end
          KIND_SECTOR: begin
@@ -156,7 +172,7 @@
          end
          KIND_HEADER: begin
            packet_open = 1'b1;
-@@ -374,7 +434,6 @@
+@@ -374,7 +450,6 @@
        foreach (reads[i])
          reads[i].stale = 1'b1;
        in_sector = 1'b0;
@@ -164,21 +180,17 @@
        previous_taken = 1'b0;
        invalidate_window();
      endfunction
-@@ -403,7 +462,12 @@
+@@ -403,7 +478,8 @@
  
      function void store_word(bit [47:0] data, bit valid, bit gate);
        // write the history, with wrong parity while injection is on
 -      history[write_pointer] = {parity_inject, gate, valid, data};
-+      // the link opens a few cycles after the last reset ends
 +      count_port(gate, 1'b0, 1'b0);
-+      held_words += 1;
-+      if (held_words > LINK_OPEN_WORDS)
-+        link_held = 1'b0;
 +      history[write_pointer] = {port_count[5:0], parity_inject, gate, valid, data};
  
        // finish stage 2 of the word read two cycles ago
        if (reads.size() > 0 && reads[0].cycle == cycle - STAGE_ACCEPT)
-@@ -435,6 +499,7 @@
+@@ -435,6 +511,7 @@
        read.parity_bad = history[address][50];
        read.valid = history[address][48] && !read.parity_bad;
        read.gate = history[address][49];
@@ -186,7 +198,7 @@
        reads.push_back(read);
        read_last_cycle = 1'b1;
        offset_moved = 1'b0;
-@@ -455,6 +520,12 @@
+@@ -455,6 +532,12 @@
        bit [3:0] bits;
        bit window_ok;
        bit tap_update;
@@ -199,7 +211,7 @@
  
        // count a parity mismatch, also in a word read at an old OFFSET
        if (read.parity_bad)
-@@ -471,8 +542,6 @@
+@@ -471,8 +554,6 @@
          align_active = align_written;
          step_active = step_written;
          step2_active = step2_written;
@@ -208,7 +220,7 @@
        end else if (in_sector) begin
          position += 12'd1;
        end
-@@ -482,14 +551,10 @@
+@@ -482,14 +563,10 @@
        bits = '0;
        for (int handled = 0; handled < 2 && bit_buffer.size() > 0; handled++) begin
          entry_action_t action;
@@ -224,7 +236,7 @@
            void'(bit_buffer.pop_front());
          end else if (action == ENTRY_DROP) begin
            void'(bit_buffer.pop_front());
-@@ -498,8 +563,6 @@
+@@ -498,8 +575,6 @@
          if (action != ENTRY_DROP)
            break;
        end
@@ -233,7 +245,7 @@
        if (in_sector && !taken)
          skipped_words = count_up(skipped_words);
  
-@@ -525,25 +588,16 @@
+@@ -525,25 +600,16 @@
        previous_bits = bits;
      endfunction
  
