@@ -111,6 +111,10 @@ SIGNOFF_CONFIG := signoff/tae_1_7.toml
 # Spare cells, added at the start of the tree stage as in 1.5, and an abstract equal to 1.5's
 export SPARE_CELLS := 1
 LEF_REFERENCE := $(RESPIN_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
+# With the reset controller left unsettled, the receiver's registers that only a clk_smp reset
+# loads stay unknown, and the simulator reads an unknown condition as false, so no bits enter the
+# buffer: the outputs stay known and the run fails on its missing eqw writes instead
+UNKNOWNS_SYMPTOM := ^unknown outputs: .*eqw_valid|^no eqw write
 endif
 ifeq ($(FLOW_BUILD),$(PARITY_FLOW_BUILD))
 SIGNOFF_CONFIG := signoff/tae_1_6.toml
@@ -1177,7 +1181,7 @@ PAIRING_OWN_STEPS = pairing_layout pairing_bench_bad
 PAIRING_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad \
   power_sources power_sources_bad check_layout check_layout_bad check_final check_final_bad clock_budget_final clock_budget_bad \
   scan_en_arrival scan_en_arrival_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
-  scan_shift scan_shift_bad clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad rtl_unknowns rtl_unknowns_bad \
+  scan_shift scan_shift_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad rtl_unknowns rtl_unknowns_bad \
   equivalence equivalence_bad final_slack early
 PAIRING_FINAL = $(PAIRING_FLOW_BUILD)/results/final.v
 PAIRING_STEP_VARS = GLS_NETLIST=$(PAIRING_FINAL) SCAN_NETLIST=$(PAIRING_FINAL) EQ_NETLIST=$(PAIRING_FINAL)
@@ -1270,22 +1274,22 @@ signoff:
 # Continuous integration. For the compact derivative: its sources with coverage and mutants, its
 # flow through placement, its floorplan, feed point and scan checks, the netlist simulations,
 # equivalence, the unit tests of the RTL and the early sign-off check. For 1.1: its sources and
-# counter tests. For 1.4: its reset tests with their failing cases. For 1.5, whose sources are
-# 1.4's: its flow through placement, its feed point, layout and scan checks and the equivalence of
-# its placed netlist. For 1.6: its sources with coverage and mutants, the injection test, the
-# testbench's failing cases and the predictor operands of its synthesis. The checks of 1.0 and of
-# the grade, and the source checks of 1.4, which have not changed since its release, leave CI for
-# time, and make signoff runs them.
+# counter tests. For 1.4: its reset tests with their failing cases. For 1.6: the injection test and
+# the check that the locked bench leaves its address alone. For 1.7: its sources with coverage and mutants, the
+# testbench's failing cases, its flow through placement, its feed point, layout and scan checks, the
+# equivalence of its placed netlist and the early sign-off check. The checks of 1.0, of the grade
+# and of 1.5, whose flow 1.7 runs again, and the source checks of 1.4 and 1.6, which have not
+# changed since their release, leave CI for time, and make signoff runs them.
 COMPACT_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
   scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
   equivalence equivalence_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad early
 ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
 RESET_CI_STEPS = reset_bench_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap rtl_unknowns rtl_unknowns_bad
-RESPIN_CI_STEPS = place power_sources check_layout scan_shift equivalence
-PARITY_CI_STEPS = signoff_sources parity_address_unused parity_unit parity_bench_bad parity_operands
+PARITY_CI_STEPS = parity_address_unused parity_unit
+PAIRING_CI_STEPS = signoff_sources pairing_bench_bad place power_sources check_layout scan_shift equivalence early
 CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.4:,$(RESET_CI_STEPS)) \
-  $(addprefix 1.5:,$(RESPIN_CI_STEPS)) $(addprefix 1.6:,$(PARITY_CI_STEPS))
-ci: eco_sources reset_sources parity_sources
+  $(addprefix 1.6:,$(PARITY_CI_STEPS)) $(addprefix 1.7:,$(PAIRING_CI_STEPS))
+ci: eco_sources reset_sources parity_sources pairing_sources
 	@for entry in $(CI_STEPS); do \
 	  release=$${entry%%:*}; step=$${entry#*:}; \
 	  echo "== $$release $$step"; \
@@ -1294,6 +1298,7 @@ ci: eco_sources reset_sources parity_sources
 	    1.4) run="$(RESET_MAKE)" ;; \
 	    1.5) run="$(RESPIN_MAKE)" ;; \
 	    1.6) run="$(PARITY_MAKE)" ;; \
+	    1.7) run="$(PAIRING_MAKE)" ;; \
 	    *) run="$(MAKE) --no-print-directory" ;; \
 	  esac; \
 	  $$run $$step || { echo "ci: $$release $$step failed"; exit 1; }; \

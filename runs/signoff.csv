@@ -95,6 +95,22 @@ tae_1_6,setup_slack_ns,0.034051
 tae_1_6,synth_cells,47840
 tae_1_6,timed_endpoints,51042
 tae_1_6,wire_length_um,325358
+tae_1_7,bench_cycles,6846
+tae_1_7,bench_update_rate_pct,100
+tae_1_7,bench_vb_to_eqw_cycles,17
+tae_1_7,cell_area_um2,8157.39
+tae_1_7,core_area_um2,18327.9
+tae_1_7,die_area_um2,18952.8
+tae_1_7,excepted_endpoints,2956
+tae_1_7,exceptions,22
+tae_1_7,hold_slack_ns,0.009528
+tae_1_7,max_delays_ns,0.941176
+tae_1_7,period_ns,0.941176
+tae_1_7,power_mw,73.6398
+tae_1_7,setup_slack_ns,0.028306
+tae_1_7,synth_cells,48308
+tae_1_7,timed_endpoints,51261
+tae_1_7,wire_length_um,326710
 tae_compact,bench_cycles,6846
 tae_compact,bench_update_rate_pct,100
 tae_compact,bench_vb_to_eqw_cycles,17

@@ -106,6 +106,7 @@ UNKNOWNS_CASES = tests/cases/reset_count_removed.sed:0 tests/cases/reset_count_b
 else
 UNKNOWNS_CASES = tests/cases/reset_closing_unforced.sed:0
 endif
+UNKNOWNS_SYMPTOM ?= ^unknown outputs: .*eqw_valid
 UNKNOWNS_BAD_DIR = $(RTL_TEST_DIR)/unknowns_bad
 rtl_unknowns_bad:
 	@mkdir -p $(UNKNOWNS_BAD_DIR)
@@ -116,7 +117,7 @@ rtl_unknowns_bad:
 	    if $(UNKNOWNS) --smp-period $$period --dec-fall-edge $$edge --out $$out --edit $$edit > $$out.log 2>&1; then \
 	      echo "The unknown-output test passed RTL with $$edit at clk_smp $$period ns"; exit 1; \
 	    fi; \
-	    grep -E "^unknown outputs: .*eqw_valid" $$out.log || exit 1; \
+	    grep -E "$(UNKNOWNS_SYMPTOM)" $$out.log || exit 1; \
 	  done; \
 	  echo "The unknown-output test fails on $$edit at both periods, as it should"; \
 	done

@@ -54,3 +54,13 @@ pairing_bench_bad: $(PAIRING_SOURCES)/applied $(PAIRING_BENCH_CASES)
 	[ $$total -gt 0 ] || { echo "$(PAIRING_BENCH_CASES) lists no case"; exit 1; }; \
 	[ $$wrong = 0 ] || { echo "$$wrong of $$total failing cases were not caught as listed"; exit 1; }; \
 	echo "All $$total failing cases in $(PAIRING_BENCH_CASES) fail their runs, as they should"
+
+# The routed 1.7 with the registers of its sector numbering and its spare cells, for its record
+PAIRING_PICTURE_CELLS = u_history/sector_count* u_history/gate_before* u_history/word_count* u_link_rx/known* \
+  u_link_rx/number_offset* u_link_rx/boundary* u_link_rx/stale_*
+.PHONY: pairing_picture
+pairing_picture: $(PAIRING_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
+	@mkdir -p $(PAIRING_FLOW_BUILD)/reports
+	PICTURE_FIX="$(PAIRING_PICTURE_CELLS)" PICTURE_DEF=$(PAIRING_FLOW_BUILD)/results/final.def PICTURE_SVG=$(PAIRING_FLOW_BUILD)/reports/spares.svg \
+	  $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl
+	convert $(PAIRING_FLOW_BUILD)/reports/spares.svg -resize 400x -colors 64 PNG8:runs/images/pairing-1.7.png
