@@ -1063,3 +1063,78 @@ Weaknesses of release 1.6
   test has no saturation section.
 * The unit test reads the stored word at the SRAM wrapper's write port
   through a probe of its own, since the history's ports never show it.
+
+Release 1.7
+-----------
+
+Release 1.7 numbers the sectors on the word side (``eco/pairing/``). Its
+testbench patch was written from the specification apart from the RTL and
+model change, and adds these cases to the runs that they belong to, because
+the bench already has its twelve runs:
+
+* pairing and gaps: an ``OFFSET`` write of its own value in mid-sector with
+  the bits about 250 words ahead, where the cut sector makes exactly the
+  updates before the cut and the next sectors 299 each; the same write
+  landing on a sector's last word and on word 7 of the next sector; a late
+  sector followed by sectors whose bits are far ahead;
+* reset_dec: rst_dec_n alone at word 270 with the next sector's start in
+  the bit buffer, which loses that sector only; a detector that renumbers
+  by 65 to 192 at a clk_dec reset, whose start is dropped without a count,
+  after which later sectors adapt and a read behind the dropped bits is
+  answered; 320 sectors of 12 words after a clk_smp reset, in which the
+  count and the detector's numbers pass 255 and every sector adapts, so the
+  clk_smp-reset drop must end; and the renumbering again, falling back by
+  64 to 128 sectors, well after that reset;
+* reset_smp: rst_smp_n alone near a sector's end in the fault's own form (the
+  next sector 10 to 20 words after the release, L from 120 to 320), with a
+  280-word gap, with a sector of 48 to 70 words almost wholly inside the
+  reset and with one wholly inside it. The stale sector carries all-0 bits
+  and the next all-1 bits, so an export of context 0 shows a sector adapted
+  with another's bits;
+* resets: learning after both resets with 60-word sectors, 16-word gaps,
+  L = 152 and a random first number, with a sector inside the resets and
+  one inside rst_dec_n alone that the detector does not number.
+
+The front end hands the model the gate bit of every word presented during a
+clk_smp reset and rst_dec_n's level at every clk_smp edge, which its count
+and its link-open point need. Two locked checks follow the rules of 1.0 to
+1.6 and change in the patch. The stale run accepted only a trial paired in
+full or not at all; with the numbering kept the reader catches up inside the
+next sector, so each trial must now pair exactly from the word at which it
+catches up, with at least one trial paired in full and one caught up later.
+The reset_smp run presented a gated run during a clk_smp reset without
+numbering it; the 1.7 rules ask the detector to number every sector on the
+pins, so the patch numbers it and keeps every check of that part.
+
+On the 1.6 sources every new case fails as the fault describes, and on the
+1.7 sources the twelve sign-off runs pass, as do seeds 21 to 24 of resets,
+reset_smp, reset_dec and stale. ``make pairing_bench_bad`` shows the runs
+failing on deliberate faults of the RTL (tests/cases/pairing_tb_cases.txt):
+a count that stands still in a clk_smp reset, a numbering learned again at
+either reset alone, stale transfers kept after a clk_smp reset, a drop after
+a clk_smp reset that never ends, no range check, and no rebuilt count. Each new check was also seen to fail once on a
+deliberately wrong stimulus.
+
+The sign-off of 1.7 catches 27 of 30 mutants and 18 of 20 in control. The
+survivors 5, 12, 25 and 93 are the clock controller's shift select and the
+reset controller's ``reopening``, as in 1.4 and 1.5, and ``make
+occ_select_bad`` and ``make reset_reopen_bad`` show the own tests catching
+them. Survivor 95 holds the adapt branch's gate open, which ``make
+clock_gating_bad`` shows the gating test catching. With the reset controller
+left unsettled from X, 1.7's receiver lets no bits in, so ``make
+rtl_unknowns_bad`` on 1.7 sees the run fail on its missing eqw writes rather
+than on an unknown eqw_valid.
+
+Weaknesses of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The model takes a transfer at the link handshake, some cycles before the
+  block's receiver does, and opens its link a fixed 4 words after the later
+  reset. Both meet the block's cycles only where the rules keep sector
+  starts away from those edges, which the cases do.
+* With the bits 250 words ahead the link stands still through a 16-word
+  gap, so an ``OFFSET`` write can't be made to land in the last gap word
+  before a sector; the cases take the sector's last word and word 7 of the
+  next instead.
+* A detector that restarts its numbering at a clk_dec reset alone by fewer
+  than 64 sectors breaks the rules without being seen, and no case runs it.

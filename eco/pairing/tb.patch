@@ -182,16 +182,107 @@
    // Reset of clk_dec alone, in traffic and inside configuration packets
    task automatic run_reset_dec();
      int first;
-@@ -723,10 +863,133 @@
+@@ -723,10 +863,225 @@
      last = queue_sector(plain_sector(200));
      void'(queue_gap(40));
      check_sector(last);
 +    dec_reset_far_ahead();
      flush_and_check_contexts();
-+    dec_reset_renumbered();
++    dec_reset_renumbered(65, 192);
++
++    // Renumber downwards after the short sectors, once the drop of stale starts that their clk_smp
++    // reset began has ended
++    short_sectors_after_smp_reset();
++    dec_reset_renumbered(-128, -64);
      check_counters("at the end", -1, -1, -1, -1, 1'b0);
    endtask
  
++  // Sector starts at the west port from the start of the run up to a cycle. This is the block's
++  // count in a run whose only joint reset is at its start.
++  function automatic int starts_since_run_start(longint cycle);
++    int starts;
++    starts = 0;
++    for (longint at = 1; at <= cycle; at++)
++      starts += front_end.gate_at(at) && !front_end.gate_at(at - 1);
++    return starts;
++  endfunction
++
++  // rst_smp_n alone with the link idle, then a long stretch of 12-word sectors 8 words apart with
++  // the detector 150 cycles behind the pins, well ahead of the reader. The block's drop of stale
++  // starts must end 64 sectors after the reset, or from 128 sectors after it every start is taken
++  // for a stale one. At the reset OFFSET at most 21 of these sectors start in any OFFSET + 3
++  // cycles, well inside the numbering rules. The stretch takes the count and the detector's
++  // numbers past 255.
++  task automatic short_sectors_after_smp_reset();
++    localparam int SECTORS = 320;
++    localparam int LENGTH = 12;
++    localparam int GAP = 8;
++    int indices[$];
++    int updates;
++    int predictor_updates;
++    int incomplete;
++    int first_incomplete;
++    int count_first;
++    int count_last;
++    bit numbers_wrapped;
++
++    // Reset the clk_smp domain with the link idle
++    wait_stream_done(40);
++    note("rst_smp_n asserted with the link idle");
++    clocks.pulse_smp();
++    note("rst_smp_n released");
++    control_bits = 3'b111;
++
++    // Queue the short sectors
++    detector.latency = 150;
++    void'(queue_gap(40));
++    for (int s = 0; s < SECTORS; s++) begin
++      indices.push_back(queue_sector(plain_sector(LENGTH)));
++      void'(queue_gap(GAP));
++    end
++    void'(queue_gap(40));
++    note($sformatf("%0d sectors of %0d words queued %0d words apart, detector %0d cycles behind, OFFSET %0d",
++                   SECTORS, LENGTH, GAP, detector.latency, offset_words));
++
++    // Check each sector's updates against the rules and the model
++    updates = 0;
++    predictor_updates = 0;
++    incomplete = 0;
++    first_incomplete = -1;
++    foreach (indices[s]) begin
++      check_sector(indices[s]);
++      updates += sectors[indices[s]].updates;
++      predictor_updates += sectors[indices[s]].predictor_updates;
++      if (last_sector_updates != sectors[indices[s]].updates) begin
++        incomplete++;
++        if (first_incomplete < 0)
++          first_incomplete = s;
++      end
++    end
++    note($sformatf("%0d of %0d sectors after the clk_smp reset adapted in full", SECTORS - incomplete, SECTORS));
++    if (incomplete > 0)
++      fail($sformatf("%0d of %0d sectors after the clk_smp reset not adapted in full, the first %0d sectors after it",
++                     incomplete, SECTORS, first_incomplete + 1));
++
++    // Check that the count and the numbers pass 255
++    count_first = starts_since_run_start(word_presented[sectors[indices[0]].first_tag]);
++    count_last = starts_since_run_start(word_presented[sectors[indices[SECTORS - 1]].first_tag]);
++    numbers_wrapped = 1'b0;
++    for (int s = 1; s < SECTORS; s++)
++      numbers_wrapped |= sectors[indices[s]].number < sectors[indices[s - 1]].number;
++    note($sformatf("sector count %0d to %0d (%0d to %0d in 8 bits), numbers %0d to %0d", count_first, count_last,
++                   count_first % 256, count_last % 256, sectors[indices[0]].number, sectors[indices[SECTORS - 1]].number));
++    if (count_last - count_first != SECTORS - 1 || count_first / 256 == count_last / 256)
++      fail($sformatf("the sector count ran from %0d to %0d over %0d sectors, not past 255", count_first, count_last,
++                     SECTORS));
++    if (!numbers_wrapped)
++      fail("the detector's numbers did not pass 255 in the sectors after the clk_smp reset");
++
++    // Check the contexts and the counters, with no entry dropped and no word skipped
++    flush_and_check_contexts();
++    check_counters("after the short sectors", updates, predictor_updates, 0, 0, 1'b1);
++  endtask
++
 +  // rst_dec_n alone with the reader at word 270 of a sector and the bits about 250 words ahead.
 +  // That sector's bits end at word 260, so the next sector's start is in the bit buffer when the
 +  // reset clears it and no take is cut. The detector is not reset.
@@ -237,14 +328,15 @@
 +                        plan.length - plan.bits_words + sectors[lost].length);
 +  endtask
 +
-+  // rst_dec_n alone with the link idle, after which the detector numbers the next sector 65 to 192
-+  // past the number that it would have had, from 65 above the count to 64 below it. The block must
-+  // drop that start with its bits without counting them, learn the numbering again from the next
-+  // start and pass the read that follows the dropped bits. The dropped start leaves the queue
-+  // inside its own sector, so the next start belongs to the first sector counted after it and the
-+  // numbering learned from it is exact. The three sectors' bits are all 0, all 1 and all 0101,
-+  // which write back contexts 0, 63 and 21 alone.
-+  task automatic dec_reset_renumbered();
++  // rst_dec_n alone with the link idle, after which the detector numbers the next sector least to
++  // most past the number that it would have had. 65 to 192 puts its start from 65 above the count
++  // to 64 below it, and -128 to -64 from 64 to 128 below it. The block must drop that start with
++  // its bits without counting them, learn the numbering again from the next start and pass the
++  // read that follows the dropped bits. The dropped start leaves the queue inside its own sector,
++  // so the next start belongs to the first sector counted after it and the numbering learned from
++  // it is exact. The three sectors' bits are all 0, all 1 and all 0101, which write back contexts
++  // 0, 63 and 21 alone.
++  task automatic dec_reset_renumbered(int least, int most);
 +    sector_plan_t plan;
 +    bit [223:0] exports_before[64];
 +    bit [15:0] dropped_before;
@@ -264,7 +356,7 @@
 +    note("rst_dec_n asserted with the link idle");
 +    clocks.pulse_dec();
 +    note("rst_dec_n released");
-+    jump = draw_range(65, 192);
++    jump = draw_range(least, most);
 +    next_sector_number += jump;
 +    patterns = '{4'h0, 4'hF, 4'h5};
 +    void'(queue_gap(40));
@@ -278,8 +370,8 @@
 +    void'(queue_gap(40));
 +    answers_before = answer_log.size();
 +    insert_packet(sectors[indices[0]].last_tag, '{8'h02, REG_ID});
-+    note($sformatf("sector %0d numbered %0d, %0d past the last number, with a read of ID behind its bits",
-+                   indices[0], sectors[indices[0]].number, jump));
++    note($sformatf("sector %0d numbered %0d in place of %0d, with a read of ID behind its bits", indices[0],
++                   sectors[indices[0]].number, 8'(sectors[indices[0]].number - jump)));
 +
 +    // Check that the renumbered sector alone is lost and the read is answered
 +    check_sector(indices[0], 0);
@@ -316,7 +408,7 @@
    // Resets at minimum length, and swept over a transfer in each direction
    task automatic run_resets();
      int first;
-@@ -871,10 +1134,78 @@
+@@ -871,10 +1226,78 @@
      last = queue_sector(plain_sector(300));
      void'(queue_gap(40));
      check_sector(last);
@@ -395,7 +487,7 @@
    // Queue gate-low words, then a gated run that falls in a reset window and must not be stored
    function automatic void queue_unstored_run(int lead, int tail);
      void'(queue_gap(lead));
-@@ -1052,6 +1383,51 @@
+@@ -1052,6 +1475,51 @@
      end
      flush_and_check_contexts();
      check_counters("after the gaps", updates, predictor_updates, 0, skipped, 1'b1);
@@ -447,7 +539,7 @@
    endtask
  
    // Late bits, offset writes and early sector starts
-@@ -1194,16 +1570,86 @@
+@@ -1194,16 +1662,86 @@
      check_sector(next);
      check_count_changes("after the stale entries at a start", 20 + plan.catch_up_words, plan.catch_up_words);
  
@@ -535,7 +627,7 @@
    task automatic run_stale();
      localparam int TRIALS = 10;
      localparam int GAP = 88;
-@@ -1213,7 +1659,12 @@
+@@ -1213,7 +1751,12 @@
      int seen;
      int rise;
      int paired_trials;
@@ -549,7 +641,7 @@
      longint window_first;
      longint window_last;
      bit [15:0] skipped_before;
-@@ -1229,7 +1680,7 @@
+@@ -1229,7 +1772,7 @@
  
      void'(queue_gap(40));
      paired_trials = 0;
@@ -558,7 +650,7 @@
      skipped_before = 0;
      for (int trial = 0; trial < TRIALS; trial++) begin
        first = queue_sector(plain_sector(200));
-@@ -1252,23 +1703,40 @@
+@@ -1252,23 +1795,40 @@
        read(REG_SKIPPED_WORDS, value);
        rise = 16'(value - skipped_before);
        skipped_before = value;
