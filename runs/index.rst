@@ -442,6 +442,26 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,215 (1.6) routed
      - `clean-signoff-1.6`_
+   * - Release 1.7, first plan (tags), routed and checked by sign-off's physical checks
+     - the first plan's patch, not committed
+     - routed, sign-off without a bench
+     - +20.1 (routed, flow's timer)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     -
+     - `pairing-1.7`_
+   * - Release 1.7, changed plan, first whole sign-off with ``--record``
+     - d596a99
+     - sign-off
+     - +28.3 (SS)
+     - 0
+     - +9.5 (FF)
+     - 1 track
+     - 0
+     - 8,157 routed
+     - `pairing-1.7`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -478,3 +498,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _eco-1.6: eco-1.6.rst
 .. _release-1.6: release-1.6.rst
 .. _clean-signoff-1.6: clean-signoff-1.6.rst
+.. _pairing-1.7: pairing-1.7.rst
