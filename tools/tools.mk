@@ -61,7 +61,9 @@ export RTL_SIM
 
 # Show that the second proof fails on a copy of the netlist whose vb_ready flip-flop takes its own
 # output, with the reference and job of the last make equivalence. Only the verdict of a difference
-# passes here: an undecided proof or a crash fails this target too.
+# passes here: an undecided proof or a crash fails this target too. The checker names the faulty
+# flip-flop as its suspect when its search pairs the registers in time, and otherwise names the
+# output vb_ready where the traces part, so either line shows that it found this fault.
 EQ_BAD_DIR = $(shell readlink -f $(FLOW_BUILD))/eqcheck_bad
 EQ_BAD_CASE = tests/cases/ready_without_reset.sed
 .PHONY: equivalence_bad
@@ -75,7 +77,7 @@ equivalence_bad: $(EQ_NETLIST)
 	@if cmp -s $(EQ_NETLIST) $(EQ_BAD_DIR)/layout/in/net.v; then echo "$(EQ_BAD_CASE) changed nothing"; exit 1; fi
 	@cd $(EQ_BAD_DIR)/layout && status=0 && { $(EQCHECK) --config job.yaml > $(abspath $(LOGS))/eqcheck_bad.log 2>&1 || status=$$?; } && \
 	  if [ $$status = 0 ]; then echo "The proof passed a netlist with a deliberate fault"; exit 1; fi
-	@grep -h "diagnosis: suspect: u_link_rx/vb_ready" $(LOGS)/eqcheck_bad.log | sed 's/^.*\] //'
+	@grep -hE "diagnosis: suspect: u_link_rx/vb_ready|Found difference for PO: vb_ready " $(LOGS)/eqcheck_bad.log | sed 's/^.*\] //'
 	@grep -qE "Verdict: NOT-EQUIVALENT \(exit 1\)" $(LOGS)/eqcheck_bad.log || \
 	  { grep -h "Verdict" $(LOGS)/eqcheck_bad.log; echo "The proof failed without finding the difference"; exit 1; }
 	@echo "The proof fails on $(EQ_BAD_CASE), as it should"
