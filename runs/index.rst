@@ -462,6 +462,16 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,157 routed
      - `pairing-1.7`_
+   * - Clean-checkout sign-off of 1.0 to 1.7
+     - b99898a
+     - sign-off of all eight, 1.7 as its release run
+     - +28.3 (SS, 1.7)
+     - 0
+     - +9.5 (FF, 1.7)
+     - 1 track (1.7)
+     - 0
+     - 8,157 (1.7) routed
+     - `clean-signoff-1.7`_
 
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
@@ -499,3 +509,4 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _release-1.6: release-1.6.rst
 .. _clean-signoff-1.6: clean-signoff-1.6.rst
 .. _pairing-1.7: pairing-1.7.rst
+.. _clean-signoff-1.7: clean-signoff-1.7.rst

@@ -137,7 +137,10 @@ show their own tests catching. Survivor 95 holds the adapt branch's gate
 open, which ``make clock_gating_bad`` shows the gating test catching.
 
 The two lines left uncovered end the clk_smp-reset drop 64 sectors after the
-reset; no run had 64 sectors after its last clk_smp reset. The own checks of
+reset; no run had 64 sectors after its last clk_smp reset. The reset_dec run
+then gained 320 short sectors after a clk_smp reset, and the clean-checkout
+sign-off (runs/clean-signoff-1.7.rst) covers 747 of 747 lines and 287 of 287
+branches. The own checks of
 1.7 passed on the final layout: ``make check_final``, ``scan_shift`` (16 of
 16 chains), ``netlist_clocks``, ``netlist_unknowns``, ``rtl_unknowns`` at
 both clk_smp periods, ``reset_reopen``, ``clock_gating``, ``occ_select``,
@@ -149,8 +152,9 @@ Not checked
 -----------
 
 * The pin order against 1.1's LEF and the drop at the shifted bump offsets
-  run in ``make signoff``, which builds 1.1; they were not run in this
-  record's checkout.
+  were not run in this record's checkout, which had no 1.1 build. The
+  clean-checkout ``make signoff`` ran both and they passed
+  (runs/clean-signoff-1.7.rst).
 * The ATPG patterns were not generated again for the new chains.
 * A detector that restarts its numbering at a clk_dec reset alone by fewer
   than 64 sectors breaks the rules without being seen (DI5).
