@@ -340,8 +340,11 @@ asserted. The resets may be released in either order.
        low and the taps return to their reset values. No sample is stored
        while the domain is in reset. After release the block sweeps the
        predictor for 64 cycles, and at the reset value of ``OFFSET`` the
-       reader starts about 405 clk_smp cycles after release. Keep smp_gate
-       low for the first 8 clk_smp cycles after release.
+       reader starts about 405 clk_smp cycles after release. In releases
+       1.0 to 1.6, keep smp_gate low for the first 8 clk_smp cycles after
+       release. From release 1.7 on, keep smp_gate marking the sectors
+       through the release (see `Release 1.7, sector numbering`_). A sector
+       that starts in the first 8 cycles after it may not be adapted.
    * - rst_dec_n
      - vb_ready and pc_valid fall on clk_dec edges, both link queues are
        emptied and a partly received packet is dropped. Taps, predictor

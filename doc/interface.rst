@@ -823,11 +823,16 @@ with a position-0 entry at the head (see `Pairing bits with words`_). Release
 
 After a clk_smp reset, words are counted from 0, the first word stored. Word
 0 is the word on the pins two or three clk_smp cycles after rst_smp_n rises,
-depending on the synchronizer, so keep smp_gate low for at least 8 cycles
-after the release. In the cycle that stores word i, the reader presents the
-address of word i - ``OFFSET`` once i is at least ``OFFSET`` and at least 64
-(the length of the sweep). At the reset value of ``OFFSET``, the reader
-presents word 0 in the cycle that stores word 401.
+depending on the synchronizer. In releases 1.0 to 1.6, keep smp_gate low for
+at least 8 cycles after the release. From release 1.7 on, keep smp_gate
+marking the sectors through the release of rst_smp_n alone, because holding
+it low inside a sector adds a sector to the count. A sector that starts in
+the first 8 cycles after the release may not be adapted. After both resets,
+the rules in `Sector numbering in release 1.7`_ apply. In the cycle that
+stores word i, the reader presents the address of word i - ``OFFSET`` once i
+is at least ``OFFSET`` and at least 64 (the length of the sweep). At the
+reset value of ``OFFSET``, the reader presents word 0 in the cycle that
+stores word 401.
 
 Reset length and the east handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -441,8 +441,12 @@ smp_data, smp_valid and smp_gate are registered at the pins, so the word on
 the pins in clk_smp cycle p is written in cycle p+1. Words are counted from
 0, the first word stored after a clk_smp reset. That word is the one on the
 pins two or three cycles after rst_smp_n rises (the synchronizer's
-uncertainty), so a front end keeps smp_gate low for at least 8 cycles after
-the release.
+uncertainty). In releases 1.0 to 1.6 a front end keeps smp_gate low for at
+least 8 cycles after the release. From release 1.7 on, smp_gate goes on
+marking the sectors through a release of rst_smp_n alone, since holding it
+low inside a sector adds a sector to the count (see `Sector numbering in
+release 1.7`_, which also covers the release of both resets). A sector that
+starts in the first 8 cycles after the release may not be adapted.
 
 The reader reads on every cycle exactly ``OFFSET`` words behind the writer,
 at write pointer minus ``OFFSET``. In the cycle that writes word i, the
