@@ -356,8 +356,10 @@ within 8 clk_dec cycles after the later release. After either reset the block
 drops words and bits until the next sector start, so adaptation resumes with
 the next sector whose bits reach it in time. Releases 1.0 to 1.6 meet this
 only while the detector's bits run less than one sector gap ahead of the
-reader, and release 1.7 meets it at every latency up to ``OFFSET`` (see
-`Release 1.7, sector numbering`_). The interface document gives the full
+reader. Release 1.7 meets it at every latency up to ``OFFSET`` while fewer
+than 64 sectors start during a reset of one domain alone (see `Release 1.7,
+sector numbering`_), and release 1.8 after longer resets too (see `Release
+1.8, held-back sector starts`_). The interface document gives the full
 effect of each reset.
 
 Reset window
@@ -813,7 +815,7 @@ floorplan, macro places, pin places and grid, with the spare cells placed by
 the flow, and is signed off in functional, shift and capture modes at SS,
 TT and FF (runs/respin-1.5.rst).
 
-Take 1.5 for a new integration. It is signed off: its layout is proved
+Take 1.5 rather than 1.4. It is signed off: its layout is proved
 equivalent to its own synthesis of the 1.4 RTL by the sign-off command.
 Release 1.4 is not signed off, because the command leaves four multipliers
 of that proof undecided, and only the team's own proof covers them. Take 1.4
@@ -984,6 +986,35 @@ same pins. It is not a metal-only change of 1.6: its synthesis has 25 more
 registers and about 470 more cells than 1.6's (48,316 and 8,063 against
 47,848 and 8,038), spread over the history and the receiver, far beyond
 what the spare cells near them can build.
+
+Release 1.8, held-back sector starts
+------------------------------------
+
+Release 1.8 is release 1.7 with one change in how the receiver places each
+sector-start transfer against the sector count, and ``REVISION`` at 0x0005.
+Your detector holds its transfers while vb_ready is low, so after a reset of
+one domain alone it sends the sector starts that the reset held back. When
+64 or more sectors start during such a reset, release 1.7 takes the first
+held-back start as a number that broke its rules and learns its numbering
+again from the next one. Every later sector is then adapted with another
+sector's bits until both resets, and no counter shows it. Release 1.8 counts
+the sectors that begin after the sector of the last start that left its
+receive queue, drops the held-back starts with their bits and keeps its
+numbering. The first sector whose bits reach the block in time after the
+backlog is adapted with its own bits, within a bound on the sectors that
+begin meanwhile. The reset table of doc/interface.rst gives that bound and
+what each reset does.
+
+Take 1.8 for a new integration. Releases 1.0 to 1.6 pair bits with words
+correctly only while the detector's bits run less than one sector gap ahead
+of the reader, and release 1.7 only while fewer than 64 sectors start during
+a reset of one domain alone.
+
+Your system must keep to the four rules of release 1.7 and to one more. The
+two resets either do not overlap, or overlap for at least the minimum
+length. The block takes an overlap as both resets, so your detector must
+then restart its numbering, drop every transfer that it holds, and keep to
+the rule for both resets.
 
 Not checked
 -----------

@@ -340,8 +340,8 @@ detector's bits run more than one sector gap ahead of the reader, as they do
 with ``OFFSET`` set for its latency. After an ``OFFSET`` write or a clk_dec
 reset, no later sector is adapted until both resets are asserted. After a
 clk_smp reset, every later sector can be adapted with the bits of the sector
-before it, and no counter shows it. Release 1.7 mends this, as the next
-section gives.
+before it, and no counter shows it. Releases 1.7 and 1.8 mend this, as the
+next section gives.
 
 A word in a sector whose bits are not taken in its cycle is skipped and
 counted in ``SKIPPED_WORDS``, also in a sector that is not adapted. Words
@@ -354,48 +354,76 @@ A sector with an odd number of words leaves one entry past its end, from
 vb_data[7:4] of its last bits transfer, whatever that holds. The entry is
 dropped and counted in ``DROPPED_BITS`` once the reader has left the sector.
 
-Sector numbering in release 1.7
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sector numbering in releases 1.7 and 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 counts the sector starts at the west port, also while the
-clk_smp domain is in reset, and stores the count's low 6 bits with every
-word. The receiver learns once the difference between your detector's sector
-numbers and that count, and gives every entry its sector's count in place of
-the number. The reader compares the entry's count with the word's, by the
-rows for a reader that has a number in the table above, so it never has to
-find a number again. Outside a sector, the entries of the word's own sector
-are dropped. The count and the difference are kept through a reset of
-either domain alone and through ``OFFSET`` writes, and only both resets
-asserted together clear them.
+From release 1.7 on, the block counts the sector starts at the west port,
+also while the clk_smp domain is in reset, and stores the count's low 6 bits
+with every word. The receiver learns once the difference between your
+detector's sector numbers and that count, and gives every entry its sector's
+count in place of the number. The reader compares the entry's count with the
+word's, by the rows for a reader that has a number in the table above, so it
+never has to find a number again. Outside a sector, the entries of the
+word's own sector are dropped. The count and the difference are kept through
+a reset of either domain alone and through ``OFFSET`` writes, and only both
+resets asserted together clear them. Release 1.8 differs from release 1.7
+only in how the receiver places each sector-start transfer against the
+count. The last column of the table and the end of this section give what
+that changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 46 36
 
    * - Event
-     - What release 1.7 does
+     - What release 1.8 does
+     - Where release 1.7 differs
    * - ``OFFSET`` write mid-sector
      - The next sector start that the reader finds at the new distance is
        adapted. With the same or a smaller ``OFFSET`` the rest of the cut
-       sector is not adapted. With a larger one the reader can find the cut sector's start
-       again and adapt it from the first position whose bits are still in
-       the bit buffer.
+       sector is not adapted. With a larger one the reader can find the cut
+       sector's start again and adapt it from the first position whose bits
+       are still in the bit buffer.
+     - None
    * - rst_dec_n alone
      - A sector whose sector-start transfer the reset cleared from the queue
-       or the bit buffer is not adapted. Every later sector is.
+       or the bit buffer is not adapted, and neither is a sector whose bits
+       arrive after its words were read. The first sector whose bits reach
+       the block in time after the backlog is adapted with its own bits, and
+       so is every later sector.
+     - The same while fewer than 64 sectors start during the reset. With 64
+       or more, the receiver learns the difference again from a transfer
+       that the reset held back, and later sectors are adapted with another
+       sector's bits until both resets.
    * - rst_smp_n alone
      - The sectors that started before the reset ended are not adapted, and
        the receiver drops their transfers as they arrive, without counting
-       them. The first sector start that the reader finds is adapted with its
-       own bits.
+       them. The first sector whose bits reach the block in time after the
+       backlog is adapted with its own bits, and so is every later sector.
+     - As for rst_dec_n alone.
+   * - either reset alone, with 65,536 sectors or more
+     - The two rows above hold while fewer than 65,536 sectors begin at the
+       west port from the sector of the last sector-start transfer that left
+       the receive queue before the reset (or from the release of both
+       resets, if none has left since) until the first one leaves the queue
+       after the reset. After more, the receiver drops every sector-start
+       transfer with its bits, and no sector is adapted until both resets.
+     - As for rst_dec_n alone.
    * - both resets together
      - The difference is learned again from the first sector-start transfer,
        which must belong to the first sector that starts after the release.
+       A reset of either domain alone before that transfer has left the
+       receive queue changes nothing of this, because the receiver counts
+       the transfers that the reset clears.
+     - A reset of either domain alone before the first transfer has left the
+       receive queue moves the boundary to the end of that reset, so the
+       transfer must then belong to the first sector that starts after it.
 
 Each of these holds for every detector latency up to ``OFFSET``, as long as
-each transfer reaches the block by the acceptance of its word. After late
-bits the reader catches up one entry a cycle and pairs again from the word at
-which it catches up. Your system must keep to these rules:
+each transfer reaches the block by the acceptance of its word and your
+detector holds its transfers while vb_ready is low. After late bits the
+reader catches up one entry a cycle and pairs again from the word at which
+it catches up. Your system must keep to these rules:
 
 * Number every sector consecutively, modulo 256, through a reset of either
   domain alone, also a sector that starts and ends while rst_smp_n is
@@ -409,15 +437,42 @@ which it catches up. Your system must keep to these rules:
   low for at least 16 clk_smp cycles after the later release, and send a
   sector start for every sector that starts after that and none for an
   earlier one.
+* In release 1.8, either keep the two resets apart or let them overlap for
+  at least the minimum reset length. The block takes an overlap as both
+  resets, so your detector must then restart its numbering, drop every
+  transfer that it holds and keep to the rule above for both resets.
 
-A sector-start transfer whose count comes out 64 or more sectors below the
-present count, or 65 or more above it, breaks these rules. The receiver then
-drops it with its bits, without counting them, forgets the difference and
-learns it again from the next start, as after both resets. That is right
-when the next start belongs to the first sector that starts after the
-dropped one arrived. A start 1 to 64 sectors above the present count is kept,
-and its entries wait at the head of the bit buffer, holding the link, until
-the reader reaches that sector.
+The receiver places each sector-start transfer by the difference between its
+number and the number of the last transfer that left the receive queue, and
+it counts the sectors that begin at the west port in between. It therefore
+knows how far below the present count a transfer's sector lies, however long
+a reset held the link.
+
+* A transfer placed 64 or more sectors below the present count is dropped
+  with its bits, without counting them, since its sector can no longer be
+  adapted. A transfer that a reset held back lands there, and the receiver
+  keeps the difference, so the next transfer is placed after it.
+* A transfer whose number breaks the rules above is taken as the sector
+  after the last one when it lands more than 64 sectors above the present
+  count, or when its number repeats or falls back from the last one and it
+  lands 64 or more sectors below. The difference follows its number from
+  then on. If your detector numbers consecutively from there, that sector
+  and the later ones are adapted with their own bits.
+* A transfer whose number breaks the rules by less is placed by its number.
+  Up to 64 sectors above the present count it is kept, and its entries wait
+  at the head of the bit buffer, holding the link, until the reader reaches
+  that sector. In an earlier sector, up to 63 below the present count, or in
+  the last transfer's sector for a repeated number, its bits are dropped as
+  late. Until both resets, later sectors are then adapted with another
+  sector's bits.
+
+In release 1.7, a sector-start transfer whose count comes out 64 or more
+sectors below the present count, or 65 or more above it, makes the receiver
+drop it with its bits, without counting them, forget the difference and
+learn it again from the next transfer, as after both resets. That is right
+only when the next transfer belongs to the first sector that starts after
+the dropped one arrived. A reset of either domain alone during which 64 or
+more sectors start sends such a transfer from its backlog.
 
 Update conditions
 ~~~~~~~~~~~~~~~~~
@@ -694,16 +749,16 @@ the counter at that cycle's count, as at any other time.
 
 Release 1.0 answers 0 at address 0x0E, ignores writes to the counters, and
 its counters wrap from 0xFFFF to 0. ``REVISION`` reads 0x0002 in releases
-1.4 and 1.5, 0x0003 in release 1.6 and 0x0004 in release 1.7. Address 0x11
-is unlisted before release 1.6, and `Parity error injection`_ describes it.
-Release 1.7 pairs bits with words as `Sector numbering in release 1.7`_
-gives. Nothing else in the register map or at the ports differs between the
-releases. Every register takes its reset value
-at a clk_smp reset. ``OFFSET`` bit 0 reads as 1, so the distance is odd, 1 to
-1,023. ``ALIGN``, ``STEP`` and ``STEP2`` read back the written value, whether
-it is still pending or not. Bits outside the listed fields are ignored on
-write and read as 0. A ``MAIN_TAP`` of 5 to 7 holds no target tap, so all
-five adapt.
+1.4 and 1.5, 0x0003 in release 1.6, 0x0004 in release 1.7 and 0x0005 in
+release 1.8. Address 0x11 is unlisted before release 1.6, and `Parity error
+injection`_ describes it. Releases 1.7 and 1.8 pair bits with words as
+`Sector numbering in releases 1.7 and 1.8`_ gives. Nothing else in the
+register map or at the ports differs between the releases. Every register
+takes its reset value at a clk_smp reset. ``OFFSET`` bit 0 reads as 1, so
+the distance is odd, 1 to 1,023. ``ALIGN``, ``STEP`` and ``STEP2`` read back
+the written value, whether it is still pending or not. Bits outside the
+listed fields are ignored on write and read as 0. A ``MAIN_TAP`` of 5 to 7
+holds no target tap, so all five adapt.
 
 Writes take effect as follows:
 
@@ -736,10 +791,10 @@ stage 2 as invalid words outside any sector. The reader resumes at the next
 sector start found between two words read in consecutive cycles. In
 releases 1.0 to 1.6 it has no number until then, a position-0 entry waits at
 the head while the reader reads words with smp_gate clear, and every other
-entry is dropped and counted. In release 1.7 it keeps the numbering, so the
-entries of the cut sector are dropped and those of later sectors wait. With
-the window invalid, the first six words read at the new distance make no
-update.
+entry is dropped and counted. From release 1.7 on it keeps the numbering,
+so the entries of the cut sector are dropped and those of later sectors
+wait. With the window invalid, the first six words read at the new distance
+make no update.
 
 Parity error injection
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -801,8 +856,8 @@ clocks must run while either reset is asserted.
        register is reset, and both link queues are emptied. Then every
        clk_smp register takes its reset value, those of the adapt branch on
        the next edge it receives. These include the taps, the configuration
-       registers, the counters and the eqw port. Release 1.7 keeps its sector
-       count and numbering. No sample is
+       registers, the counters and the eqw port. From release 1.7 on, the
+       sector count and the numbering are kept. No sample is
        stored while the domain is in reset. After release the sweep writes all
        64 contexts with zero taps and both noise powers at 0x0100, and the
        reader starts as given below.
@@ -818,8 +873,9 @@ clocks must run while either reset is asserted.
 
 In releases 1.0 to 1.6, after a reset of either domain the reader has no
 sector number, so words and bits are dropped until it finds a sector start
-with a position-0 entry at the head (see `Pairing bits with words`_). Release
-1.7 keeps the numbering (see `Sector numbering in release 1.7`_).
+with a position-0 entry at the head (see `Pairing bits with words`_). From
+release 1.7 on, the numbering is kept (see `Sector numbering in releases 1.7
+and 1.8`_).
 
 After a clk_smp reset, words are counted from 0, the first word stored. Word
 0 is the word on the pins two or three clk_smp cycles after rst_smp_n rises,
@@ -828,10 +884,10 @@ at least 8 cycles after the release. From release 1.7 on, keep smp_gate
 marking the sectors through the release of rst_smp_n alone, because holding
 it low inside a sector adds a sector to the count. A sector that starts in
 the first 8 cycles after the release may not be adapted. After both resets,
-the rules in `Sector numbering in release 1.7`_ apply. In the cycle that
-stores word i, the reader presents the address of word i - ``OFFSET`` once i
-is at least ``OFFSET`` and at least 64 (the length of the sweep). At the
-reset value of ``OFFSET``, the reader presents word 0 in the cycle that
+the rules in `Sector numbering in releases 1.7 and 1.8`_ apply. In the cycle
+that stores word i, the reader presents the address of word i - ``OFFSET``
+once i is at least ``OFFSET`` and at least 64 (the length of the sweep). At
+the reset value of ``OFFSET``, the reader presents word 0 in the cycle that
 stores word 401.
 
 Reset length and the east handshake
@@ -1024,9 +1080,9 @@ Requests that meet
        reader finds the next sector start and takes that number.
    * - Offset write mid-sector
      - The rest of the sector is not adapted. The reader resumes at the next
-       sector start, as in `Offset write`_. In release 1.7 that start can be
-       the cut sector's own, found again at a larger ``OFFSET``, as `Sector
-       numbering in release 1.7`_ gives.
+       sector start, as in `Offset write`_. From release 1.7 on, that start
+       can be the cut sector's own, found again at a larger ``OFFSET``, as
+       `Sector numbering in releases 1.7 and 1.8`_ gives.
 
 Predictor forwarding
 ~~~~~~~~~~~~~~~~~~~~

@@ -66,11 +66,11 @@ A reset of one domain alone has these effects:
        takes its reset value, those of the adapt branch on the next edge it
        receives. These include the equalizer, target and response taps, the
        configuration registers, the status counters and the eqw port, which
-       is on the adapt branch. In release 1.7 the sector count and the
-       numbering are kept (see `Sector numbering in release 1.7`_). No sample is
-       stored while the domain is in reset. After release the predictor sweep
-       writes all 64 contexts (see `Noise predictor`_) and the reader starts
-       as `History buffer`_ gives.
+       is on the adapt branch. From release 1.7 on, the sector count and the
+       numbering are kept (see `Sector numbering in releases 1.7 and 1.8`_).
+       No sample is stored while the domain is in reset. After release the
+       predictor sweep writes all 64 contexts (see `Noise predictor`_) and
+       the reader starts as `History buffer`_ gives.
    * - rst_dec_n
      - vb_ready and pc_valid fall on the next clk_dec edges. Both link queues
        are emptied, the bit buffer is cleared, a partly received configuration
@@ -82,9 +82,9 @@ A reset of one domain alone has these effects:
 
 In releases 1.0 to 1.6, after a reset of either domain the reader has no
 sector number, so words and bits are dropped until the next sector start
-(see `Pairing bits with words`_). In release 1.7 the numbering is kept, and
-the sectors that started before a clk_smp reset ended are dropped (see
-`Sector numbering in release 1.7`_).
+(see `Pairing bits with words`_). From release 1.7 on, the numbering is kept,
+and the sectors that started before a clk_smp reset ended are dropped (see
+`Sector numbering in releases 1.7 and 1.8`_).
 
 The minimum reset length is 32 cycles of the reset's own clock. It holds for
 every assertion of each reset, at power-up too, alone or together with the
@@ -429,8 +429,8 @@ that cycle is written there, whatever smp_valid is. Writes never stall.
    * - 57:50
      - even parity of each sample, bit 50 for A0, 51 for B0, and so on
    * - 63:58
-     - zero, and in release 1.7 the low 6 bits of the sector count (see
-       `Sector numbering in release 1.7`_)
+     - zero in releases 1.0 to 1.6, and from release 1.7 on the low 6 bits
+       of the sector count (see `Sector numbering in releases 1.7 and 1.8`_)
 
 The store is four 256 x 64 single-port SRAMs in two banks by word parity.
 Address bit 0 selects the bank (bank 0 even words, bank 1 odd words), bit 9
@@ -445,8 +445,9 @@ uncertainty). In releases 1.0 to 1.6 a front end keeps smp_gate low for at
 least 8 cycles after the release. From release 1.7 on, smp_gate goes on
 marking the sectors through a release of rst_smp_n alone, since holding it
 low inside a sector adds a sector to the count (see `Sector numbering in
-release 1.7`_, which also covers the release of both resets). A sector that
-starts in the first 8 cycles after the release may not be adapted.
+releases 1.7 and 1.8`_, which also covers the release of both resets). A
+sector that starts in the first 8 cycles after the release may not be
+adapted.
 
 The reader reads on every cycle exactly ``OFFSET`` words behind the writer,
 at write pointer minus ``OFFSET``. In the cycle that writes word i, the
@@ -680,8 +681,8 @@ head while the reader is inside a sector and is dropped, and no later
 sector is adapted until a reset of both domains. After a clk_smp reset the
 first sector-start transfer can belong to a sector whose words were never
 stored, and it is then taken for the next sector found, so every later
-sector is adapted with the bits of the sector before it. Release 1.7
-replaces these rules (see `Sector numbering in release 1.7`_).
+sector is adapted with the bits of the sector before it. Releases 1.7 and
+1.8 replace these rules (see `Sector numbering in releases 1.7 and 1.8`_).
 
 A word in a sector whose bits are not taken in its cycle is skipped and
 counted in ``SKIPPED_WORDS``, also in a sector that is not adapted. Since
@@ -974,7 +975,8 @@ its last byte leaves the queue, one cycle before other writes take effect,
 and its value bytes are ignored. An event counted in that same clk_smp cycle
 is kept: the counter then holds that cycle's count (0, 1 or 2) instead of 0,
 so no event is lost. ``REVISION`` reads 0x0001, 0x0002 in releases 1.4 and
-1.5, 0x0003 in release 1.6 and 0x0004 in release 1.7.
+1.5, 0x0003 in release 1.6, 0x0004 in release 1.7 and 0x0005 in release
+1.8.
 
 Release 1.0 differs in these registers only. Its counters wrap from 0xFFFF
 to 0, a write to a counter is ignored, and address 0x0E is unlisted and reads
@@ -1036,8 +1038,8 @@ With ``OFFSET`` left alone, each word written is read once, so
 two writes taking effect. It stops at 0xFFFF, like the other counters. Words
 written before a clk_smp reset are never read after it.
 
-Sector numbering in release 1.7
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sector numbering in releases 1.7 and 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In releases 1.0 to 1.6 the reader loses its sector number at a reset of
 either domain and at an ``OFFSET`` write, and it finds a number again only in
@@ -1049,8 +1051,10 @@ adapted again. After a clk_smp reset the first entry can belong to a sector
 whose words were never stored, and every later sector is then adapted with
 the bits of the one before. Release 1.7 numbers the sectors on the word side
 instead, and the receiver gives each entry the word side's number of its
-sector, so the reader never has to find a number. ``REVISION`` reads 0x0004
-in release 1.7.
+sector, so the reader never has to find a number. Release 1.8 is release 1.7
+with one change, in how the receiver places each sector start against the
+count (see `Placing a start`_). ``REVISION`` reads 0x0004 in release 1.7
+and 0x0005 in release 1.8.
 
 Sector count
 ^^^^^^^^^^^^
@@ -1072,38 +1076,91 @@ count of a later sector and are skipped.
 Numbering at the receiver
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The receiver holds the numbering, the difference between the detector's
-sector numbers and the count, modulo 256, once it has learned it. When a
-sector-start transfer leaves the receive queue, the receiver takes the
-start's number less the difference as the sector's count, and the entries of
-the bits that follow carry that count in place of the number. The numbering
-is kept through a reset of either domain alone and through every ``OFFSET``
-write. It is cleared only while both resets are asserted together.
+The receiver holds the numbering, the relation between the detector's sector
+numbers and the count, once it has learned it from the first sector-start
+transfer after both resets. When a start leaves the receive queue, the
+receiver gives it a sector count, and the entries of the bits that follow
+carry that count in place of the number. The numbering is kept through a
+reset of either domain alone and through every ``OFFSET`` write. It is
+cleared only while both resets are asserted together.
 
-The receiver checks each start against the count c in the cycle in which the
-start leaves the queue. A start whose sector count s is 64 or more below c,
-or 65 or more above it (c - s modulo 256 from 64 to 191), claims a sector
-that no detector could be sending, so the numbers have broken the rules
-below. The receiver then forgets the numbering, notes c, drops the start and
-its bits without counting them, and learns the numbering again as after both
-resets, which is right when the next start belongs to the first sector
-counted after c. A start 1 to 64 above c breaks the rules too but is kept,
-and its entries wait at the head, holding the link, until the reader reaches
-that count.
+Placing a start
+^^^^^^^^^^^^^^^
 
-Without a numbering, after both resets, the receiver notes the count in
-every cycle in which its link is held. The first start that leaves the
-queue afterwards belongs to the first sector counted after the noted count,
-and the difference is learned from it.
+The receiver counts in ``behind`` the sectors begun at the port since the
+sector of the last start that left the receive queue. ``behind`` is 17 bits
+wide and signed, and it stops at 65,535. When a start leaves the queue, its
+step is its number less the number of the last start that left, taken as a
+signed 8-bit difference (-128 to 127), and its age is ``behind`` less the
+step. The start is placed as follows:
+
+* The first start after both resets has no last start. It takes a step of
+  1, which makes it the first sector after the boundary.
+* A start whose age is below -64 (more than 64 sectors ahead of the count),
+  or whose step is 0 or below with an age of 64 or more, carries a number
+  that broke the rules below. It also takes a step of 1, as the next sector
+  after the last start, and the numbering follows its number from then on.
+* Every other start is placed by its step. A step of 0 places it in the last
+  start's sector, and a negative step in an earlier one, whose bits are
+  dropped as late.
+
+The start's sector count is the present count less its age, modulo 256, and
+``behind`` takes the age, plus one if a sector begins at the port in the
+same cycle. The numbering moves on to every start that leaves the queue,
+dropped or kept.
+
+A start placed at an age from -64 to 63 is kept, unless one of the drops
+below applies. One that lies 1 to 64 sectors ahead of the count breaks the
+rules too, and its entries wait at the head, holding the link, until the
+reader reaches that count. A start placed 64 or more sectors below the count
+is dropped with its bits, without counting them, since the reader could
+never adapt its sector. With a step of 1 or more this is a start that a
+reset held back, and the next start is placed after it.
+
+If a sector begins while ``behind`` stands at 65,535, which is 65,536
+sectors after the last start's sector without a start leaving the queue,
+the receiver drops every start with its bits until both resets.
+
+``behind`` is held at 0 from the cycle in which the clk_smp domain sees both
+resets asserted together until the cycle after it sees neither. The
+detector numbers no sector that starts before both resets are released,
+such as one that starts between the two releases, so the first start that
+leaves the queue afterwards belongs to the first sector after this boundary.
+
+A reset of one domain alone clears the receive queue. In the first cycle of
+the clear (``smp_link_clear``), while no start has left the queue since both
+resets, ``behind`` is reduced by the number of sector-start transfers that
+the queue held, so the next start that leaves is placed after the cleared
+ones. Once a start has left, a cleared start only makes the next step
+larger. This is exact while fewer than 127 starts are cleared between two
+starts that leave the queue, because a step of 128 or more reads as a
+negative one.
 
 After a clk_smp reset the receiver also drops, with their bits, the starts
 of sectors counted no later than the count in the last cycle in which the
 clk_smp registers are held in reset (two or three cycles after rst_smp_n
-rises), until the count is 64 past it. The reader could never adapt those sectors,
-since it finds no sector start in the first word that it reads. The receiver
-drops such transfers one a cycle as they arrive, without counting them, so
-they do not hold back the next sector while the reader waits for ``OFFSET``
-words to be written.
+rises), until the count is 64 past it. The reader could never adapt those
+sectors, since it finds no sector start in the first word that it reads. The
+receiver drops such transfers one a cycle as they arrive, without counting
+them, so they do not hold back the next sector while the reader waits for
+``OFFSET`` words to be written. Starts of those sectors that leave the queue
+later are 64 or more sectors old and are dropped as above.
+
+Release 1.7 places a start differently in three ways:
+
+* It keeps the numbering as the difference between the detector's numbers
+  and the count. It checks each start against the count c in the cycle in
+  which the start leaves the queue. A start whose sector count s is 64 or
+  more below c, or 65 or more above it (c - s modulo 256 from 64 to 191),
+  makes it forget the numbering, note c, drop the start and its bits without
+  counting them, and learn the numbering again from the next start, as the
+  first sector counted after c. A reset of either domain alone during which
+  64 or more sectors start makes the first held-back start such a start, and
+  the next start of the backlog is then taken for a later sector.
+* Without a numbering it notes the count in every cycle in which its link is
+  held, so the boundary follows the count through a reset of either domain
+  alone as well.
+* It keeps no count of cleared starts.
 
 The rules that the numbering relies on:
 
@@ -1118,6 +1175,10 @@ The rules that the numbering relies on:
   released, smp_gate stays low for at least 16 clk_smp cycles after the
   later release, and the detector sends a sector start for every sector
   that starts after that and none for a sector that started before.
+* In release 1.8, the two resets either do not overlap or overlap for at
+  least the minimum reset length. An overlap counts as both resets. The
+  detector then restarts its numbering and drops every transfer that it
+  holds, and the rule above for both resets applies.
 
 Pairing
 ^^^^^^^
@@ -1161,10 +1222,28 @@ reaches the block by the acceptance of its word:
   cut sector's start again, and that sector is then adapted from the first
   position whose bits are still in the buffer;
 * after a clk_dec reset alone, a sector whose sector-start transfer the reset
-  cleared is not adapted, and every later sector is;
+  cleared is not adapted, and neither is a sector whose bits come after its
+  words were read;
 * after a clk_smp reset alone, the sectors that started before its last
-  cycle are not adapted, and the first sector start that the reader finds
-  is adapted with its own bits;
+  cycle are not adapted;
+* after a reset of either domain alone, with the detector holding its
+  transfers while vb_ready is low, the first sector whose bits reach the
+  block in time after the backlog is adapted with its own bits, and so is
+  every later sector. This holds however long the reset, as long as no
+  sector begins while ``behind`` is at its top. In release 1.7 it holds
+  while fewer than 64 sectors start during the reset;
+* a detector that renumbers so that its start lands more than 64 sectors
+  ahead of the count, or falls back to 64 or more below it, has that start
+  placed as the next sector after the last one. That sector and the later
+  ones are adapted with their own bits if the detector numbers
+  consecutively from there. Release 1.7 drops such a start and learns the
+  numbering again from the next one, as the first sector counted after the
+  dropped start left the queue;
+* a detector that renumbers by less has its start placed by its number. Up
+  to 64 sectors ahead its entries wait at the head, holding the link, until
+  the reader reaches that count, and up to 63 below, or with a repeated
+  number, its bits are dropped as late. Until both resets, later sectors are
+  then adapted with another sector's bits;
 * after both resets, the first sector that starts after the release is
   adapted, and every later one.
 
