@@ -715,7 +715,7 @@ Registers
      - PARITY_INJECT
      - read/write
      - 0
-     - release 1.6 only: bit 0 stores sample A0 with wrong parity
+     - from release 1.6 on: bit 0 stores sample A0 with wrong parity
 
 The counters are 16 bits wide and stop at 0xFFFF. ``DROPPED_BITS`` counts
 two when both entries of a cycle are dropped, so from 0xFFFE it also stops at
@@ -799,7 +799,7 @@ make no update.
 Parity error injection
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 only. While ``PARITY_INJECT`` bit 0 is set, every word written
+From release 1.6 on. While ``PARITY_INJECT`` bit 0 is set, every word written
 into the history has the parity bit of sample A0 inverted. The bit is set
 and cleared by configuration writes, which take effect like any other, and
 a clk_smp reset clears it. A clk_dec reset alone leaves it set.

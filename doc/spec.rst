@@ -986,11 +986,11 @@ to 0, a write to a counter is ignored, and address 0x0E is unlisted and reads
 not. Bits outside the listed fields are ignored on write and read as 0. A
 ``MAIN_TAP`` of 5 to 7 holds no target tap, so all five adapt. ``OFFSET`` bit 0 is held at 1, so the distance is odd, 1 to 1,023.
 
-Parity error injection in release 1.6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Parity error injection from release 1.6 on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 adds one register, which lets you exercise the history's parity
-check and ``PARITY_ERRORS`` from the ports. ``REVISION`` reads 0x0003 in
+Release 1.6 adds one register, kept in releases 1.7 and 1.8, which lets you
+exercise the history's parity check and ``PARITY_ERRORS`` from the ports. ``REVISION`` reads 0x0003 in
 release 1.6. Nothing else in the register map changes, and address 0x11 is
 unlisted in releases 1.0 to 1.5.
 
