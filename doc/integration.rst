@@ -1010,11 +1010,13 @@ correctly only while the detector's bits run less than one sector gap ahead
 of the reader, and release 1.7 only while fewer than 64 sectors start during
 a reset of one domain alone.
 
-Your system must keep to the four rules of release 1.7 and to one more. The
+Your system must keep to the four rules of release 1.7 and to two more. The
 two resets either do not overlap, or overlap for at least the minimum
 length. The block takes an overlap as both resets, so your detector must
 then restart its numbering, drop every transfer that it holds, and keep to
-the rule for both resets.
+the rule for both resets. After both resets are released, keep each
+released for at least 3 cycles of its own clock before you assert it again
+alone.
 
 Not checked
 -----------
