@@ -37,95 +37,42 @@ export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_SL
 
 FLOW_BUILD ?= build/tae
 
-# The 1.125 GHz grade: the release 1.1 sources, laid out anew against its own clocks
-GRADE_FLOW_BUILD := build/tae_1125mhz
-GRADE_DESIGN_JSON := grade/design.json
-
-# Release 1.3, the compact derivative: the release 1.1 sources laid out anew in a smaller outline
-COMPACT_FLOW_BUILD := build/tae_compact
-COMPACT_DESIGN_JSON := compact/design.json
-
-# Release 1.4, the reset controller fix: an ECO on the 1.3 layout with spare cells added
-RESET_FLOW_BUILD := build/tae_1_4
-RESET_DESIGN_JSON := eco/reset/design.json
-
-# Release 1.5: the release 1.4 sources synthesized and laid out anew in the derivative's outline,
-# with spare cells added by the flow
-RESPIN_FLOW_BUILD := build/tae_1_5
-RESPIN_DESIGN_JSON := eco/reset/design.json
-
-# Release 1.6, parity error injection: a metal-only ECO on the 1.5 layout, made with its spare cells
-PARITY_FLOW_BUILD := build/tae_1_6
-PARITY_DESIGN_JSON := eco/parity/design.json
-
 # Release 1.7, sector numbering on the word side: the 1.6 sources with the numbering patch,
 # synthesized and laid out anew in the derivative's outline as 1.5 was
 PAIRING_FLOW_BUILD := build/tae_1_7
 PAIRING_DESIGN_JSON := eco/pairing/design.json
-DERIVATIVE_BUILDS := $(COMPACT_FLOW_BUILD) $(RESET_FLOW_BUILD) $(RESPIN_FLOW_BUILD) $(PARITY_FLOW_BUILD) \
-  $(PAIRING_FLOW_BUILD)
+
+# Release 1.8, sector starts held back by a reset: the 1.7 sources with the backlog patch,
+# synthesized and laid out anew in the derivative's outline as 1.7 was
+BACKLOG_FLOW_BUILD := build/tae_1_8
+BACKLOG_DESIGN_JSON := eco/backlog/design.json
+DERIVATIVE_BUILDS := $(PAIRING_FLOW_BUILD) $(BACKLOG_FLOW_BUILD)
 
 # Constraints by mode, with the periods that the scan enable's arrival is judged at
-ifeq ($(FLOW_BUILD),$(GRADE_FLOW_BUILD))
-SDC_DIR := grade/constraints
-ARRIVAL_PERIODS := clk_smp 888.889 clk_dec 1250.0
-SIGNOFF_CONFIG := signoff/tae_1125mhz.toml
-# Synthesis at high effort, which at 888.889 ps builds less area than medium did at 941.176 ps,
-# so that the grade's cells fit the release 1.0 core at its utilization
-SYNTH_EFFORT := high
-# The release 1.0 core, in um, in place of one sized for the utilization
-export FLOORPLAN_CORE_UM := 102.546 205.2
-# Keep the layer above each pin clear while routing, since the first routed layout covered three pins
-# from both layers beside theirs and the read-back found no access point on them
-export PIN_KEEPOUT := 1
-else ifneq ($(filter $(FLOW_BUILD),$(DERIVATIVE_BUILDS)),)
-# The derivative's clocks and constraints, its core on the site grid in the 1.08 um ring, and the
-# cap on its die in um2, which takes the place of the utilization target
+ifneq ($(filter $(FLOW_BUILD),$(DERIVATIVE_BUILDS)),)
+# Releases 1.7 and 1.8 are laid out in release 1.3's outline: its clocks and constraints, its core
+# on the site grid in the 1.08 um ring, and the cap on its die in um2, which takes the place of the
+# utilization target
 SDC_DIR := compact/constraints
 ARRIVAL_PERIODS := clk_smp 941.176 clk_dec 1250.0
 export FLOORPLAN_CORE_UM := 95.742 191.43
 export DIE_AREA_MAX := 18953
-# Keep the layer above each pin clear while routing, as the grade needed for its pins' access
+# Keep the layer above each pin clear while routing, so that every pin keeps an access point
 export PIN_KEEPOUT := 1
-ifeq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
-SIGNOFF_CONFIG := signoff/tae_compact.toml
-else
-# Releases 1.4 and 1.5 carry the corrected reset controller, which is judged at both clk_smp
-# periods, and their abstracts must equal release 1.3's
+# Both carry the corrected reset controller, which is judged at both clk_smp periods, and spare
+# cells added at the start of the tree stage
 RESET_RELEASE := 1.4
 GLS_SMP_PERIODS := 0.941176 0.888889
-LEF_REFERENCE := $(COMPACT_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
-endif
-ifeq ($(FLOW_BUILD),$(RESET_FLOW_BUILD))
-SIGNOFF_CONFIG := signoff/tae_1_4.toml
-# The ECO has no tree stage of its own, so the scan enable's arrival is measured on its final layout
-ARRIVAL_STAGE := final
-endif
-ifeq ($(FLOW_BUILD),$(RESPIN_FLOW_BUILD))
-SIGNOFF_CONFIG := signoff/tae_1_5.toml
-# Spare cells, added at the start of the tree stage
 export SPARE_CELLS := 1
-endif
-ifeq ($(FLOW_BUILD),$(PAIRING_FLOW_BUILD))
-SIGNOFF_CONFIG := signoff/tae_1_7.toml
-# Spare cells, added at the start of the tree stage as in 1.5, and an abstract equal to 1.5's
-export SPARE_CELLS := 1
-LEF_REFERENCE := $(RESPIN_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 # With the reset controller left unsettled, the receiver's registers that only a clk_smp reset
 # loads stay unknown, and the simulator reads an unknown condition as false, so no bits enter the
 # buffer: the outputs stay known and the run fails on its missing eqw writes instead
 UNKNOWNS_SYMPTOM := ^unknown outputs: .*eqw_valid|^no eqw write
+ifeq ($(FLOW_BUILD),$(PAIRING_FLOW_BUILD))
+SIGNOFF_CONFIG := signoff/tae_1_7.toml
 endif
-ifeq ($(FLOW_BUILD),$(PARITY_FLOW_BUILD))
-SIGNOFF_CONFIG := signoff/tae_1_6.toml
-# The change keeps 1.5's tree, so the scan enable's arrival is measured on its final layout, and its
-# abstract must equal 1.5's
-ARRIVAL_STAGE := final
-LEF_REFERENCE := $(RESPIN_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
-# The spare cells that the change uses, which the scan and layout checks hold to the rules of
-# ordinary cells
-SPARES_USED = $(REPORTS)/11_spares_used.txt
-EQ_NAMES = $(REPORTS)/11_register_names.txt
+ifeq ($(FLOW_BUILD),$(BACKLOG_FLOW_BUILD))
+SIGNOFF_CONFIG := signoff/tae_1_8.toml
 endif
 else
 SDC_DIR := constraints
@@ -213,62 +160,20 @@ $(STAMPS)/cts: private stamp_settings += spares
 $(RESULTS)/8_spares.odb $(RESULTS)/8_spares.def: $(RESULTS)/9_cts.odb
 endif
 
-# Release 1.1 starts from the 1.0 database after post-route repair, and its change stands in for
-# routing. The stages after it are those of 1.0.
-ECO_FLOW_BUILD := build/tae_1_1
-ECO_BASE_DB := build/tae/results/11_eco.odb
-RESET_BASE_DB := $(COMPACT_FLOW_BUILD)/results/11_eco.odb
-ifeq ($(FLOW_BUILD),$(ECO_FLOW_BUILD))
-# The reference netlist builds its operators as the 1.0 synthesis did, so that the unchanged logic
-# has the structure of the 1.0 layout and the equivalence proof pairs it register by register
-export SYNTH_LIKE := build/tae/results/1_synth_choices.txt
-$(STAMPS)/synth: $(SYNTH_LIKE)
-$(STAMPS)/change: $(ECO_BASE_DB) eco/counters.tcl flow/common.tcl FORCE ; $(stamp)
-$(RESULTS)/10_route.odb: $(STAMPS)/change
-	$(call layout_stage,10_change,eco/counters.tcl,ECO_START=$(ECO_BASE_DB))
-else ifeq ($(FLOW_BUILD),$(RESET_FLOW_BUILD))
-# Release 1.4 starts from the 1.3 database after post-route repair, before fill. Its reference
-# netlist builds its operators as the 1.3 synthesis did, and its change stands in for routing.
-export SYNTH_LIKE := $(COMPACT_FLOW_BUILD)/results/1_synth_choices.txt
-$(STAMPS)/synth: $(SYNTH_LIKE)
-$(STAMPS)/change: $(RESET_BASE_DB) $(COMPACT_FLOW_BUILD)/reports/6_scan_chains.txt eco/reset/change.tcl flow/spares.tcl flow/common.tcl FORCE ; $(stamp)
-$(RESULTS)/10_route.odb: $(STAMPS)/change
-	$(call layout_stage,10_change,eco/reset/change.tcl,ECO_START=$(RESET_BASE_DB) RESET_BASE_REPORTS=$(COMPACT_FLOW_BUILD)/reports)
-else
 $(STAMPS)/route: private stamp_settings += $(PIN_KEEPOUT)
 $(STAMPS)/route: $(RESULTS)/9_cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
 $(RESULTS)/10_route.odb: $(STAMPS)/route
 	$(call layout_stage,10_route,flow/route.tcl)
-endif
 
 # Post-route repair against the margins below, in ps; with nothing failing it keeps the routed
 # database unchanged
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-ifeq ($(FLOW_BUILD),$(PARITY_FLOW_BUILD))
-# Release 1.6 starts from the 1.5 final database, fill included, and its change on the spare cells
-# stands in for routing and repair. The decode search reads the 1.5 netlist first.
-PARITY_START := $(RESPIN_FLOW_BUILD)/results/final.odb
-PARITY_START_REPORTS := $(RESPIN_FLOW_BUILD)/reports
-PARITY_CHANGE_VARS = ECO_START=$(PARITY_START) ECO_START_REPORTS=$(PARITY_START_REPORTS) DECODE_REPORT=$(REPORTS)/11_decode.txt
-$(STAMPS)/decode: $(RESPIN_FLOW_BUILD)/results/final.v eco/parity/decode_search.py FORCE ; $(stamp)
-$(REPORTS)/11_decode.txt: $(STAMPS)/decode
-	@mkdir -p $(REPORTS) $(LOGS)
-	python3 eco/parity/decode_search.py --netlist $(RESPIN_FLOW_BUILD)/results/final.v --liberty-dir $(LIB_DIR) \
-	  --out $@ > $(LOGS)/11_decode.log 2>&1 || { tail -n 20 $(LOGS)/11_decode.log; exit 1; }
-	@grep -v "^#" $@ | head -n 20
-$(STAMPS)/change: $(PARITY_START) $(PARITY_START_REPORTS)/6_scan_chains.txt $(REPORTS)/11_decode.txt eco/parity/change.tcl \
-  flow/spares.tcl flow/common.tcl FORCE ; $(stamp)
-$(RESULTS)/11_eco.odb: $(STAMPS)/change
-	$(call layout_stage,11_change,eco/parity/change.tcl,$(PARITY_CHANGE_VARS))
-$(REPORTS)/6_scan_chains.txt $(REPORTS)/11_spares_used.txt $(REPORTS)/11_register_names.txt: $(RESULTS)/11_eco.odb
-else
 $(STAMPS)/eco: private stamp_settings += eco $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
 $(STAMPS)/eco: $(RESULTS)/10_route.odb flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) FORCE ; $(stamp)
 $(RESULTS)/11_eco.odb: $(STAMPS)/eco
 	$(call layout_stage,11_eco,flow/eco.tcl)
-endif
 
 $(STAMPS)/finish: $(RESULTS)/11_eco.odb flow/finish.tcl flow/common.tcl $(SC_GDS) FORCE ; $(stamp)
 $(RESULTS)/final.odb: $(STAMPS)/finish
@@ -311,9 +216,9 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_slow.sdc
 $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%_fast.sdc
 	$(call layout_stage,13_views_$*_fast_lib,flow/view_model.tcl,VIEW_MODE=$* VIEW_CORNER=fast)
 
-# Hold this build's abstract to release 1.1's, which the grade must be pin-compatible with: the same
-# pins with the same shapes on the same layers, and the same size
-LEF_REFERENCE ?= $(ECO_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
+# Hold this build's abstract to release 1.7's, which 1.8 must be pin-compatible with: the same pins
+# with the same shapes on the same layers, and the same size
+LEF_REFERENCE ?= $(PAIRING_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 .PHONY: lef_pins lef_pins_bad
 lef_pins: $(VIEW_DIR)/$(DESIGN_TOP).spef
 	python3 tests/lef_pins.py --reference $(LEF_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef
@@ -328,23 +233,9 @@ lef_pins_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
 	@grep -E "^FAIL pin clk_smp" $(LOGS)/lef_pins_bad.log | cut -c 1-120
 	@echo "The pin comparison fails on tests/cases/lef_pin_layer.sed, as it should"
 
-# Hold this build's abstract to release 1.1's pin edges and order, which a derivative keeps while
-# its pins move with its smaller edges
-# The abstract must equal the reference byte for byte, where a metal-only change keeps every pin and
-# obstruction; the failing case moves one pin to another layer in a copy
-.PHONY: lef_same lef_same_bad
-lef_same: $(VIEW_DIR)/$(DESIGN_TOP).spef
-	@cmp $(LEF_REFERENCE) $(VIEW_DIR)/$(DESIGN_TOP).lef
-	@echo "lef_same: $(VIEW_DIR)/$(DESIGN_TOP).lef equals $(LEF_REFERENCE), $$(wc -c < $(LEF_REFERENCE)) bytes"
-
-lef_same_bad: $(VIEW_DIR)/$(DESIGN_TOP).spef
-	@mkdir -p $(LOGS)
-	@sed -f tests/cases/lef_pin_layer.sed $(VIEW_DIR)/$(DESIGN_TOP).lef > $(LOGS)/lef_same_bad.lef
-	@if cmp -s $(LEF_REFERENCE) $(LOGS)/lef_same_bad.lef; then echo "The LEF comparison passed a moved pin"; exit 1; fi
-	@echo "The LEF comparison fails on tests/cases/lef_pin_layer.sed, as it should"
-
+# Hold this build's pins to release 1.7's edges and order, which are release 1.1's
 .PHONY: pin_order pin_order_bad
-PIN_ORDER_REFERENCE ?= $(ECO_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
+PIN_ORDER_REFERENCE ?= $(PAIRING_FLOW_BUILD)/results/views/$(DESIGN_TOP).lef
 pin_order: $(VIEW_DIR)/$(DESIGN_TOP).spef
 	python3 tests/pin_order.py --reference $(PIN_ORDER_REFERENCE) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef
 
@@ -482,7 +373,7 @@ CLASS_STAGE ?= final
 CLASS_MARGIN ?= 0.0
 CLASS_PREFIX ?= $(CLASS_STAGE)
 CLASS_RESULTS ?= $(RESULTS)
-.PHONY: endpoint_classes grade_start
+.PHONY: endpoint_classes
 endpoint_classes:
 	@mkdir -p $(REPORTS) $(LOGS)
 	@for mode in func shift capture; do \
@@ -490,12 +381,6 @@ endpoint_classes:
 	    $(PNR) -log $(LOGS)/$(CLASS_PREFIX)_classes_$$mode.log flow/endpoint_classes.tcl > /dev/null; \
 	  cat $(REPORTS)/$(CLASS_PREFIX)_classes_$$mode.txt; \
 	done
-
-# The grade's starting point, the release 1.1 final layout timed against the grade's constraints,
-# and the grade's own final layout, both by class with setup under 30 ps
-grade_start: $(ECO_FLOW_BUILD)/results/final.odb
-	$(GRADE_MAKE) endpoint_classes CLASS_RESULTS=$(ECO_FLOW_BUILD)/results CLASS_STAGE=final CLASS_PREFIX=start CLASS_MARGIN=30
-	$(GRADE_MAKE) endpoint_classes CLASS_STAGE=final CLASS_PREFIX=final CLASS_MARGIN=30
 
 # Standard-cell density between the macro columns, from global placement to the final layout
 DENSITY_STAGES ?= 5_global_place 7_place 10_global_route final
@@ -716,68 +601,35 @@ $(PAIRING_SOURCES)/applied: $(PAIRING_BUILD)/stamps/sources
 	done
 	@touch $@
 
-# The release 1.1 reference netlist, synthesized from the patched copy, and its layout
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW_BUILD) DESIGN_JSON=eco/design.json
-.PHONY: eco_reference eco_layout
-eco_reference: eco_sources
-	$(ECO_MAKE) synth
+# Release 1.8, sector starts held back by a reset, laid out anew in the derivative's outline. Its
+# sources are the release 1.7 copy with the patches in eco/backlog/ applied after the others.
+BACKLOG_BUILD := build/eco_backlog
+BACKLOG_SOURCES := $(BACKLOG_BUILD)/src
+BACKLOG_PATCHES := $(wildcard eco/backlog/rtl.patch eco/backlog/model.patch eco/backlog/tb.patch)
+.PHONY: backlog_sources
+backlog_sources: $(BACKLOG_SOURCES)/applied
 
-eco_layout: eco_reference
-	$(MAKE) --no-print-directory eco
-	$(ECO_MAKE) finish
+$(BACKLOG_BUILD)/stamps/sources: $(ECO_PATCHES) $(RESET_PATCHES) $(PARITY_PATCHES) $(PAIRING_PATCHES) $(BACKLOG_PATCHES) \
+  $(ECO_BASE) FORCE
+	@mkdir -p $(BACKLOG_BUILD)/stamps
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The 1.125 GHz grade: the patched release 1.1 sources, synthesized and laid out anew against the
-# grade's constraints in the 1.0 outline, with the same pins
-GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW_BUILD) DESIGN_JSON=$(GRADE_DESIGN_JSON)
-.PHONY: grade_synth grade_place grade_layout
-grade_synth: eco_sources
-	$(GRADE_MAKE) synth
-
-grade_place: eco_sources
-	$(GRADE_MAKE) place
-
-grade_layout: eco_sources
-	$(GRADE_MAKE) finish
-
-# Release 1.3, the compact derivative: the patched release 1.1 sources, synthesized and laid out
-# anew in the derivative's outline, with 1.1's ports in 1.1's order on each edge
-COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_FLOW_BUILD) DESIGN_JSON=$(COMPACT_DESIGN_JSON)
-.PHONY: compact_synth compact_place compact_layout compact_bumps
-compact_synth: eco_sources
-	$(COMPACT_MAKE) synth
-
-compact_place: eco_sources
-	$(COMPACT_MAKE) place
-
-compact_layout: eco_sources
-	$(COMPACT_MAKE) finish
-
-# Copy the grid stage's feed points, for each offset of the bump checkerboard, into the files that
-# the derivative's sign-off configuration includes
-compact_bumps: eco_sources
-	$(COMPACT_MAKE) pdn
-	@for offset in centred x y; do \
-	  report=$(COMPACT_FLOW_BUILD)/reports/3_pdn_sources$$([ $$offset = centred ] || echo _$$offset).toml; \
-	  where=$$([ $$offset = centred ] && echo "centred on the block" || echo "shifted by 21.6 um in $$offset"); \
-	  { echo "# Feed points with the bump checkerboard $$where, as flow/pdn.tcl wrote them to"; \
-	    echo "# $$report. Written by make compact_bumps; make power_sources compares the two."; \
-	    cat $$report; } > compact/bumps_$$offset.toml; \
-	  echo "Wrote compact/bumps_$$offset.toml from $$report"; \
+$(BACKLOG_SOURCES)/applied: $(BACKLOG_BUILD)/stamps/sources
+	@rm -rf $(BACKLOG_SOURCES) && mkdir -p $(BACKLOG_SOURCES)
+	@cp -r --parents $(ECO_BASE) $(BACKLOG_SOURCES)/
+	@for patch in $(ECO_PATCHES) $(RESET_PATCHES) $(PARITY_PATCHES) $(PAIRING_PATCHES) $(BACKLOG_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(BACKLOG_SOURCES) < $$patch; \
 	done
+	@touch $@
 
-# The derivative's starting point: density between the macro columns, the congestion map of the
-# placed design and placed timing by class, with setup under 30 ps
-.PHONY: compact_start compact_drop
-compact_start: compact_layout
-	$(COMPACT_MAKE) region_density congestion_map
-	$(COMPACT_MAKE) endpoint_classes CLASS_STAGE=7_place CLASS_PREFIX=start CLASS_MARGIN=30
-
-# The sign-off's power and drop checks of the derivative with the bump checkerboard shifted by
-# 21.6 um in x and in y. The whole sign-off judges it centred.
-COMPACT_SIGNOFF_OUT ?= build/signoff/tae_compact
-DROP_CONFIG ?= signoff/tae_compact.toml
-DROP_OUT ?= $(COMPACT_SIGNOFF_OUT)
-compact_drop:
+# The sign-off's power and drop checks with the bump checkerboard shifted by 21.6 um in x and in y.
+# The whole sign-off judges it centred.
+DROP_CONFIG ?= $(SIGNOFF_CONFIG)
+DROP_OUT ?= build/signoff/drop
+.PHONY: bump_drop bumps
+bump_drop:
 	@status=0; \
 	for offset in x y; do \
 	  echo "== drop with the bumps shifted in $$offset"; \
@@ -788,173 +640,19 @@ compact_drop:
 	done; \
 	exit $$status
 
-# The same for release 1.4, whose grid and feed points are 1.3's
-RESET_SIGNOFF_OUT ?= build/signoff/tae_1_4
-.PHONY: reset_drop
-reset_drop:
-	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_4.toml DROP_OUT=$(RESET_SIGNOFF_OUT)
-
-# Release 1.4: the reference netlist from the patched copy, and the change on the 1.3 layout
-RESET_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RESET_FLOW_BUILD) DESIGN_JSON=$(RESET_DESIGN_JSON)
-.PHONY: reset_reference reset_layout
-reset_reference: reset_sources
-	$(RESET_MAKE) synth
-
-reset_layout: reset_reference compact_layout
-	$(COMPACT_MAKE) eco
-	$(RESET_MAKE) finish
-
-# Release 1.5: the release 1.4 sources synthesized and laid out anew in the derivative's outline,
-# floorplan, pins and grid, with the spare cells added at the start of the tree stage
-RESPIN_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RESPIN_FLOW_BUILD) DESIGN_JSON=$(RESPIN_DESIGN_JSON)
-RESPIN_SIGNOFF_OUT ?= build/signoff/tae_1_5
-.PHONY: respin_place respin_trial respin_layout respin_start respin_drop
-respin_place: reset_sources
-	$(RESPIN_MAKE) place
-
-# The placed trial, before routing: density between the macro columns with and without the spares,
-# the congestion map and timing by class with setup under 30 ps on the placed database with them
-TRIAL_STAGES := 5_global_place 7_place 8_spares
-respin_trial: reset_sources
-	$(RESPIN_MAKE) cts
-	$(RESPIN_MAKE) region_density DENSITY_STAGES="$(TRIAL_STAGES)"
-	$(RESPIN_MAKE) congestion_map CONGESTION_STAGE=8_spares
-	$(RESPIN_MAKE) endpoint_classes CLASS_STAGE=8_spares CLASS_PREFIX=trial CLASS_MARGIN=30
-
-respin_layout: reset_sources
-	$(RESPIN_MAKE) finish
-
-# The trial again beside the density of the routed stages, once the layout is built
-respin_start: respin_trial respin_layout
-	$(RESPIN_MAKE) region_density DENSITY_STAGES="$(TRIAL_STAGES) 10_global_route final"
-
-# The drop of release 1.5 at the two shifted bump offsets
-respin_drop:
-	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_5.toml DROP_OUT=$(RESPIN_SIGNOFF_OUT)
-
-# Release 1.6: the resynthesised 1.6 RTL, which sign-off proves the change against, and the change
-# on the 1.5 layout
-PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW_BUILD) DESIGN_JSON=$(PARITY_DESIGN_JSON)
-PARITY_SIGNOFF_OUT ?= build/signoff/tae_1_6
-.PHONY: parity_reference parity_operands parity_trial parity_layout parity_drop
-parity_reference: parity_sources
-	$(PARITY_MAKE) synth
-
-# Compare the recoded operand of each predictor product with 1.5's synthesis, then show the
-# comparison failing on 1.3 against the 1.4 reference, whose products are known to differ
-parity_operands: parity_reference reset_reference
-	$(RESPIN_MAKE) synth
-	$(COMPACT_MAKE) synth
-	python3 tests/product_operands.py $(RESPIN_FLOW_BUILD)/results/1_synth.v $(PARITY_FLOW_BUILD)/results/1_synth.v
-	@if python3 tests/product_operands.py $(COMPACT_FLOW_BUILD)/results/1_synth.v $(RESET_FLOW_BUILD)/results/1_synth.v \
-	     > $(PARITY_FLOW_BUILD)/logs/product_operands_bad.log 2>&1; then \
-	  echo "The operand comparison passed 1.3 against 1.4"; exit 1; \
-	fi
-	@grep -E "^FAIL" $(PARITY_FLOW_BUILD)/logs/product_operands_bad.log
-	@echo "The operand comparison fails on 1.3 against 1.4, as it should"
-
-# The trial: the change's connections without routing, and sign-off's equivalence and frozen checks
-# on them, before the layout change is routed. The trial keeps its results and reports apart.
-PARITY_TRIAL := $(PARITY_FLOW_BUILD)/trial
-parity_trial: parity_reference respin_layout
-	$(PARITY_MAKE) $(PARITY_FLOW_BUILD)/reports/11_decode.txt
-	$(PARITY_MAKE) RESULTS=$(PARITY_TRIAL) REPORTS=$(PARITY_TRIAL) parity_change_unrouted
-	$(SIGNOFF) run signoff/tae_1_6.toml --only equiv,frozen -D layout=$(PARITY_TRIAL)/11_change_unrouted \
-	  -j $(SIGNOFF_THREADS) --out $(PARITY_SIGNOFF_OUT)_trial
-
-.PHONY: parity_change_unrouted
-parity_change_unrouted:
-	$(call layout_stage,11_change_unrouted,eco/parity/change.tcl,$(PARITY_CHANGE_VARS) \
-	  DECODE_REPORT=$(PARITY_FLOW_BUILD)/reports/11_decode.txt CHANGE_UNROUTED=1)
-
-parity_layout: parity_reference respin_layout
-	$(PARITY_MAKE) finish
-
-# The layers that carry the change's wires and vias, against the 1.5 final DEF
-.PHONY: parity_layers
-parity_layers: parity_layout
-	python3 eco/parity/changed_layers.py --start $(RESPIN_FLOW_BUILD)/results/final.def \
-	  --final $(PARITY_FLOW_BUILD)/results/final.def --out $(PARITY_FLOW_BUILD)/reports/11_changed_layers.txt
-
-# The drop of release 1.6 at the two shifted bump offsets
-parity_drop:
-	$(MAKE) --no-print-directory compact_drop DROP_CONFIG=signoff/tae_1_6.toml DROP_OUT=$(PARITY_SIGNOFF_OUT)
-
-# Own test of the patched configuration unit: all six counters past 0xFFFF, and clears with and
-# without events in their cycle. The testbench can't make a parity error, and exports come too
-# slowly to fill EXPORTS within its time, so this test stands beside it.
-ECO_BENCH = python3 tests/eco_bench.py --design eco/design.json --src $(ECO_SOURCES)
-ECO_COUNTERS = python3 tests/eco_counters.py --rtl $(ECO_SOURCES)/rtl/tae_config.sv
-ECO_CASES := tests/cases/eco_cases.txt
-.PHONY: eco_counters eco_bench_bad
-eco_counters: $(ECO_SOURCES)/applied
-	$(ECO_COUNTERS) --out $(ECO_BUILD)/eco_counters
-
-# Show that each failing case in $(ECO_CASES) fails the check listed with it: the testbench's
-# config run in the simulator on an edited copy of the patched sources, or the own test. The
-# config run must pass on the unedited copy first.
-eco_bench_bad: $(ECO_SOURCES)/applied $(ECO_CASES)
-	@rm -rf $(ECO_BUILD)/bad && mkdir -p $(ECO_BUILD)/bad
-	@$(ECO_BENCH) --out $(ECO_BUILD)/bad/unedited > $(ECO_BUILD)/bad/unedited.log 2>&1 || \
-	  { tail -n 12 $(ECO_BUILD)/bad/unedited.log; echo "The config run fails on the patched sources"; exit 1; }
-	@echo "config run on the patched sources: PASS"
-	@wrong=0; total=0; \
-	while read -r name check pattern; do \
-	  [[ -z "$$name" || "$$name" == \#* ]] && continue; \
-	  total=$$((total + 1)); log=$(ECO_BUILD)/bad/$$name.log; \
-	  case $$check in \
-	    bench) run="$(ECO_BENCH)" ;; \
-	    counters) run="$(ECO_COUNTERS)" ;; \
-	    *) echo "$$name: unknown check $$check"; wrong=$$((wrong + 1)); continue ;; \
-	  esac; \
-	  if $$run --out $(ECO_BUILD)/bad/$$name --edit tests/cases/$$name.sed > $$log 2>&1; then \
-	    echo "$$name: the $$check check passed"; wrong=$$((wrong + 1)); \
-	  elif ! grep -qE "$$pattern" $$log; then \
-	    echo "$$name: the $$check check failed, but without \"$$pattern\""; tail -n 5 $$log; wrong=$$((wrong + 1)); \
-	  else \
-	    echo "$$name: the $$check check fails: $$(grep -m 1 -oE "$$pattern.*" $$log)"; \
-	  fi; \
-	done < $(ECO_CASES); \
-	[ $$total -gt 0 ] || { echo "$(ECO_CASES) lists no case"; exit 1; }; \
-	[ $$wrong = 0 ] || { echo "$$wrong of $$total failing cases were not caught as listed"; exit 1; }; \
-	echo "All $$total failing cases in $(ECO_CASES) fail their checks, as they should"
-
-# Release 1.4's testbench: the config run and the reassert run on the patched sources, then each
-# failing case in $(RESET_BENCH_CASES) on an edited copy, which must fail its run as listed. The
-# reassert run stands here beside sign-off's bench, which takes at most 12 runs.
-RESET_BENCH = python3 tests/eco_bench.py --design eco/reset/design.json --src $(RESET_SOURCES)
-RESET_BENCH_CASES := tests/cases/reset_tb_cases.txt
-.PHONY: reset_bench_bad
-reset_bench_bad: $(RESET_SOURCES)/applied $(RESET_BENCH_CASES)
-	@rm -rf $(RESET_BUILD)/bad && mkdir -p $(RESET_BUILD)/bad
-	@for run in config reassert; do \
-	  plusargs=$$([ $$run = config ] || echo "+test=$$run +seed=13"); \
-	  $(RESET_BENCH) --out $(RESET_BUILD)/bad/unedited_$$run $${plusargs:+--plusargs "$$plusargs"} \
-	    > $(RESET_BUILD)/bad/unedited_$$run.log 2>&1 || \
-	    { tail -n 12 $(RESET_BUILD)/bad/unedited_$$run.log; echo "The $$run run fails on the patched sources"; exit 1; }; \
-	  echo "$$run run on the patched sources: PASS"; \
+# Copy the grid stage's feed points, for each offset of the bump checkerboard, into the files that
+# the sign-off configurations of 1.7 and 1.8 include. Release 1.3's grid wrote them first, and the
+# grid of 1.8 is the same, which make power_sources holds it to.
+bumps: backlog_sources
+	$(BACKLOG_MAKE) pdn
+	@for offset in centred x y; do \
+	  report=$(BACKLOG_FLOW_BUILD)/reports/3_pdn_sources$$([ $$offset = centred ] || echo _$$offset).toml; \
+	  where=$$([ $$offset = centred ] && echo "centred on the block" || echo "shifted by 21.6 um in $$offset"); \
+	  { echo "# Feed points with the bump checkerboard $$where, as flow/pdn.tcl wrote them to"; \
+	    echo "# $$report. Written by make bumps; make power_sources compares the two."; \
+	    cat $$report; } > compact/bumps_$$offset.toml; \
+	  echo "Wrote compact/bumps_$$offset.toml from $$report"; \
 	done
-	@wrong=0; total=0; \
-	while read -r name run pattern; do \
-	  [[ -z "$$name" || "$$name" == \#* ]] && continue; \
-	  total=$$((total + 1)); log=$(RESET_BUILD)/bad/$$name.log; \
-	  case $$run in \
-	    config) plusargs="" ;; \
-	    reassert) plusargs="+test=reassert +seed=13" ;; \
-	    *) echo "$$name: unknown run $$run"; wrong=$$((wrong + 1)); continue ;; \
-	  esac; \
-	  if $(RESET_BENCH) --out $(RESET_BUILD)/bad/$$name --edit tests/cases/$$name.sed $${plusargs:+--plusargs "$$plusargs"} \
-	       > $$log 2>&1; then \
-	    echo "$$name: the $$run run passed"; wrong=$$((wrong + 1)); \
-	  elif ! grep -qE "$$pattern" $$log; then \
-	    echo "$$name: the $$run run failed, but without \"$$pattern\""; tail -n 5 $$log; wrong=$$((wrong + 1)); \
-	  else \
-	    echo "$$name: the $$run run fails: $$(grep -m 1 -oE "$$pattern.*" $$log | cut -c 1-100)"; \
-	  fi; \
-	done < $(RESET_BENCH_CASES); \
-	[ $$total -gt 0 ] || { echo "$(RESET_BENCH_CASES) lists no case"; exit 1; }; \
-	[ $$wrong = 0 ] || { echo "$$wrong of $$total failing cases were not caught as listed"; exit 1; }; \
-	echo "All $$total failing cases in $(RESET_BENCH_CASES) fail their runs, as they should"
 
 # Picture of the routed design
 OPENROAD ?= openroad
@@ -972,51 +670,6 @@ $(REPORTS)/$(CONGESTION_NAME).png: $(RESULTS)/$(CONGESTION_STAGE).odb flow/conge
 	  $(OPENROAD) -gui -no_init -no_splash -log $(LOGS)/$(CONGESTION_NAME).log flow/congestion_map.tcl > /dev/null
 	python3 flow/congestion_map.py --csv $(REPORTS)/$(CONGESTION_NAME).csv --picture $@ --report $(REPORTS)/$(CONGESTION_NAME).txt
 
-# Picture of the release 1.1 ECO's cells on its final layout, for its record
-.PHONY: eco_picture
-eco_picture: $(ECO_FLOW_BUILD)/results/final.def eco/picture.tcl
-	@mkdir -p $(ECO_FLOW_BUILD)/reports
-	PICTURE_DEF=$(ECO_FLOW_BUILD)/results/final.def PICTURE_SVG=$(ECO_FLOW_BUILD)/reports/eco.svg \
-	  $(OPENROAD) -no_init -no_splash -exit eco/picture.tcl
-	convert $(ECO_FLOW_BUILD)/reports/eco.svg -colors 64 PNG8:runs/images/eco-1.1.png
-
-# Picture of release 1.4's fix and spare cells on its final layout, for its record
-.PHONY: reset_picture
-reset_picture: $(RESET_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
-	@mkdir -p $(RESET_FLOW_BUILD)/reports
-	PICTURE_DEF=$(RESET_FLOW_BUILD)/results/final.def PICTURE_SVG=$(RESET_FLOW_BUILD)/reports/eco.svg \
-	  PICTURE_FIX="eco_* u_reset/own_held*" $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl
-	convert $(RESET_FLOW_BUILD)/reports/eco.svg -resize 400x -colors 64 PNG8:runs/images/eco-1.4.png
-
-# Picture of release 1.5's spare clusters and reset controller on its routed layout, for its record
-.PHONY: respin_picture
-respin_picture: $(RESPIN_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
-	@mkdir -p $(RESPIN_FLOW_BUILD)/reports
-	PICTURE_DEF=$(RESPIN_FLOW_BUILD)/results/final.def PICTURE_SVG=$(RESPIN_FLOW_BUILD)/reports/spares.svg \
-	  $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl
-	convert $(RESPIN_FLOW_BUILD)/reports/spares.svg -resize 400x -colors 64 PNG8:runs/images/respin-1.5.png
-
-# Picture of the grade's routed layout, for its record
-.PHONY: parity_picture
-parity_picture: $(PARITY_FLOW_BUILD)/results/final.def flow/spare_picture.tcl
-	@mkdir -p $(PARITY_FLOW_BUILD)/reports
-	PICTURE_DEF=$(PARITY_FLOW_BUILD)/results/final.def PICTURE_SVG=$(PARITY_FLOW_BUILD)/reports/spares.svg \
-	  PICTURE_FIX="$$(grep -v '^#' $(PARITY_FLOW_BUILD)/reports/11_spares_used.txt | cut -d ' ' -f 1)" \
-	  $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl
-	convert $(PARITY_FLOW_BUILD)/reports/spares.svg -resize 400x -colors 64 PNG8:runs/images/eco-1.6.png
-
-.PHONY: grade_picture
-grade_picture: $(GRADE_FLOW_BUILD)/results/final.odb flow/picture.tcl
-	$(GRADE_MAKE) picture
-	convert $(GRADE_FLOW_BUILD)/reports/layout.png -resize 500x -colors 64 PNG8:runs/images/grade-1.2.png
-
-# Pictures of the derivative's routed layout and of its placed congestion map, for its records
-.PHONY: compact_picture
-compact_picture: $(COMPACT_FLOW_BUILD)/results/final.odb flow/picture.tcl
-	$(COMPACT_MAKE) picture congestion_map
-	convert $(COMPACT_FLOW_BUILD)/reports/layout.png -resize 500x -colors 64 PNG8:runs/images/compact-1.3.png
-	convert $(COMPACT_FLOW_BUILD)/reports/7_congestion.png -resize 250x -colors 64 PNG8:runs/images/compact-congestion.png
-
 # Small copy of the routed picture for the README
 readme_picture: $(REPORTS)/layout.png
 	convert $(REPORTS)/layout.png -resize 350x -colors 64 PNG8:doc/images/layout.png
@@ -1026,19 +679,14 @@ SIGNOFF ?= signoff
 signoff_sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(FLOW_BUILD)/signoff-sources
 
-# The same for the release 1.1 sources, with the ECO's patches applied
-.PHONY: eco_signoff_sources
-eco_signoff_sources: eco_sources
-	$(SIGNOFF) run signoff/tae_1_1.toml --only design,bench -j $(THREADS) --out build/signoff-ci-1.1
-
 early: $(RESULTS)/7_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/7_place.def -j $(THREADS) --out $(FLOW_BUILD)/signoff-early
 
 # Compare the feed points in the sign-off configuration with those that the grid stage wrote
 .PHONY: power_sources power_sources_bad check_final capture_slack signoff
-# Each file of feed points, with the grid stage's report that it must equal. The derivative keeps
-# one file for each offset of the bump checkerboard, which its sign-off configuration includes.
-ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW_BUILD) $(RESPIN_FLOW_BUILD) $(PAIRING_FLOW_BUILD)),)
+# Each file of feed points, with the grid stage's report that it must equal. Releases 1.7 and 1.8
+# keep one file for each offset of the bump checkerboard, which their sign-off configurations include.
+ifneq ($(filter $(FLOW_BUILD),$(DERIVATIVE_BUILDS)),)
 POWER_SOURCES := compact/bumps_centred.toml:3_pdn_sources.toml compact/bumps_x.toml:3_pdn_sources_x.toml \
   compact/bumps_y.toml:3_pdn_sources_y.toml
 else
@@ -1076,32 +724,6 @@ check_final_bad: $(RESULTS)/final.odb
 	@grep -h "^FAIL" $(LOGS)/check_final_bad.log
 	@echo "The routed check fails on tests/cases/spare_untied.tcl, as it should"
 
-# Show that both checks fail on a used spare flip-flop out of its chain, and the routed check on a
-# free spare with an input off its tie cell. Without a list of used spares, as in 1.5, the mock list
-# names a spare flip-flop that no chain holds, and the layout and netlist are checked unedited.
-SPARES_USED_MOCK := tests/cases/spares_used_mock.txt
-.PHONY: spares_bad
-spares_bad: $(RESULTS)/final.odb $(GLS_CELLS)
-	@mkdir -p $(LOGS) $(GLS_DIR)/spares_bad
-	@if CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb CHECK_SPARES_USED=$(or $(SPARES_USED),$(SPARES_USED_MOCK)) \
-	     CHECK_EDIT=$(if $(SPARES_USED),tests/cases/spare_used_unchained.tcl) \
-	     $(PNR) tests/check_layout.tcl > $(LOGS)/spares_used_bad.log 2>&1; then \
-	  echo "The routed check passed a used spare flip-flop out of its chain"; exit 1; \
-	fi
-	@grep -h "^FAIL spare_used_chained:" $(LOGS)/spares_used_bad.log
-	@if python3 tests/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GLS_MODELS) \
-	     --out $(GLS_DIR)/spares_bad --spares-used $(or $(SPARES_USED),$(SPARES_USED_MOCK)) \
-	     --edit "$(if $(SPARES_USED),tests/cases/spare_used_unchained.sed)" > $(GLS_DIR)/spares_bad/scan_shift.log 2>&1; then \
-	  echo "The shift check passed a used spare flip-flop out of its chain"; exit 1; \
-	fi
-	@grep -h "used spare flip-flops are not chained" $(GLS_DIR)/spares_bad/scan_shift.log
-	@if CHECK_PART=placed CHECK_DB=$(RESULTS)/final.odb CHECK_SPARES_USED=$(SPARES_USED) CHECK_EDIT=tests/cases/spare_free_untied.tcl \
-	     $(PNR) tests/check_layout.tcl > $(LOGS)/spares_free_bad.log 2>&1; then \
-	  echo "The routed check passed a free spare with an input off its tie cell"; exit 1; \
-	fi
-	@grep -h "^FAIL spare_inputs:" $(LOGS)/spares_free_bad.log
-	@echo "Both checks fail on a used spare out of its chain, and the routed check on an untied free spare, as they should"
-
 # At-speed capture slack from sign-off's capture mode, and its failing case
 SIGNOFF_OUT ?= build/signoff/tae
 capture_slack:
@@ -1111,94 +733,24 @@ capture_slack:
 	fi
 	@echo "The capture slack record fails on tests/cases/capture_negative.json, as it should"
 
-# Everything from the sources to GDS for 1.0, by its ECO for 1.1, from their own synthesis for the
-# 1.125 GHz grade (release 1.2) and the compact derivative (release 1.3), by the reset ECO on 1.3 for
-# release 1.4, from the 1.4 sources for release 1.5, and by the metal-only change on 1.5's spares
-# for release 1.6, the project's own checks on each final layout and netlist, and the whole sign-off
-# of all seven. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
-# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, COMPACT_SIGNOFF_FLAGS, RESET_SIGNOFF_FLAGS,
-# RESPIN_SIGNOFF_FLAGS and PARITY_SIGNOFF_FLAGS set those of 1.1 to 1.6 apart. Checks of what the
-# ECO keeps frozen (floorplan, feed points, scan enable arrival) and the failing cases of the checks
-# run on the releases that are laid out anew. The RTL tests of 1.4 serve 1.5, whose sources are the
-# same files. The sign-off runs go one after another on 14 jobs each, since a loaded mutant check
-# can leave a proof undecided, and the drop of 1.3 to 1.6 at the two shifted bump offsets follows
-# them. Every step runs even when an earlier one fails, and the failures are listed at the
-# end. A step that signoff/pending lists as a miss must still fail, and is reported apart.
-SIGNOFF_STEPS = finish views readback readback_bad power_sources power_sources_bad check_layout check_layout_bad check_final \
-  clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
-  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad \
-  final_slack early
-ECO_OWN_STEPS = eco_layout eco_power_sources eco_counters eco_bench_bad
-ECO_FLOW_STEPS = views readback check_final clock_budget_final netlist_clocks netlist_unknowns scan_shift \
-  clock_gating equivalence final_slack
-ECO_FINAL = $(ECO_FLOW_BUILD)/results/final.v
-ECO_STEP_VARS = GLS_NETLIST=$(ECO_FINAL) SCAN_NETLIST=$(ECO_FINAL) EQ_NETLIST=$(ECO_FINAL) SCAN_REPORT=$(REPORTS)/6_scan_chains.txt
-ECO_SIGNOFF_OUT ?= build/signoff/tae_1_1
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-GRADE_OWN_STEPS = grade_layout grade_start
-GRADE_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad power_sources power_sources_bad \
-  check_layout check_layout_bad check_final clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
-  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad final_slack early
-GRADE_FINAL = $(GRADE_FLOW_BUILD)/results/final.v
-GRADE_STEP_VARS = GLS_NETLIST=$(GRADE_FINAL) SCAN_NETLIST=$(GRADE_FINAL) EQ_NETLIST=$(GRADE_FINAL)
-GRADE_SIGNOFF_OUT ?= build/signoff/tae_1125mhz
-GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-COMPACT_OWN_STEPS = compact_layout compact_start
-COMPACT_FLOW_STEPS = views readback readback_bad pin_order pin_order_bad power_sources power_sources_bad \
-  check_layout check_layout_bad check_final clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
-  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad equivalence equivalence_bad final_slack early
-COMPACT_FINAL = $(COMPACT_FLOW_BUILD)/results/final.v
-COMPACT_STEP_VARS = GLS_NETLIST=$(COMPACT_FINAL) SCAN_NETLIST=$(COMPACT_FINAL) EQ_NETLIST=$(COMPACT_FINAL)
-COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-RESET_OWN_STEPS = reset_layout reset_bench_bad
-RESET_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad \
-  check_final check_final_bad clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
-  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  clock_gating occ_select occ_select_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap \
-  rtl_unknowns rtl_unknowns_bad equivalence equivalence_bad final_slack
-RESET_FINAL = $(RESET_FLOW_BUILD)/results/final.v
-RESET_STEP_VARS = GLS_NETLIST=$(RESET_FINAL) SCAN_NETLIST=$(RESET_FINAL) EQ_NETLIST=$(RESET_FINAL)
-RESET_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-RESPIN_OWN_STEPS = respin_layout respin_start
-RESPIN_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad power_sources power_sources_bad \
-  check_layout check_layout_bad check_final check_final_bad clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad \
-  netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad \
-  equivalence equivalence_bad final_slack early
-RESPIN_FINAL = $(RESPIN_FLOW_BUILD)/results/final.v
-RESPIN_STEP_VARS = GLS_NETLIST=$(RESPIN_FINAL) SCAN_NETLIST=$(RESPIN_FINAL) EQ_NETLIST=$(RESPIN_FINAL)
-RESPIN_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-PARITY_OWN_STEPS = parity_layout parity_layers parity_decode_bad parity_operands parity_address_unused parity_unit parity_bench_bad
-PARITY_FLOW_STEPS = views readback readback_bad lef_same lef_same_bad lef_pins lef_pins_bad pin_order pin_order_bad check_final spares_bad \
-  clock_budget_final clock_budget_bad scan_en_arrival scan_en_arrival_bad netlist_clocks netlist_clocks_bad \
-  netlist_unknowns netlist_unknowns_bad scan_shift scan_shift_bad clock_gating equivalence equivalence_bad final_slack
-PARITY_FINAL = $(PARITY_FLOW_BUILD)/results/final.v
-PARITY_STEP_VARS = GLS_NETLIST=$(PARITY_FINAL) SCAN_NETLIST=$(PARITY_FINAL) EQ_NETLIST=$(PARITY_FINAL)
-PARITY_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-PAIRING_OWN_STEPS = pairing_layout pairing_bench_bad
-PAIRING_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad \
+# Everything from the sources to GDS for release 1.8: the layout and abstract of release 1.7 first,
+# whose pins and outline 1.8 keeps, then 1.8's layout, its testbench's failing cases, the project's
+# own checks on its final layout and netlist, the whole sign-off, the drop at the two shifted bump
+# offsets and the capture slack. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. Every
+# step runs even when an earlier one fails, and the failures are listed at the end.
+REFERENCE_STEPS = pairing_layout
+REFERENCE_FLOW_STEPS = views
+BACKLOG_OWN_STEPS = backlog_layout backlog_bench_bad
+BACKLOG_FLOW_STEPS = views readback readback_bad lef_pins lef_pins_bad pin_order pin_order_bad \
   power_sources power_sources_bad check_layout check_layout_bad check_final check_final_bad clock_budget_final clock_budget_bad \
   scan_en_arrival scan_en_arrival_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
   scan_shift scan_shift_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad rtl_unknowns rtl_unknowns_bad \
   equivalence equivalence_bad final_slack early
-PAIRING_FINAL = $(PAIRING_FLOW_BUILD)/results/final.v
-PAIRING_STEP_VARS = GLS_NETLIST=$(PAIRING_FINAL) SCAN_NETLIST=$(PAIRING_FINAL) EQ_NETLIST=$(PAIRING_FINAL)
-PAIRING_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-LISTED_MISS_STEPS = reset_reopen_dec_short_gap
+BACKLOG_FINAL = $(BACKLOG_FLOW_BUILD)/results/final.v
+BACKLOG_STEP_VARS = GLS_NETLIST=$(BACKLOG_FINAL) SCAN_NETLIST=$(BACKLOG_FINAL) EQ_NETLIST=$(BACKLOG_FINAL)
 SIGNOFF_THREADS ?= 14
 
-.PHONY: eco_power_sources
-eco_power_sources: $(RESULTS)/3_pdn.odb
-	python3 tests/power_sources.py --config signoff/tae_1_1.toml --report $(REPORTS)/3_pdn_sources.toml
-
-# Run one whole sign-off, and note its failure
-define signoff_run
-	$(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(3) > $(2).log 2>&1 || failed="$$failed $(4)"
-endef
-
-# Run each step of a list with one make command, noting the failures under a release's prefix
+# Run each step of a list with one make command, noting the failures under a prefix
 define signoff_steps
 	for step in $(2); do \
 	  echo "== $(3)$$step"; \
@@ -1207,104 +759,46 @@ define signoff_steps
 endef
 
 signoff:
-	@failed=""; misses=""; \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(SIGNOFF_STEPS),,GLS_NETLIST=$(RESULTS)/final.v SCAN_NETLIST=$(RESULTS)/final.v); \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(ECO_OWN_STEPS),1.1-); \
-	$(call signoff_steps,$(ECO_MAKE),$(ECO_FLOW_STEPS),1.1-,$(ECO_STEP_VARS)); \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(GRADE_OWN_STEPS),1.2-); \
-	$(call signoff_steps,$(GRADE_MAKE),$(GRADE_FLOW_STEPS),1.2-,$(GRADE_STEP_VARS)); \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(COMPACT_OWN_STEPS),1.3-); \
-	$(call signoff_steps,$(COMPACT_MAKE),$(COMPACT_FLOW_STEPS),1.3-,$(COMPACT_STEP_VARS)); \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(RESET_OWN_STEPS),1.4-); \
-	$(call signoff_steps,$(RESET_MAKE),$(RESET_FLOW_STEPS),1.4-,$(RESET_STEP_VARS)); \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(RESPIN_OWN_STEPS),1.5-); \
-	$(call signoff_steps,$(RESPIN_MAKE),$(RESPIN_FLOW_STEPS),1.5-,$(RESPIN_STEP_VARS)); \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(PARITY_OWN_STEPS),1.6-); \
-	$(call signoff_steps,$(PARITY_MAKE),$(PARITY_FLOW_STEPS),1.6-,$(PARITY_STEP_VARS)); \
-	$(call signoff_steps,$(MAKE) --no-print-directory,$(PAIRING_OWN_STEPS),1.7-); \
-	$(call signoff_steps,$(PAIRING_MAKE),$(PAIRING_FLOW_STEPS),1.7-,$(PAIRING_STEP_VARS)); \
-	for step in $(LISTED_MISS_STEPS); do \
-	  echo "== $$step, listed in signoff/pending"; \
-	  mkdir -p $(LOGS); \
-	  if $(MAKE) --no-print-directory $$step > $(LOGS)/$$step.log 2>&1; then \
-	    echo "signoff: $$step passes, so its row in signoff/pending must go"; failed="$$failed $$step"; \
-	  elif ! grep -q "^$$step " signoff/pending; then \
-	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step failed and signoff/pending does not list it"; failed="$$failed $$step"; \
-	  else \
-	    tail -n 3 $(LOGS)/$$step.log; echo "signoff: $$step fails as signoff/pending lists it"; misses="$$misses $$step"; \
-	  fi; \
-	done; \
-	echo "== sign-off command, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 and 1.7"; \
+	@failed=""; \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(REFERENCE_STEPS),1.7-); \
+	$(call signoff_steps,$(PAIRING_MAKE),$(REFERENCE_FLOW_STEPS),1.7-); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(BACKLOG_OWN_STEPS),); \
+	$(call signoff_steps,$(BACKLOG_MAKE),$(BACKLOG_FLOW_STEPS),,$(BACKLOG_STEP_VARS)); \
+	echo "== sign-off command"; \
 	mkdir -p build/signoff; \
-	$(call signoff_run,signoff/tae.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),sign-off); \
-	$(call signoff_run,signoff/tae_1_1.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS),1.1-sign-off); \
-	$(call signoff_run,signoff/tae_1125mhz.toml,$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_FLAGS),1.2-sign-off); \
-	$(call signoff_run,signoff/tae_compact.toml,$(COMPACT_SIGNOFF_OUT),$(COMPACT_SIGNOFF_FLAGS),1.3-sign-off); \
-	$(call signoff_run,signoff/tae_1_4.toml,$(RESET_SIGNOFF_OUT),$(RESET_SIGNOFF_FLAGS),1.4-sign-off); \
-	$(call signoff_run,signoff/tae_1_5.toml,$(RESPIN_SIGNOFF_OUT),$(RESPIN_SIGNOFF_FLAGS),1.5-sign-off); \
-	$(call signoff_run,signoff/tae_1_6.toml,$(PARITY_SIGNOFF_OUT),$(PARITY_SIGNOFF_FLAGS),1.6-sign-off); \
-	$(call signoff_run,signoff/tae_1_7.toml,$(PAIRING_SIGNOFF_OUT),$(PAIRING_SIGNOFF_FLAGS),1.7-sign-off); \
-	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(COMPACT_SIGNOFF_OUT).log $(RESET_SIGNOFF_OUT).log \
-	  $(RESPIN_SIGNOFF_OUT).log $(PARITY_SIGNOFF_OUT).log $(PAIRING_SIGNOFF_OUT).log; \
-	echo "== 1.3 compact_drop"; \
-	$(MAKE) --no-print-directory compact_drop || { echo "signoff: 1.3 compact_drop failed"; failed="$$failed 1.3-compact_drop"; }; \
-	echo "== 1.4 reset_drop"; \
-	$(MAKE) --no-print-directory reset_drop || { echo "signoff: 1.4 reset_drop failed"; failed="$$failed 1.4-reset_drop"; }; \
-	echo "== 1.5 respin_drop"; \
-	$(MAKE) --no-print-directory respin_drop || { echo "signoff: 1.5 respin_drop failed"; failed="$$failed 1.5-respin_drop"; }; \
-	echo "== 1.6 parity_drop"; \
-	$(MAKE) --no-print-directory parity_drop || { echo "signoff: 1.6 parity_drop failed"; failed="$$failed 1.6-parity_drop"; }; \
-	echo "== 1.7 pairing_drop"; \
-	$(MAKE) --no-print-directory pairing_drop || { echo "signoff: 1.7 pairing_drop failed"; failed="$$failed 1.7-pairing_drop"; }; \
-	echo "== capture_slack, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 and 1.7"; \
-	for out in $(SIGNOFF_OUT):1.0 $(ECO_SIGNOFF_OUT):1.1 $(GRADE_SIGNOFF_OUT):1.2 $(COMPACT_SIGNOFF_OUT):1.3 $(RESET_SIGNOFF_OUT):1.4 \
-	  $(RESPIN_SIGNOFF_OUT):1.5 $(PARITY_SIGNOFF_OUT):1.6 $(PAIRING_SIGNOFF_OUT):1.7; do \
-	  $(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$${out%%:*} || \
-	    { echo "signoff: $${out#*:} capture_slack failed"; failed="$$failed $${out#*:}-capture_slack"; }; \
-	done; \
-	steps=$$(( $(words $(SIGNOFF_STEPS) $(ECO_OWN_STEPS) $(ECO_FLOW_STEPS) $(GRADE_OWN_STEPS) $(GRADE_FLOW_STEPS) \
-	  $(COMPACT_OWN_STEPS) $(COMPACT_FLOW_STEPS) $(RESET_OWN_STEPS) $(RESET_FLOW_STEPS) $(RESPIN_OWN_STEPS) $(RESPIN_FLOW_STEPS) \
-	  $(PARITY_OWN_STEPS) $(PARITY_FLOW_STEPS) $(PAIRING_OWN_STEPS) $(PAIRING_FLOW_STEPS) $(LISTED_MISS_STEPS)) + 21 )); \
-	[ -z "$$misses" ] || echo "signoff: listed misses, failing as signoff/pending says:$$misses"; \
+	$(SIGNOFF) run signoff/tae_1_8.toml -j $(SIGNOFF_THREADS) --out $(BACKLOG_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(BACKLOG_SIGNOFF_OUT).log 2>&1 || failed="$$failed sign-off"; \
+	cat $(BACKLOG_SIGNOFF_OUT).log; \
+	echo "== backlog_drop"; \
+	$(MAKE) --no-print-directory backlog_drop || { echo "signoff: backlog_drop failed"; failed="$$failed backlog_drop"; }; \
+	echo "== capture_slack"; \
+	$(MAKE) --no-print-directory capture_slack SIGNOFF_OUT=$(BACKLOG_SIGNOFF_OUT) || \
+	  { echo "signoff: capture_slack failed"; failed="$$failed capture_slack"; }; \
+	steps=$$(( $(words $(REFERENCE_STEPS) $(REFERENCE_FLOW_STEPS) $(BACKLOG_OWN_STEPS) $(BACKLOG_FLOW_STEPS)) + 3 )); \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: $$(wc -w <<< "$$failed") of $$steps steps failed:$$failed"; exit 1; \
 	fi; \
-	echo "signoff: all $$steps steps passed, $$(wc -w <<< "$$misses") of them as listed misses"
+	echo "signoff: all $$steps steps passed"
 
-# Continuous integration. For the compact derivative: its sources with coverage and mutants, its
-# flow through placement, its floorplan, feed point and scan checks, the netlist simulations,
-# equivalence, the unit tests of the RTL and the early sign-off check. For 1.1: its sources and
-# counter tests. For 1.4: its reset tests with their failing cases. For 1.6: the injection test and
-# the check that the locked bench leaves its address alone. For 1.7: its sources with coverage and mutants, the
-# testbench's failing cases, its flow through placement, its feed point, layout and scan checks, the
-# equivalence of its placed netlist and the early sign-off check. The checks of 1.0, of the grade
-# and of 1.5, whose flow 1.7 runs again, and the source checks of 1.4 and 1.6, which have not
-# changed since their release, leave CI for time, and make signoff runs them.
-COMPACT_CI_STEPS = signoff_sources place power_sources power_sources_bad check_layout check_layout_bad \
+# Continuous integration of release 1.8: its sources with coverage and mutants, the testbench's
+# failing cases, the flow through placement, the floorplan, feed point and scan checks, the netlist
+# simulations and equivalence of the placed netlist, the unit tests of the RTL, each beside its
+# failing case, and the early sign-off check
+CI_STEPS = signoff_sources backlog_bench_bad place power_sources power_sources_bad check_layout check_layout_bad \
   scan_shift scan_shift_bad netlist_clocks netlist_clocks_bad netlist_unknowns netlist_unknowns_bad \
-  equivalence equivalence_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad early
-ECO_CI_STEPS = eco_signoff_sources eco_counters eco_bench_bad
-RESET_CI_STEPS = reset_bench_bad reset_reopen reset_reopen_bad reset_reopen_dec_short_gap rtl_unknowns rtl_unknowns_bad
-PARITY_CI_STEPS = parity_address_unused parity_unit
-PAIRING_CI_STEPS = signoff_sources pairing_bench_bad place power_sources check_layout scan_shift equivalence early
-CI_STEPS = $(addprefix 1.3:,$(COMPACT_CI_STEPS)) $(addprefix 1.1:,$(ECO_CI_STEPS)) $(addprefix 1.4:,$(RESET_CI_STEPS)) \
-  $(addprefix 1.6:,$(PARITY_CI_STEPS)) $(addprefix 1.7:,$(PAIRING_CI_STEPS))
-ci: eco_sources reset_sources parity_sources pairing_sources
-	@for entry in $(CI_STEPS); do \
-	  release=$${entry%%:*}; step=$${entry#*:}; \
-	  echo "== $$release $$step"; \
-	  case $$release in \
-	    1.3) run="$(COMPACT_MAKE)" ;; \
-	    1.4) run="$(RESET_MAKE)" ;; \
-	    1.5) run="$(RESPIN_MAKE)" ;; \
-	    1.6) run="$(PARITY_MAKE)" ;; \
-	    1.7) run="$(PAIRING_MAKE)" ;; \
-	    *) run="$(MAKE) --no-print-directory" ;; \
+  equivalence equivalence_bad clock_gating clock_gating_bad occ_select occ_select_bad reset_reopen reset_reopen_bad \
+  rtl_unknowns rtl_unknowns_bad early
+ci: backlog_sources
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  case $$step in \
+	    backlog_bench_bad) run="$(MAKE) --no-print-directory" ;; \
+	    *) run="$(BACKLOG_MAKE)" ;; \
 	  esac; \
-	  $$run $$step || { echo "ci: $$release $$step failed"; exit 1; }; \
+	  $$run $$step || { echo "ci: $$step failed"; exit 1; }; \
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 include tests/mutant_tests.mk
-include tests/parity.mk
 include tests/pairing.mk
+include tests/backlog.mk
