@@ -6,13 +6,15 @@ requirements and the plan. They worked concrete cases through it step by
 step, recomputed its budgets and reported the faults that they could show.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the testbench run, flow run or
-project script that covers it. Every testbench run named here passes on
-6366ecd, in Verilator and in the four-state simulator. Rows DC1 to DC5 review
+project script that covers it. Every testbench run named in the rows of
+release 1.0 passes on 6366ecd, in Verilator and in the four-state simulator,
+and those named in later rows pass on the sources of their release. Rows DC1 to DC5 review
 the plan of release 1.3 and rows DE1 to DE5 that of release 1.4. Rows DP1 to
 DP3 come from a reading of the release 1.4 RTL patch against the
 specification, before its layout, by a reader who had no part in the change.
 Rows DG1 to DG5 review the plan of release 1.5, rows DH1 to DH5 that of
-release 1.6, and rows DI1 to DI8 that of release 1.7.
+release 1.6, rows DI1 to DI8 that of release 1.7, and rows DJ1 to DJ8 that of
+release 1.8 (DJ8 came from the 1.8 testbench, after the review).
 
 .. list-table::
    :header-rows: 1
@@ -703,3 +705,90 @@ layout.
      - low
      - Fixed in the documents, each statement once, in place.
      - Reading of doc/spec.rst and doc/interface.rst
+   * - DJ1
+     - Both resets released together, then rst_smp_n alone asserted again 5
+       cycles later and held while 70 sectors start. The link hold never
+       drops, the plan's boundary follows the count through the whole
+       reset, and the first held start teaches a numbering 70 sectors off.
+     - high
+     - Fixed. The boundary follows the count only from both resets until
+       neither reset is seen in the clk_smp domain, not until the link
+       opens.
+     - The reset_smp and reset_dec runs' restart cases (a reset alone 3 and
+       3 to 5 edges after both are released); ``make backlog_bench_bad``
+       (backlog_restart_on_hold)
+   * - DJ2
+     - After both resets, rst_dec_n alone falls while the first sector's
+       start is still held. The plan learns nothing until both resets, so
+       no later sector is adapted.
+     - medium
+     - Fixed. In the first cycle of the link clear the receiver counts the
+       sector-start transfers in the queue, and before the first start after
+       both resets it moves the boundary past them. A held start is placed
+       right, and a cleared one only loses its own sector.
+     - The resets run's cases with the start held and with it in the queue,
+       for each reset alone; ``make backlog_bench_bad``
+       (backlog_cleared_ignored)
+   * - DJ3
+     - The plan's bound of 65,472 sectors inside the reset leaves out the
+       sectors that begin while the backlog drains.
+     - medium
+     - Fixed in the documents. Every start that leaves the queue, a dropped
+       one too, sets the count, so the bound is 65,536 sectors begun between
+       two starts that leave the queue. Once the count stops, every start is
+       dropped until both resets.
+     - Not simulated: no run starts 65,536 sectors. The failing case
+       ``backlog_overrun_ignored`` is not caught (doc/verification.rst).
+   * - DJ4
+     - rst_dec_n asserted for 40 ns, 20 ns before rst_smp_n is released.
+       The block sees both resets and clears the numbering, and the
+       detector, which no rule restarts, sends its held transfers.
+     - medium
+     - A rule in the documents: the resets either do not overlap or overlap
+       for at least the minimum reset length, and an overlap is a restart
+       of the detector's numbering.
+     - Reading of doc/interface.rst; no run
+   * - DJ5
+     - A start that leaves the queue in the cycle in which the next sector
+       begins at the port. Read literally, the plan loses that sector from
+       the count, and every later start comes out one sector young.
+     - medium
+     - The count takes the start's age plus that cycle's sector, as the
+       specification now says.
+     - The workload run's sweep of latency and sector length over every
+       phase of the sector period; ``make backlog_bench_bad``
+       (backlog_begin_lost)
+   * - DJ6
+     - A detector that renumbers: a fall back by 100, after which the plan
+       forgets the numbering and places the next start several sectors
+       late, or a repeated number.
+     - medium
+     - Fixed in part. A start more than 64 sectors ahead of the count, or
+       one that falls back to 64 or more below it, is taken as the next
+       sector after the last start, and the numbering follows it. A number
+       at or below the last start's within that range is placed by number,
+       since a late duplicate and the locked config run's old bits need
+       that. A repeated number that stands for a new sector therefore still
+       pairs later sectors with other sectors' bits, as the documents say.
+     - The reset_dec run's renumbering cases (jumps of 65 to 192 and -128 to
+       -64) and the pairing run's late duplicates; ``make backlog_bench_bad``
+       (backlog_broken_kept, backlog_fall_back_kept)
+   * - DJ7
+     - 256 starts cleared by back-to-back clk_dec resets between two starts
+       that leave the queue make the 8-bit step 256 short.
+     - low
+     - Not fixed. A clear takes at most 8 starts, and the documents bound
+       the cleared starts to fewer than 127 between two that leave the
+       queue.
+     - Reading of doc/spec.rst; no run
+   * - DJ8
+     - rst_dec_n asserted again 1 clk_dec cycle after both resets are
+       released. On some phases the release never reaches the clk_smp
+       domain, the boundary follows the count through the new reset, and
+       the held starts teach a wrong numbering.
+     - medium
+     - A rule in the documents: after both resets each stays released
+       through at least 3 rising edges of its own clock before it is
+       asserted again alone.
+     - The reset_smp and reset_dec runs' restart cases, 3 edges and 3 to 5
+       edges after the later release

@@ -1015,8 +1015,8 @@ two resets either do not overlap, or overlap for at least the minimum
 length. The block takes an overlap as both resets, so your detector must
 then restart its numbering, drop every transfer that it holds, and keep to
 the rule for both resets. After both resets are released, keep each
-released for at least 3 cycles of its own clock before you assert it again
-alone.
+released through at least 3 rising edges of its own clock before you assert
+it again alone.
 
 Not checked
 -----------

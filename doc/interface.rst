@@ -442,9 +442,9 @@ it catches up. Your system must keep to these rules:
   resets, so your detector must then restart its numbering, drop every
   transfer that it holds and keep to the rule above for both resets.
 * In release 1.8, after both resets are released, keep each reset released
-  for at least 3 cycles of its own clock before you assert it again alone.
-  A shorter release may not be seen, and the block then takes the reset
-  that follows for part of both resets.
+  through at least 3 rising edges of its own clock before you assert it
+  again alone. A shorter release may not be seen, and the block then takes
+  the reset that follows for part of both resets.
 
 The receiver places each sector-start transfer by the difference between its
 number and the number of the last transfer that left the receive queue, and

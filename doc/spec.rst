@@ -1179,10 +1179,12 @@ The rules that the numbering relies on:
   least the minimum reset length. An overlap counts as both resets. The
   detector then restarts its numbering and drops every transfer that it
   holds, and the rule above for both resets applies.
-* In release 1.8, after both resets are released, each stays released for
-  at least 3 cycles of its own clock before it is asserted again alone. A
-  release shorter than the reset synchronizer's two stages may never reach
-  the clk_smp domain, so the block holds the boundary at the count through
+* In release 1.8, after both resets are released, each stays released
+  through at least 3 rising edges of its own clock before it is asserted
+  again alone. The reset synchronizer releases on the second edge, so the
+  third keeps its output released for a whole cycle, which clk_smp samples
+  (a clk_dec cycle is longer than a clk_smp one). A shorter release may
+  never reach the clk_smp domain, so the block holds the boundary at the count through
   the reset that follows, as it does while both resets last.
 
 Pairing
