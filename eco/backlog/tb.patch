@@ -716,7 +716,134 @@
    endtask
  
    // Numbering learned after both resets, with the bits two sectors behind the pins, so that every
-@@ -1675,6 +2275,52 @@
+@@ -1483,6 +2083,12 @@
+     offset_write_far_ahead(33, 0, 300, 16);
+     flush_and_check_contexts();
+     check_counters("at the end");
++
++    // Hold the link with rst_dec_n while 65,000 short sectors begin, then 65,600, more than the
++    // 65,535 that the receiver counts since the sector of the last start that left its queue
++    dec_reset_over_sectors(65000, 1'b1);
++    dec_reset_over_sectors(65600, 1'b0);
++    check_counters("after the long rst_dec_n holds");
+   endtask
+ 
+   // OFFSET written with its own value in the gap before a 40-word sector whose bits come only after
+@@ -1522,6 +2128,113 @@
+     check_count_changes("after the late sector", plan.length, plan.length);
+   endtask
+ 
++  // rst_dec_n alone while held_count sectors of 1 or 2 words begin, 3 or 4 cycles apart, with the
++  // detector holding every transfer of them. OFFSET 129 keeps them within the rules, since at most
++  // 44 sectors then start in OFFSET + 3 cycles. The later sectors are queued only once the detector
++  // has sent the backlog, so that their bits are in time. With adapted clear they must not adapt
++  // until both resets, and then they must.
++  task automatic dec_reset_over_sectors(int held_count, bit adapted);
++    localparam int SHORT_OFFSET = 129;
++    localparam int LATER = 4;
++    int lead;
++    int first_held;
++    int later[$];
++    int release_tag;
++    int log_from;
++    int waited;
++    int expected;
++    longint fall_cycle;
++    longint released;
++    bit [15:0] updates_before;
++    bit [15:0] updates_after;
++    sector_plan_t plan;
++
++    prepare_backlog(log_from);
++    detector.latency = draw_range(40, 80);
++    write(REG_OFFSET, SHORT_OFFSET);
++
++    // Queue the lead sector, whose start is the last to leave the queue before the reset
++    void'(queue_gap(40));
++    lead = queue_sector(plain_sector(200));
++    void'(queue_gap(40));
++    check_sector(lead);
++
++    // Reset, then queue the short sectors inside it
++    clocks.assert_dec();
++    fall_cycle = smp_cycle;
++    void'(queue_gap(8));
++    first_held = sectors.size();
++    for (int s = 0; s < held_count; s++) begin
++      plan = plain_sector(draw_range(1, 2));
++      void'(queue_sector(plan));
++      void'(queue_gap(draw_range(3 - plan.length, 2)));
++    end
++    release_tag = queue_gap(8);
++    note($sformatf("rst_dec_n asserted after sector %0d (number %0d), %0d sectors of 1 or 2 words to begin inside it, detector %0d cycles behind, OFFSET %0d",
++                   lead, sectors[lead].number, held_count, detector.latency, offset_words));
++
++    wait_presented(release_tag);
++    clocks.release_dec_after(0);
++    released = smp_cycle;
++    note($sformatf("rst_dec_n released after %0d clk_smp cycles, sectors numbered %0d to %0d inside it",
++                   released - fall_cycle, sectors[first_held].number, sectors[$].number));
++
++    // Wait for the detector to send the backlog, two transfers a sector
++    waited = 0;
++    while ((detector.bit_stream.size() > 0 || detector.presenting) && waited < 4 * held_count) begin
++      @(posedge clk_dec);
++      waited++;
++    end
++    if (detector.bit_stream.size() > 0 || detector.presenting) begin
++      fail($sformatf("%0d transfers of the backlog still held %0d clk_dec cycles after the release",
++                     detector.bit_stream.size(), waited));
++      return;
++    end
++    note($sformatf("backlog sent %0d cycles after the release, %0d eqw writes since the reset fell",
++                   smp_cycle - released, eqw_monitor.writes_between(fall_cycle, smp_cycle)));
++    if (eqw_monitor.writes_between(fall_cycle, smp_cycle) != 0)
++      fail("eqw writes for sectors that began inside rst_dec_n, whose bits came only after it");
++    log_from = detector.log.size();
++    read(REG_UPDATES, updates_before);
++
++    // Queue the later sectors and check them
++    queue_later_sectors(LATER, later);
++    expected = 0;
++    foreach (later[i]) begin
++      wait_reader_past(sectors[later[i]].last_tag, 32);
++      if (bits_late(later[i], log_from))
++        fail($sformatf("sector %0d: bits late, so it does not show whether the block adapts again", later[i]));
++      check_sector(later[i], adapted ? sectors[later[i]].updates : 0);
++      if (adapted) begin
++        check_adapted_bits(later[i]);
++        expected += sectors[later[i]].updates;
++      end
++    end
++
++    // Check that reads are still answered, and what UPDATES rose by
++    read(REG_UPDATES, updates_after);
++    note($sformatf("UPDATES rose by %0d over the %0d sectors after the backlog, %0d expected",
++                   16'(updates_after - updates_before), LATER, expected));
++    if (16'(updates_after - updates_before) != expected)
++      fail($sformatf("UPDATES rose by %0d after %0d sectors began inside rst_dec_n, expected %0d",
++                     16'(updates_after - updates_before), held_count, expected));
++    if (adapted)
++      return;
++
++    // Reset both domains, the detector numbering afresh, and check that the block adapts again
++    clocks.pulse_both();
++    detector.bit_stream.delete();
++    control_bits = 3'b111;
++    next_sector_number = 8'(draw());
++    note("both resets released, the detector numbering afresh");
++    later.delete();
++    queue_later_sectors(LATER, later);
++    foreach (later[i]) begin
++      check_sector(later[i], sectors[later[i]].updates);
++      check_adapted_bits(later[i]);
++    end
++  endtask
++
+   // Late bits, offset writes and early sector starts
+   task automatic run_pairing();
+     bit [15:0] value;
+@@ -1675,6 +2388,52 @@
  
      flush_and_check_contexts();
      check_counters("at the end");
@@ -769,7 +896,7 @@
    endtask
  
    // OFFSET written with its own value, with the detector 150 cycles behind the pins and the link
-@@ -2933,6 +3579,13 @@
+@@ -2933,9 +3692,20 @@
    initial begin : watchdog
      #40us;
  
@@ -783,6 +910,13 @@
      // The config run takes five counters past 0xFFFF, about 140,000 cycles more
      if (test_name == "config")
        #160us;
++
++    // The gaps run holds the link through 130,600 short sectors, about 780,000 cycles more
++    if (test_name == "gaps")
++      #900us;
+     fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+     $display("BENCH FAIL");
+     $finish;
 --- a/tb/tae_tb_clocks.sv
 +++ b/tb/tae_tb_clocks.sv
 @@ -149,6 +149,16 @@
