@@ -123,7 +123,7 @@
    endtask
  
    // rst_smp_n alone from word fall_at of a sector, released in the gap after it, gap words ahead
-@@ -756,6 +858,493 @@
+@@ -756,6 +858,534 @@
        fail($sformatf("sector %0d exported no context 63, which its own bits give", own));
    endtask
  
@@ -504,11 +504,23 @@
 +  // behind a read whose answer cannot enter the transmit queue while pc_ready is low. S1's start
 +  // is taken at vb, the queue fills behind it, and the reset falls a clk_dec cycle after vb_ready
 +  // does and clears the start. S2 then begins inside the reset, and S3 and S4 follow. A cleared
-+  // start is lost with S1, and every other sector must be placed by its own start. The sectors
-+  // take nibble pairs 0 and 1, 2 and 3, 4 and 5, 6 and 7, whose contexts differ.
-+  task automatic first_start_across_reset(bit dec, bit taken);
++  // start is lost with its sector, and every other sector must be placed by its own start. The
++  // sectors take nibble pairs 0 and 1, 2 and 3, 4 and 5, 6 and 7, whose contexts differ.
++  //
++  // The clear must count the sector starts in the queue and nothing else. With the link held,
++  // write_behind puts a write packet behind the read, so the queue holds more packet bytes than
++  // starts, and two_starts begins a 4-word sector S0 (pair 8 and 9) ahead of S1, so it holds two
++  // starts and one packet byte. The write carries CONTROL's own value because the model takes it
++  // at the handshake and the clear drops it in the block.
++  task automatic first_start_across_reset(bit dec, bit taken, bit write_behind = 1'b0, bit two_starts = 1'b0);
 +    int serials[4];
-+    int indices[4];
++    int indices[$];
++    int first;
++    int packets_from;
++    int read_byte;
++    int bytes_seen;
++    int queued_starts;
++    int queued_bytes;
 +    int log_from;
 +    int handshake;
 +    int waited;
@@ -530,24 +542,32 @@
 +
 +    // Stop the link with pc_ready low and more reads than the transmit side holds answers for. The
 +    // transmit queue and the pc port take ten, so the eleventh read waits in the receive queue.
++    packets_from = detector.log.size();
 +    if (taken) begin
 +      pc_receiver.enabled = 1'b0;
 +      pc_receiver.set_ready(1'b0);
 +      repeat (11)
 +        packets.read_packet(REG_ID);
++      if (write_behind)
++        packets.write_packet(REG_CONTROL, {13'h0000, control_bits});
 +      packets.drain();
 +    end
 +
-+    // Queue S1, and the later sectors if the reset falls inside S1
++    // Queue S0 and S1, and the later sectors if the reset falls inside S1
 +    log_from = detector.log.size();
 +    void'(queue_gap(24));
-+    indices[0] = queue_pair_sector(taken ? 24 : 60, nibble_pair(4'h0, serials[0]));
++    if (taken && two_starts) begin
++      indices.push_back(queue_pair_sector(4, nibble_pair(4'h8, 0)));
++      void'(queue_gap(16));
++    end
++    first = indices.size();
++    indices.push_back(queue_pair_sector(taken ? 24 : 60, nibble_pair(4'h0, serials[0])));
 +    if (taken)
 +      void'(queue_gap(100));
 +    else
 +      for (int i = 1; i < 4; i++) begin
 +        void'(queue_gap(16));
-+        indices[i] = queue_pair_sector(60, nibble_pair(4'h0, serials[i]));
++        indices.push_back(queue_pair_sector(60, nibble_pair(4'h0, serials[i])));
 +      end
 +
 +    // Find the handshake of S1's start, then wait for the queue to fill behind it
@@ -557,19 +577,40 @@
 +        @(posedge clk_dec);
 +        #0.01;
 +        for (int i = log_from; i < detector.log.size(); i++)
-+          if (detector.log[i].transfer.kind == KIND_SECTOR && detector.log[i].transfer.tag == sectors[indices[0]].first_tag)
++          if (detector.log[i].transfer.kind == KIND_SECTOR && detector.log[i].transfer.tag == sectors[indices[first]].first_tag)
 +            handshake = i;
 +      end
 +      for (waited = 0; waited < 40 && detector.vb_ready_sampled !== 1'b0; waited++)
 +        @(posedge clk_dec);
 +      note($sformatf("vb_ready low %0d clk_dec cycles after the start of sector %0d was taken, %0d transfers taken from it",
-+                     waited, indices[0], detector.log.size() - handshake));
++                     waited, indices[first], detector.log.size() - handshake));
 +      if (detector.vb_ready_sampled !== 1'b0)
 +        fail("vb_ready still high 40 clk_dec cycles after the start, so the link did not stop behind the read");
++
++      // Count the starts and packet bytes taken from the eleventh read's address byte on
++      read_byte = -1;
++      bytes_seen = 0;
++      for (int i = packets_from; i < detector.log.size() && read_byte < 0; i++)
++        if (detector.log[i].transfer.kind == KIND_BYTE) begin
++          bytes_seen++;
++          if (bytes_seen == 11)
++            read_byte = i;
++        end
++      queued_starts = 0;
++      queued_bytes = 0;
++      for (int i = read_byte; read_byte >= 0 && i < detector.log.size(); i++) begin
++        queued_starts += detector.log[i].transfer.kind == KIND_SECTOR;
++        queued_bytes += detector.log[i].transfer.kind == KIND_BYTE;
++      end
++      note($sformatf("%0d transfers taken from the held read's address byte on: %0d sector starts, %0d packet bytes",
++                     (read_byte < 0) ? 0 : detector.log.size() - read_byte, queued_starts, queued_bytes));
++      if ((write_behind || two_starts) && queued_starts == queued_bytes)
++        fail($sformatf("%0d sector starts and as many packet bytes held behind the read, so a count of either passes",
++                       queued_starts));
 +      clocks.dec_cycles(1);
 +    end
 +    else
-+      wait_presented(sectors[indices[0]].first_tag + 9);
++      wait_presented(sectors[indices[first]].first_tag + 9);
 +
 +    // Reset one domain
 +    if (dec)
@@ -579,17 +620,17 @@
 +    fall_cycle = smp_cycle;
 +    if (taken) begin
 +      note($sformatf("both resets, then %s asserted %0d clk_smp cycles after the handshake of the start of sector %0d (number %0d)",
-+                     name, fall_cycle - detector.log[handshake].cycle, indices[0], sectors[indices[0]].number));
++                     name, fall_cycle - detector.log[handshake].cycle, indices[first], sectors[indices[first]].number));
 +      pc_receiver.enabled = 1'b1;
 +      void'(queue_gap(8));
 +      for (int i = 1; i < 4; i++) begin
-+        indices[i] = queue_pair_sector((i == 1) ? 24 : 60, nibble_pair(4'h0, serials[i]));
++        indices.push_back(queue_pair_sector((i == 1) ? 24 : 60, nibble_pair(4'h0, serials[i])));
 +        void'(queue_gap(16));
 +      end
 +    end
 +    else begin
 +      note($sformatf("both resets, then %s asserted at word 10 of sector %0d (number %0d) with the detector holding its start",
-+                     name, indices[0], sectors[indices[0]].number));
++                     name, indices[first], sectors[indices[first]].number));
 +      for (int i = log_from; i < detector.log.size(); i++)
 +        if (detector.log[i].transfer.kind == KIND_SECTOR)
 +          fail($sformatf("a sector start taken at %0.3f ns, before the reset that it was to follow", detector.log[i].time_ns));
@@ -601,11 +642,11 @@
 +      clocks.release_smp_after(MIN_RESET_CYCLES);
 +
 +    // Check each sector's updates, and that every adapted sector takes its own bits. S1 adapts only
-+    // if the detector sent its start after a clk_dec reset, and S2 is lost when it begins inside
-+    // rst_smp_n.
++    // if the detector sent its start after a clk_dec reset, S0 never does, and S2 is lost when it
++    // begins inside rst_smp_n.
 +    foreach (indices[i]) begin
 +      expected = sectors[indices[i]].updates;
-+      if ((i == 0 && (taken || !dec)) || (i == 1 && taken && !dec))
++      if ((i <= first && (taken || !dec)) || (i == first + 1 && taken && !dec))
 +        expected = 0;
 +      check_sector(indices[i], expected);
 +      check_adapted_bits(indices[i]);
@@ -617,7 +658,7 @@
    // Reset of clk_dec alone, in traffic and inside configuration packets
    task automatic run_reset_dec();
      int first;
-@@ -872,6 +1461,15 @@
+@@ -872,6 +1502,15 @@
      short_sectors_after_smp_reset();
      dec_reset_renumbered(-128, -64);
      check_counters("at the end", -1, -1, -1, -1, 1'b0);
@@ -633,7 +674,7 @@
    endtask
  
    // Sector starts at the west port from the start of the run up to a cycle. This is the block's
-@@ -1007,12 +1605,9 @@
+@@ -1007,12 +1646,9 @@
  
    // rst_dec_n alone with the link idle, after which the detector numbers the next sector least to
    // most past the number that it would have had. 65 to 192 puts its start from 65 above the count
@@ -649,7 +690,7 @@
    task automatic dec_reset_renumbered(int least, int most);
      sector_plan_t plan;
      bit [223:0] exports_before[64];
-@@ -1050,36 +1645,32 @@
+@@ -1050,36 +1686,32 @@
      note($sformatf("sector %0d numbered %0d in place of %0d, with a read of ID behind its bits", indices[0],
                     sectors[indices[0]].number, 8'(sectors[indices[0]].number - jump)));
  
@@ -700,7 +741,7 @@
    endtask
  
    // Resets at minimum length, and swept over a transfer in each direction
-@@ -1229,6 +1820,15 @@
+@@ -1229,6 +1861,21 @@
      learn_numbering_far_ahead();
      flush_and_check_contexts();
      check_counters("after the resets", -1, -1, -1, -1, 1'b0);
@@ -710,13 +751,19 @@
 +      for (int dec = 0; dec < 2; dec++)
 +        first_start_across_reset(dec[0], taken[0]);
 +
++    // The same with the link held, and more packet bytes than starts in the queue, or fewer
++    for (int dec = 0; dec < 2; dec++) begin
++      first_start_across_reset(dec[0], 1'b1, 1'b1, 1'b0);
++      first_start_across_reset(dec[0], 1'b1, 1'b0, 1'b1);
++    end
++
 +    // Hold back the starts of 300 sectors of 8 to 12 words with rst_smp_n, which takes the count
 +    // and the numbers past 255 inside the reset
 +    reset_with_backlog(1'b0, 300, 8, 12, 8, 12, 36);
    endtask
  
    // Numbering learned after both resets, with the bits two sectors behind the pins, so that every
-@@ -1483,6 +2083,12 @@
+@@ -1483,6 +2130,12 @@
      offset_write_far_ahead(33, 0, 300, 16);
      flush_and_check_contexts();
      check_counters("at the end");
@@ -729,7 +776,7 @@
    endtask
  
    // OFFSET written with its own value in the gap before a 40-word sector whose bits come only after
-@@ -1522,6 +2128,113 @@
+@@ -1522,6 +2175,113 @@
      check_count_changes("after the late sector", plan.length, plan.length);
    endtask
  
@@ -843,7 +890,7 @@
    // Late bits, offset writes and early sector starts
    task automatic run_pairing();
      bit [15:0] value;
-@@ -1675,6 +2388,52 @@
+@@ -1675,6 +2435,52 @@
  
      flush_and_check_contexts();
      check_counters("at the end");
@@ -896,7 +943,7 @@
    endtask
  
    // OFFSET written with its own value, with the detector 150 cycles behind the pins and the link
-@@ -2933,9 +3692,20 @@
+@@ -2933,9 +3739,20 @@
    initial begin : watchdog
      #40us;
  
