@@ -111,6 +111,22 @@ tae_1_7,setup_slack_ns,0.028306
 tae_1_7,synth_cells,48308
 tae_1_7,timed_endpoints,51261
 tae_1_7,wire_length_um,326710
+tae_1_8,bench_cycles,29385
+tae_1_8,bench_update_rate_pct,100
+tae_1_8,bench_vb_to_eqw_cycles,17
+tae_1_8,cell_area_um2,8177.38
+tae_1_8,core_area_um2,18327.9
+tae_1_8,die_area_um2,18952.8
+tae_1_8,excepted_endpoints,2996
+tae_1_8,exceptions,22
+tae_1_8,hold_slack_ns,0.009367
+tae_1_8,max_delays_ns,0.941176
+tae_1_8,period_ns,0.941176
+tae_1_8,power_mw,77.7306
+tae_1_8,setup_slack_ns,0.036401
+tae_1_8,synth_cells,48352
+tae_1_8,timed_endpoints,51335
+tae_1_8,wire_length_um,325070
 tae_compact,bench_cycles,6846
 tae_compact,bench_update_rate_pct,100
 tae_compact,bench_vb_to_eqw_cycles,17
