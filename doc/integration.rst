@@ -1018,6 +1018,17 @@ the rule for both resets. After both resets are released, keep each
 released through at least 3 rising edges of its own clock before you assert
 it again alone.
 
+Release 1.8 is synthesized and laid out anew in 1.3's outline, floorplan and
+grid, with the pins of 1.3 to 1.7: its abstract has the same 249 pins, with
+the same shapes, layers and order, as 1.7's, so a chip can take 1.8 in
+place of any of them. Its register count differs from 1.7's by 12, which no
+metal-only change could build. ``make views`` with ``FLOW_BUILD=build/tae_1_8
+DESIGN_JSON=eco/backlog/design.json`` writes its views into
+``build/tae_1_8/results/views``. Its clock trees at the pins: clk_smp 282.4
+ps of insertion and 41.0 ps of skew at SS in the functional and capture
+modes (184.1 and 36.9 ps at FF), clk_dec 163.9 and 9.0 ps (104.8 and 8.1 ps
+at FF), within the 350 and 80 ps of the specification.
+
 Not checked
 -----------
 

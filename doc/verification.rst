@@ -1138,3 +1138,114 @@ Weaknesses of release 1.7
   next instead.
 * A detector that restarts its numbering at a clk_dec reset alone by fewer
   than 64 sectors breaks the rules without being seen, and no case runs it.
+
+Release 1.8
+-----------
+
+Release 1.8 places each sector start by its step from the last one and a
+count of the sectors begun since (``eco/backlog/``). Its testbench patch was
+written from the specification apart from the RTL and model change, and
+adds these cases to the runs that they belong to:
+
+* reset_smp and reset_dec: the two cases of the fault, rst_smp_n or
+  rst_dec_n alone falling at word 100 of a sector and held while 40 and then
+  70 sectors of 30 to 50 words start, with the detector numbering them and
+  holding its transfers (L from 120 to 220, ``OFFSET`` 401), then 20 or 30
+  sectors of 300 words; and a reset alone asserted again 3 rising edges (and
+  3 to 5 edges) of its own clock after both resets are released, in either
+  order of release, with 70 sectors inside it;
+* resets and pairing: the same with 300 sectors of 8 to 12 words inside
+  rst_smp_n and rst_dec_n, which take the count and the numbers past 255;
+* resets: after both resets, a reset alone while the first sector's start is
+  still held by the detector, and one that falls just after the block took
+  that start, so that the clear takes it from the queue, each with rst_dec_n
+  and with rst_smp_n; and the clear with one start and four packet bytes in
+  the queue, and with two starts and one byte, so that a count of the wrong
+  entries can't pass;
+* workload: the detector's latency stepped one cycle per sector over every
+  phase of a 24-cycle sector period, and sector lengths stepped one word per
+  sector, so that a start leaves the queue in the cycle in which a sector
+  begins;
+* pairing: a late duplicate of a sector start and its bits, sent right after
+  the original and after the reader has left the sector;
+* gaps: 65,000 and then 65,600 sectors of 1 or 2 words inside rst_dec_n
+  alone, after ``OFFSET`` 129, with the detector holding about 131,000
+  transfers. After the first the sectors whose bits arrive in time adapt
+  with their own bits; after the second none adapts, read answers still
+  come, and after both resets the sectors adapt again. A probe with 65,535
+  and 65,536 sectors showed the change of behaviour exactly at the bound.
+
+Each sector carries its own bit pattern, whose contexts differ from its
+neighbours', so a sector counts as adapted with its own bits when its
+update count is right and every export taken while it adapts holds only
+contexts that its bits can give. The fault's cases also read ``ID`` once
+the traffic stops, which shows that the link is not held. The model leaves
+out the link's crossing time, so it takes bits a few words earlier than the
+block in the sector where the reader catches up after a backlog. It is
+switched off in the backlog cases, and on in the others.
+
+One check of the 1.7 patch follows the 1.7 rule and changes: in the
+reset_dec run, a detector that renumbers by 65 to 192 or by -128 to -64 at
+a clk_dec reset now has its renumbered sector adapted with its own bits, with
+no rise of ``DROPPED_BITS`` or ``SKIPPED_WORDS`` and its context written
+back, where 1.7 dropped it and learned the numbering again. The watchdog of
+reset_smp and reset_dec is 50 us longer.
+
+On the 1.7 sources with this patch the reset_smp, reset_dec, resets and
+pairing runs fail, for example::
+
+   reset_smp: ERROR sector 148: 49 updates at words 1 to 49, but a sector with
+              late bits adapts only from where the reader catches up to its end
+              ERROR sector 148: 7 of 7 exports while it was adapted carry contexts
+              that its own bits never give, the first context 0
+              ERROR no answer to a read of register 0x00
+   resets:    ERROR sector 6: 0 updates, 59 expected
+
+The 40-sector variants pass there too, as the fault report says, and so do
+the latency sweep and the late duplicates, since 1.7 places starts by
+number. Those two were seen to fail on 1.8 with a detector that skips a
+number and one that numbers the duplicate anew. On the 1.8 sources the
+twelve sign-off runs pass at 941.176 and 888.889 ps, as did, while the cases
+were added, seeds 2001 to 2040 of reset_smp and 3001 to 3040 of reset_dec,
+4001 to 4016 of resets, 5001 to 5016 and 5101 to 5108 of gaps at both
+periods, and 40 more seeds of the workload run at each.
+
+``make backlog_bench_bad`` shows the runs failing on deliberate faults of the
+RTL (tests/cases/backlog_tb_cases.txt): no rebuilt count, the clk_smp-reset
+drop kept or never ended, held-back starts kept, a renumbered start placed by
+its number, a start falling back far below the count placed by its number,
+the sector that begins with a start's placing left out of the count, the
+boundary following the count until the link opens as in 1.7, cleared starts
+not counted before the first start after both resets, packet bytes counted
+in their place, and a count of sectors behind that goes on placing starts
+once it has stopped. Two faults of
+the 1.7 list no longer change what the block does: a sector count that
+stands still during a clk_smp reset, since the words' counts and the starts'
+places then move together, and a numbering learned again at a reset alone,
+since the cleared starts are counted; they left the list.
+
+The first sign-off of 1.8 left mutant 28 alive: bit 9 of a queue entry
+inverted in the count of the starts that a clear takes, which then counts
+packet bytes. The clear cases of the resets run held one start and one byte,
+so the patch gained the clears with one start and four bytes and with two
+starts and one byte, and the clean-checkout sign-off catches 27 of 30
+mutants and 18 of 20 in control (runs/clean-signoff-1.8.rst). The survivors
+5, 12, 24, 92 and 94 are the clock controller's shift select, the reset
+controller's ``reopening`` and its synchronizer, and the adapt branch's gate
+held open, which ``make occ_select_bad``, ``make reset_reopen_bad`` and
+``make clock_gating_bad`` show the own tests catching.
+
+Weaknesses of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The model has no link crossing time, so it is off in the backlog cases,
+  which the ports and exports judge instead.
+* Once a start has left the queue, no case clears more than one start
+  between two starts that leave it, and none reaches the bound of 127
+  cleared starts.
+* A detector that repeats a number for a new sector is placed in the last
+  start's sector, and later sectors then take other sectors' bits, as the
+  documents say; no case runs it as a passing expectation.
+* A release shorter than 3 rising edges after both resets is outside the
+  rules, and on some phases the block then fails as 1.7 did; the cases keep
+  the rule.
