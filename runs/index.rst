@@ -472,7 +472,36 @@ the global router's for a routed run, and DRC is the router's marker count.
      - 0
      - 8,157 (1.7) routed
      - `clean-signoff-1.7`_
-
+   * - Release 1.8, first plan (learning stops after a clear), routed
+     - the first plan's patch, not committed
+     - routed; figures not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - `backlog-1.8`_
+   * - Release 1.8, changed plan, first whole sign-off with ``--record``
+     - 0ed8050
+     - sign-off
+     - +36.4 (SS)
+     - 0
+     - +9.4 (FF)
+     - 3 tracks
+     - 0
+     - 8,177 routed
+     - `backlog-1.8`_
+   * - Clean-checkout sign-off of 1.8
+     - 00fb6fc
+     - sign-off, as its release run
+     - +36.4 (SS)
+     - 0
+     - +9.4 (FF)
+     - 3 tracks
+     - 0
+     - 8,177 routed
+     - `clean-signoff-1.8`_
 .. _taps: taps.rst
 .. _first-placement: first-placement.rst
 .. _equivalence: equivalence.rst
@@ -510,3 +539,5 @@ the global router's for a routed run, and DRC is the router's marker count.
 .. _clean-signoff-1.6: clean-signoff-1.6.rst
 .. _pairing-1.7: pairing-1.7.rst
 .. _clean-signoff-1.7: clean-signoff-1.7.rst
+.. _backlog-1.8: backlog-1.8.rst
+.. _clean-signoff-1.8: clean-signoff-1.8.rst
