@@ -5,17 +5,20 @@ Rancocas-TAE is hardened as one flat block named ``tae`` on ASAP7 and closes
 at 1.0625 GHz in functional, scan-shift and at-speed capture modes. The SoC
 carries two instances, one per actuator. Each instance connects to its own
 front end on the west edge and its own detector on the east edge, and to the
-test controller on the south edge. The figures in these notes come from the
-release layout, built and signed off from a clean checkout by ``make signoff``
-(runs/clean-signoff.rst). Figures that rest on the SRAM and regfile views are
-estimates, because those views are typical only and sign-off derates them by
-10%.
+test controller on the south edge. The figures in the sections before the
+release sections are those of release 1.0, built and signed off from a clean
+checkout by ``make signoff`` (runs/clean-signoff.rst), which commit 850020a
+still runs. Each release section gives its own, and those of release 1.8,
+the release for a new integration, come from runs/clean-signoff-1.8.rst.
+Figures that rest on the SRAM and regfile views are estimates, because those
+views are typical only and sign-off derates them by 10%.
 
 Views
 -----
 
-``make views`` writes every view of the release layout into
-``build/tae/results/views``. Each timing model and each constraints file
+``make views`` writes every view of a layout into its build's
+``results/views``, ``build/tae_1_8/results/views`` for release 1.8 with
+``FLOW_BUILD=build/tae_1_8 DESIGN_JSON=eco/backlog/design.json``. Each timing model and each constraints file
 comes from a session that read only its own corner.
 
 .. list-table::
