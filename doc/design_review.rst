@@ -8,7 +8,9 @@ Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the testbench run, flow run or
 project script that covers it. Every testbench run named in the rows of
 release 1.0 passes on 6366ecd, in Verilator and in the four-state simulator,
-and those named in later rows pass on the sources of their release. Rows DC1 to DC5 review
+and those named in later rows pass on the sources of their release. The
+make targets that rows before DJ1 name are those of commit 850020a (tag
+``v1.7``), where they run. Rows DC1 to DC5 review
 the plan of release 1.3 and rows DE1 to DE5 that of release 1.4. Rows DP1 to
 DP3 come from a reading of the release 1.4 RTL patch against the
 specification, before its layout, by a reader who had no part in the change.

@@ -10,6 +10,8 @@ release sections are those of release 1.0, built and signed off from a clean
 checkout by ``make signoff`` (runs/clean-signoff.rst), which commit 850020a
 still runs. Each release section gives its own, and those of release 1.8,
 the release for a new integration, come from runs/clean-signoff-1.8.rst.
+The make targets that the sections of releases 1.0 to 1.7 name are those of
+850020a, where they run.
 Figures that rest on the SRAM and regfile views are estimates, because those
 views are typical only and sign-off derates them by 10%.
 

@@ -7,7 +7,9 @@ clk_smp-cycle model of the reader and pipeline that is bit-exact at eqw and
 in the exported predictor state. Each run ends with ``BENCH PASS`` or
 ``BENCH FAIL``, has a watchdog, and runs in Verilator, as the sign-off
 command runs it, and in the four-state simulator. The twelve runs take
-about 1.4 s together in Verilator.
+about 1.4 s together in Verilator. The make targets that the sections of
+releases 1.0 to 1.7 name are those of commit 850020a (tag ``v1.7``), where
+they run; this tree builds release 1.8.
 
 Runs
 ----
